@@ -1,0 +1,547 @@
+.. ===========================================================================
+.. interface.rst : ports, registers and behaviour of Hollowware-LSC
+.. ===========================================================================
+
+===========================================
+Hollowware-LSC interface specification
+===========================================
+
+1. Function
+===========
+
+Hollowware-LSC receives every response of four target channels twice, once
+over NoC plane A and once over plane B, and delivers one checked response per
+transaction on the voted output of the same channel. Each channel is handled
+by one ``channel_slice``. The shared top holds the plane fences, the event
+counters, the mismatch log and the register port.
+
+A response is a 176-bit flit. In normal operation both copies of a
+transaction arrive within the alignment window, both carry a good CRC and
+both are equal, and the voted flit leaves 7 cycles after the later copy was
+on the west pins. This document gives every rule that verification needs.
+The rules for special cases are numbered (R1, R2, ...) so that tests can name
+them.
+
+2. Ports
+========
+
+2.1 Top level
+-------------
+
+The top-level ports of ``hollowware`` are listed below. Channel ``c`` uses bit
+``c`` of each 4-bit vector and bits ``[176c+175:176c]`` of each flit vector.
+All ports except the register port and ``reg_clk``/``reg_rst_n`` are
+synchronous to ``core_clk``.
+
+========================  =====  =====  ==========  ==========================================
+Port                      Dir    Width  Edge        Description
+========================  =====  =====  ==========  ==========================================
+``core_clk``              in     1      south       core clock, 943 ps
+``core_rst_n``            in     1      south       core reset, active low
+``reg_clk``               in     1      south       register-port clock, 10 ns, asynchronous
+``reg_rst_n``             in     1      south       register-port reset, active low
+``plane_a_valid``         in     4      west        plane A flit valid, per channel
+``plane_a_flit``          in     704    west        plane A flits
+``plane_a_ready``         out    4      west        plane A ready, registered
+``plane_b_valid``         in     4      west        plane B flit valid, per channel
+``plane_b_flit``          in     704    west        plane B flits
+``plane_b_ready``         out    4      west        plane B ready, registered
+``voted_valid``           out    4      east        voted flit valid, per channel
+``voted_flit``            out    704    east        voted flits
+``voted_ready``           in     4      east        voted flit ready, per channel
+``fence_a``               out    1      north       plane A is fenced
+``fence_b``               out    1      north       plane B is fenced
+``fault_fatal``           out    1      north       two good copies differed (sticky)
+``fault_late``            out    1      north       a late threshold fenced a plane (sticky)
+``fault_crc``             out    1      north       a CRC threshold fenced a plane (sticky)
+``fault_owed``            out    1      north       an owed list overflowed (sticky)
+``reg_req``               in     1      south       register request
+``reg_write``             in     1      south       1 for a write
+``reg_addr``              in     8      south       word address
+``reg_wdata``             in     32     south       write data
+``reg_ack``               out    1      south       register acknowledge
+``reg_rdata``             out    32     south       read data, valid while ``reg_ack`` is high
+``scan_enable``           in     1      south       scan shift enable
+``scan_mode``             in     1      south       scan test mode
+``scan_in``               in     10     south       scan chain inputs
+``scan_out``              out    10     south       scan chain outputs
+========================  =====  =====  ==========  ==========================================
+
+Scan chains 2c and 2c+1 run through slice ``c``; chains 8 and 9 hold the
+top's own registers. In the RTL the scan outputs are driven low; the chains
+are stitched after placement.
+
+2.2 Channel slice
+-----------------
+
+The ports of ``channel_slice`` are listed below. All are synchronous to
+``core_clk``. The top drives every input from a register and registers every
+output.
+
+=========================  =====  =====  ==================================================
+Port                       Dir    Width  Description
+=========================  =====  =====  ==================================================
+``core_clk``               in     1      core clock
+``core_rst_n``             in     1      synchronous reset from the top's reset synchronizer
+``plane_a_valid``          in     1      flit valid from the top's west register
+``plane_a_flit``           in     176    flit from the top's west register
+``plane_a_ready``          out    1      ready, registered in the slice
+``plane_b_valid``          in     1      as plane A
+``plane_b_flit``           in     176    as plane A
+``plane_b_ready``          out    1      as plane A
+``voted_valid``            out    1      voted flit valid, registered
+``voted_flit``             out    176    voted flit, registered
+``voted_ready``            in     1      room in the top's east buffer, registered in the top
+``fence_a``                in     1      plane A fenced (broadcast register)
+``fence_b``                in     1      plane B fenced (broadcast register)
+``window``                 in     8      alignment window in cycles
+``event_late_a``           out    1      lone send with plane A missing, counted late
+``event_late_b``           out    1      as above for plane B
+``event_crc_a``            out    1      plane A copy dropped for a bad CRC, or a bad store read
+``event_crc_b``            out    1      as above for plane B
+``event_stale_a``          out    1      plane A copy dropped as stale
+``event_stale_b``          out    1      as above for plane B
+``event_lost_a``           out    1      owed plane A record retired as lost
+``event_lost_b``           out    1      as above for plane B
+``event_fenced_a``         out    1      plane A copy discarded under a fence
+``event_fenced_b``         out    1      as above for plane B
+``event_owed_full_a``      out    1      plane A owed list full at a lone send
+``event_owed_full_b``      out    1      as above for plane B
+``event_divergence``       out    1      two CRC-good copies differed
+``event_log_drop``         out    1      a mismatch record was dropped
+``log_valid``              out    1      log beat valid
+``log_data``               out    64     log beat
+``log_ready``              in     1      log beat accepted
+``scan_enable``            in     1      scan shift enable
+``scan_mode``              in     1      scan test mode
+``scan_in``                in     2      scan chain inputs
+``scan_out``               out    2      scan chain outputs
+=========================  =====  =====  ==================================================
+
+Every ``event_*`` output is a registered one-cycle pulse per event. At most
+one event of each name occurs per slice per cycle.
+
+3. Flit and CRC-32
+==================
+
+A flit has the fields below.
+
+==========  ===========  ===================================================
+Bits        Field        Use
+==========  ===========  ===================================================
+[127:0]     data         payload, compared but not interpreted
+[143:128]   header       compared; bits [133:128] are the tag
+[175:144]   crc          CRC-32 over bits [143:0]
+==========  ===========  ===================================================
+
+The CRC is the IEEE 802.3 CRC-32 (polynomial 0x04C11DB7, reflected, initial
+value 0xFFFFFFFF, final XOR 0xFFFFFFFF). It is computed over 18 bytes, where
+byte ``k`` is flit bits ``[8k+7:8k]``, and each byte enters least significant
+bit first. Bit ``i`` of the result is flit bit ``144+i``. This is the value
+that the usual ``crc32`` library function returns for those 18 bytes.
+
+A copy is CRC-good when its crc field equals the CRC of its bits [143:0].
+
+Worked example. With data 0x0123456789ABCDEF_FEDCBA9876543210 and header
+0x1205 (tag 5), the CRC is 0x88CE9420, so the flit is
+0x88CE9420_1205_0123456789ABCDEF_FEDCBA9876543210. With all 144 bits zero,
+the CRC is 0x671BCF4D.
+
+The signature of a copy is its crc field bits [15:0] (flit bits [159:144]).
+
+4. Links
+========
+
+4.1 Plane inputs
+----------------
+
+Each plane link is valid/ready. A flit is transferred in every cycle in which
+``plane_P_valid[c]`` and ``plane_P_ready[c]`` are both high at the pins. A
+flit offered while ready is low is not transferred; the sender holds it.
+``plane_P_ready`` is a register output. It is low during a core reset and for
+the cycles given in section 9.
+
+The block never drops a transferred flit at the port. Inside a slice each
+plane has a four-entry skid. Three register stages lie between the slice's
+ready decision and the skid (the slice's ready register, the top's west ready
+register and the top's west data register), so the slice raises ready only
+when the skid can take every flit that those stages may still deliver:
+
+    ready_next = (occupancy_next + ready_q + ready_qq) <= 3
+
+where ``occupancy_next`` counts the entries after this cycle's write and
+read, ``ready_q`` is the slice's ready register and ``ready_qq`` the slice's
+copy of the top's ready register. At full rate the occupancy is one and ready
+stays high, so the rule costs no throughput. No register stage may be added
+on a west link.
+
+4.2 Voted outputs
+-----------------
+
+``voted_valid[c]``, ``voted_flit[c]`` and ``voted_ready[c]`` form a
+valid/ready link. A flit is transferred in each cycle in which valid and
+ready are both high at the pins. ``voted_flit`` is stable while valid is high
+and ready is low. The top's east stage is a two-entry buffer, so a fall of
+``voted_ready`` in any cycle loses and repeats nothing, and when the buffer is
+empty the stage adds no cycle.
+
+The voted flit is the CRC-good copy, bit for bit. Within one channel the
+voted flits leave in the order in which the slice decides them (section 5).
+
+4.3 Latency and throughput
+--------------------------
+
+With both planes aligned and ``voted_ready`` high, each slice delivers one
+voted flit per cycle. The later copy of a pair is on the west pins in cycle 0
+and the voted flit is on the east pins in cycle 7. The payload rate is
+4 x 128 bits per cycle, 542.95 Gb/s at 943 ps.
+
+5. Copy processing
+==================
+
+5.1 Pipeline
+------------
+
+Each slice processes copies in the stages below. Cycle numbers count from
+the cycle in which the copy is on the west pins.
+
+=====  ==========================  ===========================================
+Edge   Register                    Work in the cycle before the edge
+=====  ==========================  ===========================================
+1      top west register           input buffer
+2      skid entry                  CRC check, fence gate, tag decode
+3      S1, store address           decision (section 5.2), store write, partner read
+4      S2                          partner CRC, first half of the compare
+5      S3                          compare reduction, outcome
+6      slice output register       egress select
+7      top east register           drives ``voted_flit``
+=====  ==========================  ===========================================
+
+Stage S1 is the decision point. In each cycle it takes at most one copy from
+the head of each plane's skid and at most one expiry from the window timer,
+and updates the per-tag state for all of them at once.
+
+5.2 Per-tag state
+-----------------
+
+Each slice keeps, for each of its 64 tags, the state below.
+
+============  =============================================================
+Field         Meaning
+============  =============================================================
+holder        none, A or B: the plane whose copy is held in its store
+suspect       the held copy disagreed with an owed record (rule R9)
+deadline      time-base value at which the held copy is due (section 6)
+due           the held copy's window has ended
+============  =============================================================
+
+For each plane the slice also keeps an owed list of four records. A record
+holds a tag and the signature of a copy that left alone while this plane's
+copy was missing. Records are kept in the order in which they were made. Each
+plane also has a CRC credit counter (0 to 3) that counts CRC-bad copies not
+yet matched to a lone send.
+
+5.3 Rules at the skid entry
+---------------------------
+
+R1. A copy that arrives while its plane is fenced is discarded at the skid
+entry and counted (``event_fenced_P``). It takes no skid entry, so the link
+keeps draining.
+
+R2. The CRC of every copy is checked at the skid entry and stored with it.
+
+5.4 Rules at S1
+---------------
+
+A copy at the head of a skid is handled by the first rule that applies.
+
+R3. Fence. A copy of a fenced plane is discarded (``event_fenced_P``).
+
+R4. Bad CRC. A CRC-bad copy is dropped without touching the tag state,
+because its tag cannot be trusted. It is counted (``event_crc_P``) and adds
+one CRC credit to its plane (saturating at 3).
+
+R5. Partner fenced. A CRC-good copy whose partner plane is fenced leaves
+alone at once, without an owed record or a late event.
+
+R6. Owed check. The oldest record in plane P's owed list with the copy's tag
+is taken. If the signatures are equal, the copy is stale: it is dropped
+(``event_stale_P``) and the record is removed. If they differ, the record is
+removed as lost (``event_lost_P``) and the copy goes on to R7 to R10 with the
+suspect mark. The owed check comes before the same-cycle compare.
+
+R7. Same cycle. When the heads of both planes carry CRC-good copies of the
+same tag in the same cycle and neither was dropped by R3 to R6, the two
+copies are compared directly (R8 outcomes). Neither is written to a store.
+
+R8. Second copy. When the other plane holds the tag, the copy is compared
+with the held copy, which is read from the other plane's store, and the tag
+becomes free. The outcomes are:
+
+* both equal: the copy leaves as the voted flit;
+* different: ``event_divergence``, both planes are fenced, nothing leaves,
+  and a mismatch record of both copies is sent to the log;
+* the held copy reads back with a bad CRC: the arriving copy leaves alone and
+  ``event_crc_Q`` counts the held copy's plane Q.
+
+R9. First copy. When the tag is free, the copy is written to its plane's
+store, the tag becomes held by its plane, and the deadline is set (section
+6). A copy that came from R6 with the suspect mark is held with it.
+
+R10. Repeated copy. When the copy's own plane already holds the tag, the new
+copy is dropped as stale (``event_stale_P``) and the held copy is kept. The
+ordering assumption makes this case a fault of the sender.
+
+5.5 Expiry
+----------
+
+R11. A held copy becomes due when its window ends (section 6) or at once
+when its partner plane is fenced. Held copies of a fenced plane are
+discarded; the tag becomes free.
+
+R12. In each cycle the timer offers the due copy with the lowest tag. It is
+read from its own plane's store and leaves alone, and the tag becomes free.
+If the partner of that tag is at the head of its skid in the same cycle, the
+partner wins: the pair is voted by R8 and no lone send happens.
+
+R13. A lone send by expiry, with the partner plane Q open, is counted as
+follows. If Q has a CRC credit, one credit is used and nothing more happens,
+because the missing copy is taken to be the CRC-bad one. Otherwise
+``event_late_Q`` is counted and a record (tag, signature) is added to Q's
+owed list. If that list is full, ``event_owed_full_Q`` is counted, no record
+is made and plane Q is fenced.
+
+R14. A suspect copy that becomes due is not sent alone unless its own plane
+has a CRC credit (one is then used) or its partner plane is fenced. Otherwise
+``event_divergence`` is counted, both planes are fenced and nothing leaves,
+because the copy differs from the copy that already left for the same tag.
+
+R15. The owed list and the CRC credits of a plane are cleared when the plane
+is fenced.
+
+5.6 Order of work in one cycle
+------------------------------
+
+S1 gives at most one cycle's output slot. When the timer has a due copy, the
+lone send takes the slot and both skid heads wait, except a head that is the
+due tag's partner (R12). Otherwise, when both heads would produce an output
+for different tags, plane A's head goes first and plane B's head waits one
+cycle. Heads whose rule produces no output (R3, R4, R6 stale, R9, R10) never
+wait for the slot. A head also waits while the egress buffer has no room.
+
+6. Alignment window
+===================
+
+The window W is the ``WINDOW`` register (0 to 255). Each plane has a time
+base that advances in every cycle in which the block does not hold that plane
+back. A plane is held back in a cycle when S1 does not take its head copy,
+and during the cycles in which a flit that the port refused could still be on
+its way to S1: from a cycle in which the port's ready is low up to and
+including the third cycle after ready is high again.
+
+A copy held by plane P waits for plane Q and is aged on Q's time base. With
+``x`` the value of Q's time base in the cycle in which the copy is written,
+the copy becomes due once Q's time base reaches ``x + W - 1``, and it leaves
+alone at the earliest in the next cycle. Without back-pressure, a partner that
+reaches the west pins at most W cycles after the first copy is voted, and one
+that arrives W+1 or more cycles after it is late.
+
+W = 0: a first copy does not wait. A copy whose partner is not at S1 in the
+same cycle leaves alone at once, as a lone send by expiry (R13).
+
+A write of ``WINDOW`` applies to copies that are written from the third cycle
+after the register write completes. Held copies keep their deadlines.
+
+7. Fences and faults
+====================
+
+The top keeps one fence for each plane. Both planes are fenced when the core
+reset ends. A plane is fenced by:
+
+* a divergence in any slice (both planes, and ``fault_fatal`` is set);
+* its late counter reaching ``LATE_THRESHOLD``, when that is not zero
+  (``fault_late`` is set);
+* its CRC counter reaching ``CRC_THRESHOLD``, when that is not zero
+  (``fault_crc`` is set);
+* an owed-list overflow in any slice (``fault_owed`` is set);
+* a write of ``CONTROL.FENCE_A`` or ``CONTROL.FENCE_B``.
+
+A fence reaches the S1 stage and the skid entries of all four slices within 4
+cycles of the event that caused it. Copies that reach S1 from then on follow
+R3 and R5.
+
+A fence is released only by ``CONTROL.RELEASE_A`` or ``CONTROL.RELEASE_B``.
+A release has no effect while ``fault_fatal`` is set. The threshold checks
+are levels: software must clear the counters (``CONTROL.CLEAR_COUNTERS``) or
+raise the threshold before it releases a plane that a threshold fenced, or
+the plane is fenced again at once.
+
+Software programs the window and thresholds and releases the fences with both
+planes idle, that is with no response of this block in flight on either
+plane. A release with copies in flight is allowed: the copies are then
+handled by the rules of section 5 as new copies, which can give lone sends,
+late events or a divergence.
+
+The fault outputs are sticky and are cleared by ``CONTROL.CLEAR_FAULTS``,
+which does not release a fence.
+
+8. Events, counters and log
+===========================
+
+8.1 Counters
+------------
+
+The top adds up the events of all four slices in 32-bit counters that
+saturate at 0xFFFFFFFF. A counter can take up to four events in one cycle.
+
+8.2 Mismatch log
+----------------
+
+On a divergence the slice sends one mismatch record over its log port as six
+64-bit beats, lowest bits first. The record holds copy A in bits [175:0],
+copy B in bits [351:176] and the tag in bits [357:352]; the rest is zero.
+When both copies came from the same cycle or one was read from a store, the
+record still puts the plane A copy first. A slice holds one record. When a
+divergence finds the previous record still unsent, the new record is dropped
+and ``event_log_drop`` is counted.
+
+The top takes records from the slices in turn, lowest channel first among
+those waiting, and stores each as one 512-bit entry across the two log
+SRAMs: bits [357:0] as sent, channel in [359:358], the low 32 bits of the
+timestamp in [391:360], zero above. The log keeps the first 64 records until
+``CONTROL.CLEAR_LOG``. A record that finds the log full is dropped and
+counted in ``LOG_DROP``.
+
+9. Register port
+================
+
+9.1 Handshake
+-------------
+
+The register port is synchronous to ``reg_clk`` and uses a four-phase
+handshake:
+
+1. The requester sets ``reg_write``, ``reg_addr`` and ``reg_wdata`` and raises
+   ``reg_req``. It holds all four until ``reg_ack`` is high.
+2. The block raises ``reg_ack``. For a read, ``reg_rdata`` is valid while
+   ``reg_ack`` is high.
+3. The requester lowers ``reg_req``.
+4. The block lowers ``reg_ack``. A new request may start in the next cycle.
+
+Each request is carried to the core domain through two-flop synchronizers
+and executed there exactly once. A request takes about 4 ``reg_clk`` cycles.
+
+9.2 Registers
+-------------
+
+Addresses are word addresses. An unmapped address reads zero and ignores
+writes. The registers are listed below.
+
+=======  ==================  ====  ============  ==========================================
+Addr     Name                Type  Reset         Content
+=======  ==================  ====  ============  ==========================================
+0x00     ID                  RO    0x484C5343    block identifier
+0x01     STATUS              RO    0x00000003    [0] fence A, [1] fence B, [2] fault_fatal,
+                                                 [3] fault_late, [4] fault_crc, [5] fault_owed,
+                                                 [6] log full
+0x02     CONTROL             WO    --            write 1 to act, reads zero: [0] RELEASE_A,
+                                                 [1] RELEASE_B, [2] FENCE_A, [3] FENCE_B,
+                                                 [4] CLEAR_FAULTS, [5] CLEAR_COUNTERS,
+                                                 [6] CLEAR_LOG
+0x03     WINDOW              RW    0x00000010    [7:0] alignment window in cycles
+0x04     LATE_THRESHOLD      RW    0x00000000    [15:0] late events that fence a plane, 0 off
+0x05     CRC_THRESHOLD       RW    0x00000000    [15:0] CRC errors that fence a plane, 0 off
+0x08     LATE_A              RO    0             late events, plane A missing
+0x09     LATE_B              RO    0             late events, plane B missing
+0x0A     CRC_A               RO    0             CRC errors of plane A
+0x0B     CRC_B               RO    0             CRC errors of plane B
+0x0C     STALE_A             RO    0             stale plane A copies
+0x0D     STALE_B             RO    0             stale plane B copies
+0x0E     LOST_A              RO    0             owed plane A records retired as lost
+0x0F     LOST_B              RO    0             owed plane B records retired as lost
+0x10     DIVERGENCE          RO    0             divergences
+0x11     FENCED_A            RO    0             plane A copies discarded under a fence
+0x12     FENCED_B            RO    0             plane B copies discarded under a fence
+0x13     LOG_DROP            RO    0             mismatch records dropped
+0x14     TIMESTAMP           RO    0             core cycles since the core reset, low 32 bits
+0x18     LOG_COUNT           RO    0             [6:0] records in the log
+0x19     LOG_INDEX           RW    0             [5:0] record shown in the read window
+0x20-2F  LOG_WINDOW0-15      RO    0             record bits [32k+31:32k] of the shown record
+=======  ==================  ====  ============  ==========================================
+
+A write of ``LOG_INDEX`` loads the read window from the log before the write
+is acknowledged. ``CONTROL.CLEAR_COUNTERS`` clears the counters from 0x08 to
+0x13, not the timestamp.
+
+The owed-list overflow event fences only its plane; the STATUS and fault bits
+are set as section 7 gives.
+
+10. Contention
+==============
+
+Where two requests meet on one resource, the outcome is fixed as follows.
+
+=============================================  ===========================================
+Requests                                       Outcome
+=============================================  ===========================================
+Log writer and a ``LOG_INDEX`` load,           the log write goes first; the load reads
+same cycle, same SRAM                          in the next free cycle, so a record written
+                                               in that cycle is seen complete
+Partner read and a lone send on one store      one output per cycle at S1 (section 5.6):
+                                               the lone send goes first unless the head is
+                                               the due tag's partner
+Vote and lone send at the egress               they cannot meet: S1 decides the order
+Plane A and plane B heads, different tags,     plane A first, plane B waits one cycle
+both producing an output
+A ``WINDOW`` write while copies are held       held copies keep their deadlines
+Partner arrival and expiry of the same tag     the partner wins (R12)
+Fence and a copy at S1 in the same cycle       the fence as seen by S1 in that cycle rules
+Two slices with a record for the log           lowest channel first
+Threshold reached and release in one cycle     the fence wins
+=============================================  ===========================================
+
+11. Resets
+==========
+
+Each reset is an active-low input that is taken through a two-flop
+synchronizer without an asynchronous clear in its own clock domain, so both
+its assertion and its release act on a clock edge. All other registers have a
+synchronous reset or none. A reset acts from the third rising edge of its
+clock after the input falls, and ends at the third rising edge after the
+input rises.
+
+=============  =====================  ==========================================================
+Reset          Minimum low time       Effect
+=============  =====================  ==========================================================
+core_rst_n     8 core_clk cycles      all core-domain state: skids, pipeline, tag state, owed
+                                      lists, counters, fences (both set), faults, settings,
+                                      log count, core side of the register handshake
+reg_rst_n      4 reg_clk cycles       reg side of the register handshake
+=============  =====================  ==========================================================
+
+While the core domain is in reset, ``plane_a_ready`` and ``plane_b_ready`` are
+low, ``voted_valid`` is low, and no register request is executed. The core
+side leaves reset closed: it executes no request until it has seen
+``reg_req`` low. A request that was pending when the core reset began is
+completed without effect: the block raises ``reg_ack`` with ``reg_rdata`` =
+0xFFFFFFFF once the core reset has ended, and the requester then ends the
+handshake as usual.
+
+While the register side is in reset, ``reg_ack`` is low and no request is
+accepted. A request that was being carried when ``reg_rst_n`` fell is either
+executed whole or not at all, because the address and data registers are not
+reset and the core side acts only on a synchronized request. After the reset
+the register side accepts a new request only once the core side's
+acknowledge is low.
+
+Both resets may be asserted together or alone in any cycle. The SRAM
+contents are not cleared and need no clearing, because tag state and log
+count are reset.
+
+12. Test
+========
+
+``scan_enable`` selects the scan path of every scan flop. ``scan_mode`` is
+held at 1 in the test modes and 0 in functional mode. The ``shift`` mode runs
+both clocks at 10 ns with ``scan_enable`` high. Clock gates are transparent
+while ``scan_enable`` is high.
