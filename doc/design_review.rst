@@ -1,0 +1,195 @@
+.. ===========================================================================
+.. design_review.rst : design review findings and their fixes
+.. ===========================================================================
+
+==================================
+Hollowware-LSC design review
+==================================
+
+1. Scope
+========
+
+The implementation plan was reviewed before any design work against the
+statement of work alone, by working concrete cases through it: ordinary
+operation (O), limits, errors and mode changes (E), and the budgets (B). A
+second reading of the plan added the cases R2-1 to R2-6. Each finding below
+gives the failing case, its severity, the fix and the test or run that covers
+it. Bench cases are named after their finding in the self-checking testbench
+(``tb/hollowware_tb.sv``). No requirement was eased.
+
+2. Findings
+===========
+
+The findings and their fixes are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - A CRC-bad copy with a flipped tag bit becomes the first copy of
+       another tag and later pairs with a new transaction: both planes are
+       fenced.
+     - Serious
+     - CRC checked at the skid entry and stored with the entry. A CRC-bad
+       copy never touches the tag state (R4) and its partner leaves alone at
+       the end of the window.
+     - bench case O1
+   * - O2
+     - The window counts while the block's own back-pressure holds the late
+       plane, so on-time copies become late and a healthy plane is fenced.
+     - Serious
+     - One time base per plane, stopped while the block holds that plane
+       back (interface specification, section 6).
+     - bench case O2, pipeline model
+   * - O3
+     - The window timer and an arriving partner both take a tag, giving two
+       responses and a false late event.
+     - Serious
+     - Expiry is a third input of the single S1 update and the partner wins
+       the tie (R12).
+     - bench case O3, pipeline model
+   * - O4
+     - The east edge register has no room for the flit in flight when
+       ``voted_ready`` falls, so a flit is lost or repeated.
+     - Serious
+     - Each east stage is a two-entry buffer with no added cycle when empty.
+     - bench case O4
+   * - O5
+     - A stale copy meets a new copy of its tag in the same cycle and the
+       direct compare fences both planes.
+     - Serious
+     - The owed check comes before the same-cycle compare (R6, R7).
+     - bench case O5
+   * - E1
+     - As O2, with window 16, plane B four cycles behind and ``voted_ready``
+       low for 30 cycles.
+     - Serious
+     - As O2.
+     - bench case E1
+   * - E2
+     - As O3 at the window's last cycle. Window 0 was undefined.
+     - Serious
+     - As O3. Window 0 sends a copy alone at once unless its partner is at
+       S1 in the same cycle (section 6).
+     - bench case E2, window run
+   * - E3
+     - A lost copy leaves the owed flag set for good, so the tag is never
+       voted again.
+     - Serious
+     - The owed record keeps a 16-bit signature. A copy of the owed plane at
+       that tag with another signature retires the record as lost and is
+       held as a new, suspect copy (R6, R9).
+     - bench case E3, message model
+   * - E4
+     - A core reset alone, or a fence release, pairs stale copies with new
+       transactions.
+     - Serious
+     - The block leaves core reset with both planes fenced. Software
+       releases the fences with the planes idle, and the outcome of a
+       release with copies in flight is specified (section 7).
+     - bench case E4, reset run
+   * - E5
+     - The fence acts only at ingress, so held copies still leave alone
+       after a fatal fault.
+     - Serious
+     - The fence is an input of the S1 update. Held copies of a fenced plane
+       are discarded and the other plane's leave at once (R3, R5, R11).
+     - bench case E5
+   * - B1
+     - The four-entry skid has no margin for an added register stage.
+     - Serious
+     - No register stage is ever added on a west link, and ready counts the
+       entry that leaves in the same cycle (plan, section 7.3).
+     - bench case B1, pipeline model
+   * - B2
+     - A single row of six SRAMs does not fit and starves the routing across
+       it.
+     - Serious
+     - Two mirrored groups of three, pin edges facing channels of cell rows,
+       and a track count per macro column under 70%.
+     - floorplan report of the slice
+   * - B3
+     - A 50/50 slice port budget leaves too little for the CRC at the skid
+       entry.
+     - Serious
+     - The slice's plane inputs get 20% of the period outside.
+     - slice placement timing
+   * - B4
+     - The slice area rests on 0.1 um2 a cell, so the outline would start at
+       59%.
+     - Serious
+     - The outline is derived from the first synthesis (plan, section 9).
+     - first synthesis count
+   * - B5
+     - Only the edge columns are delayed, so north-band and south-band port
+       registers break the skew limit.
+     - Serious
+     - Every top register that faces a slice pin or a block port sits on the
+       delayed branch.
+     - top clock tree run (not yet run)
+   * - R2-1
+     - A second lone send on one tag overwrites the single owed record, so a
+       slow plane can fence both.
+     - Serious
+     - Each plane keeps an ordered owed list of four records, matched oldest
+       first by tag. A full list fences that plane (R6, R13).
+     - bench case R2-1
+   * - R2-2
+     - Identical repeated responses after one CRC error keep a healthy
+       plane's copies dropped as stale.
+     - Serious
+     - A CRC-bad copy adds a credit to its plane. A lone send that finds a
+       credit makes no owed record, because the missing copy is taken to be
+       the CRC-bad one (R4, R13).
+     - bench case R2-2
+   * - R2-3
+     - A late copy with different data after a lone send leaves as a second
+       response.
+     - Serious
+     - A copy that disagrees with an owed record is held as suspect and is
+       never sent alone unless a CRC credit explains the loss. At the end of
+       its window it raises a divergence (R14).
+     - bench case R2-3
+   * - R2-4
+     - A core reset during a register write executes the write again after
+       the reset.
+     - Serious
+     - The core side leaves reset closed until it has seen the request low,
+       and a pending request is completed without effect with read data
+       0xFFFFFFFF (section 11).
+     - bench case R2-4, reset run
+   * - R2-5
+     - An asynchronous reset assertion into synchronous-reset flops can tear
+       a register write.
+     - Serious
+     - Both resets are synchronized on assertion and release, and the
+       address and data registers are not reset, so a write happens whole or
+       not at all (section 11).
+     - bench case R2-5, reset run
+   * - R2-6
+     - The window restarts before a held-back plane can deliver, giving
+       false late events.
+     - Serious
+     - The time base stays stopped up to the third cycle after the port's
+       ready returns (section 6).
+     - bench case R2-6, pipeline model
+
+3. Known limits
+===============
+
+The rules leave the double-fault cases below, which are accepted because
+each needs two independent faults of the planes.
+
+* A copy lost without a CRC error on plane B, followed by identical
+  responses on the same tag: each later plane B copy matches the owed record
+  and is dropped as stale, plane A's copy leaves alone and counts a late
+  event, until the late threshold fences plane B.
+* A copy lost without a CRC error, followed by a new copy of the same tag
+  whose partner then arrives after the window: the new copy is suspect and
+  raises a divergence.

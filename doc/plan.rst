@@ -1,0 +1,239 @@
+.. ===========================================================================
+.. plan.rst : implementation specification of Hollowware-LSC
+.. ===========================================================================
+
+=====================================================
+Hollowware-LSC implementation specification
+=====================================================
+
+1. Design
+=========
+
+Hollowware-LSC is the dual-plane response comparator in front of one of the
+two shared memory subsystems of the SoC. Every safety-relevant response
+arrives twice, once over NoC plane A and once over plane B, on each of four
+target channels. The block checks both copies and passes one response per
+transaction. Its ports, registers and rules are given in the Hollowware-LSC
+interface specification. This document gives the implementation: hierarchy,
+clocking, pipeline, floorplan, power grid, budgets and the derivation of the
+main sizes.
+
+The block is built in ASAP7 as two levels. The channel slice
+(``channel_slice``) is hardened once and placed four times (``u_slice0`` to
+``u_slice3``). The top (``hollowware``) holds the edge registers, the fence
+state machine, the counters, the mismatch log and the register port.
+
+The main targets are listed below.
+
+=================================  ==========================================
+Target                             Value
+=================================  ==========================================
+Core clock                         1.06 GHz (943 ps) at SS, 0.63 V, 100 C, 5% OCV
+Register-port clock                100 MHz, asynchronous to the core clock
+Modes                              func, shift (both clocks at 10 ns)
+Uncertainty                        30 ps setup, 8 ps hold
+Throughput                         one voted flit per cycle per channel, 542.95 Gb/s
+Latency                            7 cycles west pin to east pin (limit 9)
+Routing layers                     slice M1 to M6, top M1 to M7, M8 and M9 power
+SLVT share                         at most 35% of cells at each level
+Static IR drop                     1.0% slice, 2.0% top, 3% in total
+Slice utilization                  53% at the start of placement
+Channels between slices            at most 12 um
+Outline                            height 1.2 times the width
+=================================  ==========================================
+
+2. Hierarchy
+============
+
+The units of each level are listed below.
+
+=====================  ====================================================
+Unit                   Content
+=====================  ====================================================
+Ingress (two a slice)  four-entry skid, fence gate, CRC-32 check at entry
+Scoreboard             per-tag state, owed lists, CRC credits, S1 update
+Skid stores            three ``sram_64x64_1r1w`` per plane, 192 bits a tag
+Window timer           per-plane time bases, deadlines, due selection
+Vote                   partner CRC, 176-bit compare, outcome
+Egress                 credit-counted buffer and slice output register
+Event and log port     event pulses, one-record log buffer, 64-bit beats
+West and east stages   top edge registers, east two-entry buffers
+Fence control          fence state machine and broadcast registers
+Counters               32-bit saturating event counters, timestamp
+Mismatch log           record assembly, two ``sram_64x256_1rw``
+Register port          reg_clk side, core side, four-phase handshake
+=====================  ====================================================
+
+SRAMs, clock gates, synchronizers and reset synchronizers sit behind the
+wrappers ``sram_64x64_1r1w``, ``sram_64x256_1rw``, ``clock_gate``,
+``sync_2ff`` and ``reset_sync``.
+
+3. Clocking and resets
+======================
+
+``core_clk`` enters at the south edge. Its tree is built at the top from the
+south pin to the four slice clock pins, the west and east edge columns, the
+north band and the south band. Every top register that faces a slice pin or a
+block port is placed on a branch that is delayed by the slice's internal
+insertion delay, so paths between the levels see little skew and the port
+registers stay within 5% of the period of their mean arrival. Registers on no
+such path may sit on an earlier branch. SRAM clock pins are taken off the
+macro tree and joined to the register tree after clock tree synthesis, with
+the offset that their hold time (50 ps typical, derated) and read path need.
+
+``reg_clk`` has its own small tree in the south band. The two clocks are
+asynchronous. The only crossings are the register handshake (request and
+acknowledge through two-flop synchronizers, address, data and read data held
+stable across them) and the two reset inputs. Each crossing has a
+``set_max_delay -ignore_clock_latency`` of one period of the receiving clock
+and no hold check, so the held data arrives before its qualifier.
+
+Both resets are taken through two-flop synchronizers without an asynchronous
+clear, so that assertion and release act on a clock edge. An asynchronous
+assertion into flops with a synchronous reset would reach them at different
+times and could tear a register write. No ASAP7 scan flop has an
+asynchronous reset, so no flop of the design has one.
+
+4. Pipeline
+===========
+
+The pipeline of an aligned pair is given in the interface specification,
+section 5.1. The later copy is on the west pins in cycle 0 and the voted flit
+is on the east pins in cycle 7, against a limit of 9. The two spare cycles are
+kept for repeater stages after the skid, should placement show a need. No
+stage may ever be added on a west link, because the four-entry skid is
+exactly deep enough for the three register stages between the ready decision
+and the skid (section 7.3).
+
+5. Floorplan
+============
+
+5.1 Top
+-------
+
+The data flow runs west to east, so the four slices are stacked north to
+south as wide bands. Each spans the block between a west column of edge
+registers and an east column of edge registers. The south band holds the
+register port, the two log SRAMs, the counters and the fence state machine.
+The north band holds the fault and fence output registers. The channels
+between slices carry the fence broadcast, the events and the log ports, and
+above the slices the top routes only on M7.
+
+Revision B removes a north strip of 8% of the block height. In revision A no
+west, east or south pin, no slice and no macro lies in that strip, and a
+placement blockage keeps top cells out of it. Revision B then moves only the
+north pins, with their order and x positions kept, and redoes the top's
+placement and routing with the slices unchanged.
+
+5.2 Slice
+---------
+
+Each slice is a band about 199 um wide and 41 um tall (estimate, recomputed
+from the first synthesis in section 9). Plane A and B inputs enter on the
+west edge on M4 and M6, in front of the skids. The voted outputs leave on the
+east edge. The six SRAMs (8.36 um by 28 um, all pins on the left edge) form
+two groups of three, one store per plane, mirrored so that every pin edge
+faces a channel of cell rows at least 8 um wide, with the vote logic between
+the groups.
+
+5.3 Routing across the macro columns
+------------------------------------
+
+A single row of six SRAMs with 8 um gaps would be 90 um wide and would carry
+about 780 crossing signals over about 800 usable horizontal tracks. The two
+groups of three halve the signals that cross each column. The count of
+horizontal tracks across every macro column (M6 over the macros, M4 and M6 in
+the cell rows) against the signals that cross it is kept under 70%; the flow
+writes it to the floorplan report.
+
+6. Power grid
+=============
+
+Each slice has M1 and M2 rails and M5 and M6 straps, with its supply pins on
+M6. The top adds M7 straps where they join M8 to the slices and over top
+logic, M8 and M9 straps, and supply pins on M9. Static drop is shared out as
+1.0% for a slice and 2.0% for the top, so that the sum stays within the
+specification's 3% per rail. SRAM power is taken as 1.5 mW per
+``fakeregfile_64x64`` and 3 mW per ``fakeram7_64x256`` (estimates). Six
+register files per slice give 9 mW a slice and 36 mW for the four slices, and
+the log adds 6 mW.
+
+7. Timing budgets
+=================
+
+7.1 Block ports
+---------------
+
+The port budgets below follow from the 943 ps period and the outside delays
+of the specification. The inside budget after uncertainty is the period less
+the outside delay and the 30 ps setup uncertainty.
+
+=================================  ========  ==========  =================
+Port group                         Outside   Inside      After uncertainty
+=================================  ========  ==========  =================
+``plane_*`` and ``plane_*_ready``  425 ps    518 ps      488 ps
+``voted_*``                        380 ps    563 ps      533 ps
+``fault_*``, ``fence_*``           515 ps    428 ps      398 ps
+``reg_*`` (10 ns)                  5 ns      5 ns        4.97 ns
+=================================  ========  ==========  =================
+
+7.2 Slice ports
+---------------
+
+The slice's port budgets are the project's own. The top drives the slice's
+plane inputs from its west register about 12 um away, which takes roughly
+100 ps, so those inputs get 20% of the period (189 ps) outside. The slice
+keeps 754 ps for the CRC-32 at the skid entry, whose eight XOR levels, 32-bit
+reduction and fan-out buffers take about 480 ps with derate. The slice's
+outputs to the east stage are budgeted alike. The other slice ports face top
+registers in the south band or the channels and get 30% of the period
+outside.
+
+7.3 Skid depth
+--------------
+
+The slice's ready register, the top's west ready register and the top's west
+data register lie between a ready decision and the skid. A decision taken in
+cycle t can therefore be followed by the flit already in the top's west
+register, the flits transferred at the pins in cycles t and t+1, and the one
+that the decision itself permits, so four entries are exactly enough when the
+rule counts the entry that leaves in the same cycle. One added register on
+either path would need six entries.
+
+7.4 Fence latency
+-----------------
+
+A divergence leaves the slice's S3 stage as a registered event. The fence
+state machine registers the fence, one broadcast register stage drives the
+slice pins, and the slice uses the fence inputs directly at the skid entry
+and at S1. The fence therefore acts within 3 cycles of the event that caused
+it, against the specification's 4.
+
+7.5 Critical cones
+------------------
+
+The SRAM read into the partner CRC (218 ps read, derated 10%, then a 144-bit
+CRC and the first half of the 176-bit compare) and the two-plane scoreboard
+update at S1 fit the period only with LVT cells, since an RVT XOR2 at the
+slow corner takes 60 to 72 ps. The SLVT share is not at risk from these
+cones.
+
+8. Verification
+===============
+
+The interface specification, a Python reference model (``model/``) and two
+Murphi models of the copy protocol (``model/murphi/``, described in the
+Hollowware-LSC protocol models document) came before the scoreboard RTL. The
+self-checking testbench of the top (``tb/hollowware_tb.sv``) is written from
+the interface specification and checks the design against the reference
+model's expected outcomes. Its workload run prints ``FIGURE payload_gbps``,
+the voted payload over the steady window at the period that it is given.
+
+9. Size
+=======
+
+The statement of work estimates about 25,000 cells and six SRAMs per slice
+and about 14,000 cells and two SRAMs at the top. The tag count per channel
+(``TAGS``, 48 to 64) moves the size most. The first synthesis count and the
+chosen ``TAGS`` are recorded in the runs table (``runs/``) and in this
+section once measured.

@@ -1,0 +1,774 @@
+#!/usr/bin/env python3
+# ============================================================================
+# make_cases.py : directed case scripts for the top-level testbench
+# ============================================================================
+
+import argparse
+import copy
+import os
+import random
+import sys
+
+from hollowware_model import (
+    AmbiguousCase, Block, make_flit, flip_bit, tag_of,
+    PLANE_A, PLANE_B, CYCLES_PER_ACCESS, COUNTER_ADDRESSES,
+    REG_ID, REG_STATUS, REG_CONTROL, REG_WINDOW, REG_LATE_THRESHOLD,
+    REG_CRC_THRESHOLD, REG_LATE_A, REG_LATE_B, REG_CRC_A, REG_CRC_B,
+    REG_STALE_A, REG_STALE_B, REG_LOST_A, REG_LOST_B, REG_DIVERGENCE,
+    REG_FENCED_A, REG_FENCED_B, REG_LOG_DROP, REG_TIMESTAMP,
+    REG_LOG_COUNT, REG_LOG_INDEX, REG_LOG_WINDOW,
+    CONTROL_RELEASE_A, CONTROL_RELEASE_B, CONTROL_FENCE_A, CONTROL_FENCE_B,
+    CONTROL_CLEAR_FAULTS, CONTROL_CLEAR_COUNTERS, CONTROL_CLEAR_LOG,
+)
+
+A = PLANE_A
+B = PLANE_B
+RELEASE_BOTH = CONTROL_RELEASE_A | CONTROL_RELEASE_B
+
+# ============================================================================
+# Script records
+# ============================================================================
+#
+# One record a line, 232 bits: op [231:224], a [223:208], b [207:192],
+# c [191:176], payload [175:0]. The testbench decodes the same layout.
+
+OP_END        = 0x00
+OP_CASE       = 0x01
+OP_RESET      = 0x02
+OP_WRITE      = 0x03
+OP_READ       = 0x04
+OP_SEND       = 0x05
+OP_RUN        = 0x06
+OP_VOTED      = 0x07
+OP_PINS       = 0x08
+OP_STALL      = 0x09
+OP_READ_RANGE = 0x0A
+
+RESET_CORE = 1
+RESET_REG  = 2
+RESET_BOTH = 3
+
+RUN_READY_HIGH = 1
+
+# Bits of log words 11 and 12 that hold no timestamp
+LOG_WORD_MASKS = {11: 0x000000FF, 12: 0xFFFFFF00}
+
+
+def record(op, a=0, b=0, c=0, payload=0):
+    value = (op << 224) | ((a & 0xFFFF) << 208) | ((b & 0xFFFF) << 192)
+    value |= ((c & 0xFFFF) << 176) | (payload & ((1 << 176) - 1))
+    return "%058x" % value
+
+
+class Script:
+
+    def __init__(self, name, seed):
+        self.name = name
+        self.random = random.Random(seed)
+        self.block = Block()
+        self.lines = []
+        self.sends = []
+        self.stalls = []
+        self.unchecked = set()
+        self.cases = 0
+
+    # ------------------------------------------------------------------------
+    # Flits
+    # ------------------------------------------------------------------------
+
+    def flit(self, tag):
+        data = self.random.getrandbits(128)
+        header = (self.random.getrandbits(16) & ~0x3F) | tag
+        return make_flit(data, header)
+
+    def variant(self, flit):
+        """Same tag, different data, good CRC"""
+        data = (flit & ((1 << 128) - 1)) ^ (1 << self.random.randrange(128))
+        return make_flit(data, (flit >> 128) & 0xFFFF)
+
+    def bad(self, flit, bit=None):
+        if bit is None:
+            bit = self.random.randrange(128)
+        return flip_bit(flit, bit)
+
+    # ------------------------------------------------------------------------
+    # Operations
+    # ------------------------------------------------------------------------
+
+    def case(self, name):
+        assert len(name) <= 24, name
+        text = int.from_bytes(name.encode().rjust(24, b"\0"), "big")
+        self.lines.append(record(OP_CASE, a=self.cases, payload=text & ((1 << 176) - 1),
+                                 c=text >> 176))
+        self.cases += 1
+        self.unchecked = set()
+
+    def reset(self, which=RESET_BOTH):
+        self.block.reset()
+        self.lines.append(record(OP_RESET, a=which))
+
+    def emit_outputs(self, outputs):
+        for channel, flits in enumerate(outputs):
+            for flit in flits:
+                self.lines.append(record(OP_VOTED, b=channel, payload=flit))
+
+    def access(self, action):
+        outputs = self.block.idle(CYCLES_PER_ACCESS // 2)
+        value = action()
+        later = self.block.idle(CYCLES_PER_ACCESS - CYCLES_PER_ACCESS // 2)
+        for channel in range(4):
+            outputs[channel].extend(later[channel])
+        self.emit_outputs(outputs)
+        return value
+
+    def write(self, address, value):
+        self.access(lambda: self.block.write(address, value))
+        self.lines.append(record(OP_WRITE, b=address, payload=value & 0xFFFFFFFF))
+
+    def read(self, address, mask=0xFFFFFFFF):
+        value = self.access(lambda: self.block.read(address))
+        self.lines.append(record(OP_READ, b=address, payload=(value & mask) | (mask << 32)))
+        return value
+
+    def read_range(self, address, low, high):
+        self.access(lambda: None)
+        self.lines.append(record(OP_READ_RANGE, b=address, payload=low | (high << 32)))
+
+    def send(self, cycle, channel, plane, flit):
+        self.sends.append((cycle, channel, plane, flit))
+
+    def pair(self, cycle, channel, flit, lag_b=0):
+        """Both copies, plane B lag_b cycles after plane A (negative: before)"""
+        self.send(cycle + max(0, -lag_b), channel, A, flit)
+        self.send(cycle + max(0, lag_b), channel, B, flit)
+
+    def stall(self, start, length, channels=0xF):
+        self.stalls.append((start, length, channels))
+
+    def run(self, cycles, flags=0, unchecked=()):
+        if self.stalls:
+            reference = copy.deepcopy(self.block)
+            expected = reference.run(self.sends, cycles)
+        outputs = self.block.run(self.sends, cycles, self.stalls)
+        if self.stalls and (outputs != expected or reference.counters != self.block.counters):
+            raise AmbiguousCase("back-pressure changes the outcome")
+        self.unchecked |= set(unchecked)
+        self.emit_outputs(outputs)
+        for cycle, channel, plane, flit in self.sends:
+            self.lines.append(record(OP_SEND, a=cycle, b=channel, c=plane, payload=flit))
+        for start, length, channels in self.stalls:
+            self.lines.append(record(OP_STALL, a=start, b=length, c=channels))
+        self.lines.append(record(OP_RUN, a=cycles, c=flags))
+        self.sends = []
+        self.stalls = []
+        return outputs
+
+    def pins(self):
+        block = self.block
+        value = int(block.fence[0]) | (int(block.fence[1]) << 1)
+        value |= int(block.faults["fatal"]) << 2
+        value |= int(block.faults["late"]) << 3
+        value |= int(block.faults["crc"]) << 4
+        value |= int(block.faults["owed"]) << 5
+        self.lines.append(record(OP_PINS, payload=value | (0x3F << 8)))
+
+    def counters(self):
+        self.pins()
+        skipped = set(self.unchecked) | set(self.block.unchecked)
+        masked = set()
+        for name, plane in skipped:
+            if name == "late":
+                masked.add(REG_LATE_A + plane)
+            elif name == "fenced":
+                masked.add(REG_FENCED_A + plane)
+            elif name == "log":
+                masked.add(REG_LOG_DROP)
+        log_known = ("log", None) not in skipped
+        for address in COUNTER_ADDRESSES:
+            self.read(address, 0 if address in masked else 0xFFFFFFFF)
+        self.read(REG_STATUS, 0xFFFFFFFF if log_known else 0x3F)
+        self.read(REG_LOG_COUNT, 0xFFFFFFFF if log_known else 0)
+        self.block.unchecked = set()
+
+    def setup(self, window=16, late_threshold=0, crc_threshold=0):
+        self.reset()
+        if window != 16:
+            self.write(REG_WINDOW, window)
+        if late_threshold:
+            self.write(REG_LATE_THRESHOLD, late_threshold)
+        if crc_threshold:
+            self.write(REG_CRC_THRESHOLD, crc_threshold)
+        self.write(REG_CONTROL, RELEASE_BOTH)
+
+    def log_record(self, index, words=range(16)):
+        self.write(REG_LOG_INDEX, index)
+        for word in words:
+            self.read(REG_LOG_WINDOW + word, LOG_WORD_MASKS.get(word, 0xFFFFFFFF))
+
+    def save(self, folder):
+        path = os.path.join(folder, self.name + ".hex")
+        with open(path, "w") as handle:
+            handle.write("// %s.hex : generated by model/make_cases.py, do not edit\n" % self.name)
+            for line in self.lines + [record(OP_END)]:
+                handle.write(line + "\n")
+        return path
+
+
+# ============================================================================
+# Rules of section 5
+# ============================================================================
+
+def rules(script):
+    s = script
+
+    s.case("R7_R8_R9_voted")
+    s.setup()
+    for k in range(8):
+        s.pair(k, 0, s.flit(k))
+        s.pair(k, 1, s.flit(k), lag_b=3)
+        s.pair(k, 2, s.flit(k), lag_b=-5)
+        s.pair(2 * k, 3, s.flit(60 + k), lag_b=1)
+    s.run(60)
+    s.counters()
+
+    s.case("R1_fenced_at_entry")
+    s.reset()
+    for k in range(3):
+        s.send(k, 0, A, s.flit(k))
+    s.send(4, 0, B, s.flit(9))
+    s.send(6, 0, B, s.flit(10))
+    s.send(2, 3, A, s.flit(11))
+    s.run(30)
+    s.write(REG_CONTROL, RELEASE_BOTH)
+    for k in range(4):
+        s.pair(k, 0, s.flit(k), lag_b=2)
+    s.run(40)
+    s.counters()
+
+    s.case("R4_R13_crc_credit")
+    s.setup(window=8)
+    first = s.flit(1)
+    s.send(0, 0, A, first)
+    s.send(1, 0, B, s.bad(first))
+    s.pair(30, 0, s.flit(2), lag_b=1)
+    saturating = [s.flit(tag) for tag in (3, 4, 5, 6)]
+    for k, flit in enumerate(saturating):
+        s.send(60 + k, 0, A, flit)
+        s.send(61 + k, 0, B, s.bad(flit, 129 + k))
+    s.run(110)
+    s.pair(0, 0, s.flit(6), lag_b=2)
+    s.run(40)
+    s.counters()
+
+    s.case("R5_R15_partner_fenced")
+    s.setup(window=6)
+    missing = s.flit(20)
+    s.send(0, 1, A, missing)
+    s.send(20, 1, B, s.bad(s.flit(21)))
+    s.run(40)
+    s.write(REG_CONTROL, CONTROL_FENCE_B)
+    for k in range(4):
+        s.pair(k, 1, s.flit(10 + k), lag_b=3)
+    s.run(40)
+    s.write(REG_CONTROL, CONTROL_RELEASE_B)
+    s.send(0, 1, B, missing)
+    s.send(4, 1, A, s.flit(22))
+    s.pair(30, 1, s.flit(23))
+    s.run(70)
+    s.counters()
+
+    s.case("R6_owed_stale_lost")
+    s.setup(window=4)
+    stale = s.flit(7)
+    s.send(0, 2, A, stale)
+    s.send(9, 2, B, stale)
+    s.send(20, 2, A, s.flit(8))
+    s.pair(40, 2, s.flit(8), lag_b=2)
+    s.pair(60, 2, s.flit(8), lag_b=-2)
+    s.run(90)
+    s.counters()
+
+    s.case("R8_divergence_log")
+    s.setup()
+    copy_a = s.flit(33)
+    s.pair(0, 1, s.flit(32))
+    s.send(2, 3, A, copy_a)
+    s.send(4, 3, B, s.variant(copy_a))
+    s.run(40)
+    s.pins()
+    s.read(REG_LOG_COUNT)
+    s.log_record(0)
+    s.write(REG_CONTROL, RELEASE_BOTH)
+    s.read(REG_STATUS)
+    s.write(REG_CONTROL, CONTROL_CLEAR_FAULTS)
+    s.read(REG_STATUS)
+    s.write(REG_CONTROL, RELEASE_BOTH)
+    s.pair(0, 3, s.flit(33), lag_b=2)
+    s.run(30)
+    s.counters()
+
+    s.case("R7_divergence_four")
+    s.setup()
+    for channel in range(4):
+        copy_a = s.flit(40 + channel)
+        s.send(5, channel, A, copy_a)
+        s.send(5, channel, B, s.variant(copy_a))
+    s.run(60)
+    s.counters()
+    for index in range(4):
+        s.log_record(index, words=(0, 6, 11))
+
+    s.case("R10_repeated_copy")
+    s.setup()
+    held = s.flit(40)
+    s.send(0, 1, A, held)
+    s.send(3, 1, A, s.variant(held))
+    s.send(8, 1, B, held)
+    s.run(40)
+    s.counters()
+
+    s.case("R13_owed_overflow")
+    s.setup(window=4)
+    for k in range(5):
+        s.send(3 * k, 0, A, s.flit(50 + k))
+    s.run(50)
+    s.counters()
+    s.write(REG_CONTROL, CONTROL_CLEAR_FAULTS | CONTROL_RELEASE_B)
+    s.pair(0, 0, s.flit(50), lag_b=1)
+    s.run(30)
+    s.counters()
+
+    s.case("R14_suspect_credit")
+    s.setup(window=4)
+    s.send(0, 2, A, s.flit(9))
+    s.run(30)
+    s.send(0, 2, B, s.bad(s.flit(11)))
+    s.send(3, 2, B, s.flit(9))
+    s.run(40, unchecked=[("late", A)])
+    s.counters()
+
+    s.case("CRC_four_in_one_cycle")
+    s.setup()
+    for channel in range(4):
+        flit = s.flit(channel)
+        s.send(3, channel, A, s.bad(flit, 130 + channel))
+        s.send(3, channel, B, flit)
+    s.run(40)
+    s.counters()
+
+
+def thresholds(script):
+    s = script
+
+    s.case("late_threshold_fence")
+    s.setup(window=4, late_threshold=2)
+    s.send(0, 0, A, s.flit(1))
+    s.send(20, 3, A, s.flit(2))
+    s.run(50)
+    s.counters()
+    s.write(REG_CONTROL, CONTROL_RELEASE_B)
+    s.read(REG_STATUS)
+    s.write(REG_CONTROL, CONTROL_CLEAR_COUNTERS)
+    s.write(REG_CONTROL, CONTROL_RELEASE_B)
+    s.write(REG_CONTROL, CONTROL_CLEAR_FAULTS)
+    s.pair(0, 0, s.flit(1), lag_b=1)
+    s.run(30)
+    s.counters()
+
+    s.case("crc_threshold_fence")
+    s.setup(crc_threshold=1)
+    flit = s.flit(5)
+    s.send(0, 2, A, s.bad(flit))
+    s.send(1, 2, B, flit)
+    s.run(50)
+    s.counters()
+    s.write(REG_CONTROL, CONTROL_RELEASE_A)
+    s.read(REG_STATUS)
+    s.write(REG_CRC_THRESHOLD, 5)
+    s.write(REG_CONTROL, CONTROL_RELEASE_A | CONTROL_CLEAR_FAULTS)
+    s.pair(0, 2, s.flit(6), lag_b=1)
+    s.run(30)
+    s.counters()
+
+    s.case("fence_write_release")
+    s.setup()
+    s.write(REG_CONTROL, CONTROL_FENCE_A)
+    s.pins()
+    s.write(REG_CONTROL, CONTROL_FENCE_B | CONTROL_RELEASE_A)
+    s.pins()
+    s.write(REG_CONTROL, CONTROL_CLEAR_FAULTS)
+    s.pins()
+    s.write(REG_CONTROL, CONTROL_RELEASE_B)
+    s.pair(0, 1, s.flit(3), lag_b=1)
+    s.run(30)
+    s.counters()
+
+
+# ============================================================================
+# Alignment window of section 6
+# ============================================================================
+
+def window(script):
+    s = script
+
+    for width in (0, 1, 2, 16, 255):
+        s.case("window_%d_edges" % width)
+        s.setup(window=width)
+        gap = width + 30
+        for channel, lag_sign in ((0, 1), (1, -1)):
+            s.pair(0, channel, s.flit(1), lag_b=lag_sign * width)
+            s.pair(gap, channel, s.flit(2), lag_b=lag_sign * (width + 1))
+        s.run(2 * gap + 40)
+        s.counters()
+
+    s.case("E2_window_0_stream")
+    s.setup(window=0)
+    for k in range(16):
+        s.pair(k, 0, s.flit(k))
+        s.pair(k, 1, s.flit(k), lag_b=1)
+    s.run(60)
+    s.counters()
+
+    s.case("E2_window_1_stream")
+    s.setup(window=1)
+    for k in range(24):
+        s.pair(k, 0, s.flit(k), lag_b=1)
+        s.pair(k, 3, s.flit(k), lag_b=-1)
+    s.run(60)
+    s.counters()
+
+    s.case("O3_expiry_meets_partner")
+    s.setup(window=10)
+    for k in range(24):
+        s.pair(k, 2, s.flit(k), lag_b=10)
+        s.pair(k, 1, s.flit(k), lag_b=-10)
+    s.run(70)
+    s.counters()
+
+    s.case("window_write_keeps_held")
+    s.setup(window=200)
+    held = s.flit(4)
+    s.send(0, 0, A, held)
+    s.run(20)
+    s.write(REG_WINDOW, 4)
+    s.send(10, 0, B, held)
+    fresh = s.flit(5)
+    s.send(20, 0, A, fresh)
+    s.send(26, 0, B, fresh)
+    s.run(60)
+    s.counters()
+
+
+# ============================================================================
+# Design-review findings
+# ============================================================================
+
+def review(script):
+    s = script
+
+    s.case("O1_crc_bad_tag_flip")
+    s.setup(window=255)
+    five = s.flit(5)
+    seven = s.flit(7)
+    s.send(0, 1, A, five)
+    s.send(1, 1, A, seven)
+    s.send(1, 1, B, flip_bit(five, 129))
+    s.send(2, 1, B, seven)
+    s.run(300)
+    s.pair(0, 1, s.flit(7), lag_b=1)
+    s.pair(5, 1, s.flit(5), lag_b=1)
+    s.run(30)
+    s.counters()
+
+    s.case("O2_backpressure_window")
+    s.setup(window=16)
+    for k in range(48):
+        for channel in range(4):
+            s.pair(k, channel, s.flit(k), lag_b=2)
+    s.stall(10, 40)
+    s.run(160)
+    s.counters()
+
+    s.case("O3_expiry_same_cycle")
+    s.setup(window=10)
+    for k in range(20):
+        s.pair(k, 0, s.flit(k), lag_b=10)
+    s.run(60)
+    s.counters()
+
+    s.case("O4_east_buffer_full_rate")
+    s.setup()
+    for k in range(60):
+        for channel in range(4):
+            s.pair(k, channel, s.flit(k))
+    s.stall(15, 1, 0x1)
+    s.stall(20, 1, 0xF)
+    s.stall(30, 2, 0x6)
+    s.stall(40, 3, 0x9)
+    s.stall(50, 1, 0x2)
+    s.stall(52, 1, 0x2)
+    s.run(100)
+    s.counters()
+
+    s.case("O5_stale_meets_new_copy")
+    s.setup(window=20)
+    old = s.flit(9)
+    new = s.flit(9)
+    s.send(0, 2, A, old)
+    s.send(120, 2, B, old)
+    s.send(120, 2, A, new)
+    s.send(125, 2, B, new)
+    s.run(160)
+    s.counters()
+
+    s.case("E1_window16_stall30")
+    s.setup(window=16)
+    for k in range(80):
+        for channel in range(4):
+            s.pair(60 + k, channel, s.flit(k % 64), lag_b=4)
+    s.stall(100, 30)
+    s.run(220)
+    s.counters()
+
+    s.case("E2_window_0_and_1")
+    s.setup(window=0)
+    s.pair(0, 0, s.flit(1))
+    s.pair(5, 0, s.flit(2), lag_b=1)
+    s.run(30)
+    s.write(REG_WINDOW, 1)
+    s.pair(0, 0, s.flit(3), lag_b=1)
+    s.pair(5, 0, s.flit(4), lag_b=2)
+    s.run(30)
+    s.counters()
+
+    s.case("E3_lost_copy_tag_free")
+    s.setup(window=4)
+    s.send(0, 3, A, s.flit(9))
+    for k in range(3):
+        s.pair(20 + 15 * k, 3, s.flit(9), lag_b=1 - 2 * (k % 2))
+    s.run(90)
+    s.counters()
+
+    s.case("E4_core_reset_stale")
+    s.setup(window=4)
+    stale = s.flit(12)
+    s.send(0, 0, A, stale)
+    s.run(30)
+    s.reset(RESET_CORE)
+    s.send(0, 0, B, stale)
+    s.run(20)
+    s.write(REG_WINDOW, 4)
+    s.write(REG_CONTROL, RELEASE_BOTH)
+    s.pair(0, 0, s.flit(12), lag_b=2)
+    s.run(30)
+    s.counters()
+
+    s.case("E5_fence_on_held_copies")
+    s.setup(window=255)
+    for tag in range(4):
+        s.send(tag, 0, A, s.flit(tag))
+    s.send(2, 2, A, s.flit(7))
+    s.run(36)
+    s.write(REG_CONTROL, CONTROL_FENCE_B)
+    s.run(36)
+    s.write(REG_CONTROL, CONTROL_RELEASE_B)
+    held = [s.flit(tag) for tag in (20, 21)]
+    for k, flit in enumerate(held):
+        s.send(k, 1, A, flit)
+    s.run(36)
+    s.write(REG_CONTROL, CONTROL_FENCE_A)
+    for k, flit in enumerate(held):
+        s.send(10 + k, 1, B, flit)
+    s.run(44, unchecked=[("fenced", A)])
+    s.counters()
+
+    s.case("E5_divergence_held")
+    s.setup(window=255)
+    for tag in range(3):
+        s.send(tag, 2, A, s.flit(tag))
+    diverging = s.flit(30)
+    s.send(10, 0, A, diverging)
+    s.send(10, 0, B, s.variant(diverging))
+    s.run(40, unchecked=[("fenced", A)])
+    s.counters()
+
+    s.case("B1_skid_full_rate")
+    s.setup()
+    for k in range(120):
+        for channel in range(4):
+            s.pair(k, channel, s.flit(k % 64), lag_b=channel - 1)
+    s.run(150, flags=RUN_READY_HIGH)
+    for k in range(120):
+        for channel in range(4):
+            s.pair(k, channel, s.flit(k % 64), lag_b=1 - channel)
+    for start in range(5, 110, 13):
+        s.stall(start, 1 + (start % 7), 1 << (start % 4))
+    s.stall(60, 25, 0xF)
+    s.run(270)
+    s.counters()
+
+
+# ============================================================================
+# Second-review cases
+# ============================================================================
+
+def second(script):
+    s = script
+
+    s.case("two_lone_sends_stale")
+    s.setup(window=4)
+    first = s.flit(17)
+    second_copy = s.flit(17)
+    s.send(0, 1, A, first)
+    s.send(20, 1, A, second_copy)
+    s.send(40, 1, B, first)
+    s.send(41, 1, B, second_copy)
+    s.run(60)
+    s.pair(0, 1, s.flit(17), lag_b=1)
+    s.run(20)
+    s.counters()
+
+    s.case("repeated_poll_after_crc")
+    s.setup(window=6)
+    poll = s.flit(25)
+    s.send(0, 2, A, poll)
+    s.send(1, 2, B, s.bad(poll))
+    s.pair(30, 2, poll, lag_b=1)
+    s.pair(50, 2, poll, lag_b=-1)
+    s.run(80)
+    s.counters()
+
+    s.case("late_copy_differs_fatal")
+    s.setup(window=4)
+    copy_a = s.flit(30)
+    s.send(0, 3, A, copy_a)
+    s.send(20, 3, B, s.variant(copy_a))
+    s.run(50)
+    s.counters()
+
+    s.case("window_restart_stall")
+    s.setup(window=2)
+    for k in range(40):
+        for channel in range(4):
+            s.pair(k, channel, s.flit(k), lag_b=1)
+    s.stall(5, 45)
+    s.run(120)
+    s.counters()
+
+
+# ============================================================================
+# Register port and log
+# ============================================================================
+
+def registers(script):
+    s = script
+
+    s.case("register_reset_values")
+    s.reset()
+    for address in (REG_ID, REG_STATUS, REG_CONTROL, REG_WINDOW, REG_LATE_THRESHOLD,
+                    REG_CRC_THRESHOLD, REG_LOG_COUNT, REG_LOG_INDEX):
+        s.read(address)
+    s.counters()
+    for address in (0x06, 0x07, 0x15, 0x17, 0x1A, 0x1F, 0x30, 0x7F, 0x80, 0xFF):
+        s.read(address)
+    s.read_range(REG_TIMESTAMP, 1, 6000)
+
+    s.case("register_read_write")
+    s.write(REG_WINDOW, 0xFFFFFF5A)
+    s.write(REG_LATE_THRESHOLD, 0xFFFF1234)
+    s.write(REG_CRC_THRESHOLD, 0xABCD8765)
+    s.write(REG_LOG_INDEX, 0xFF)
+    for address in (REG_WINDOW, REG_LATE_THRESHOLD, REG_CRC_THRESHOLD, REG_LOG_INDEX):
+        s.read(address)
+    for address in (REG_ID, REG_STATUS, REG_LATE_A, REG_DIVERGENCE, REG_LOG_COUNT,
+                    0x06, 0x15, 0x1A, 0x30, 0xFF):
+        s.write(address, 0xFFFFFFFF)
+    for address in (REG_ID, REG_STATUS, REG_LATE_A, REG_DIVERGENCE, REG_LOG_COUNT,
+                    0x06, 0x15, 0x1A, 0x30, 0xFF, REG_CONTROL):
+        s.read(address)
+    s.write(REG_WINDOW, 0x00000001)
+    s.write(REG_LATE_THRESHOLD, 0x00000000)
+    s.write(REG_CRC_THRESHOLD, 0x00000000)
+    s.read(REG_WINDOW)
+    s.read(REG_LATE_THRESHOLD)
+
+    s.case("clear_counters_faults")
+    s.setup(window=4)
+    s.send(0, 0, A, s.flit(1))
+    flit = s.flit(2)
+    s.send(2, 1, A, s.bad(flit))
+    s.send(2, 1, B, flit)
+    s.run(40)
+    s.write(REG_CONTROL, CONTROL_FENCE_A)
+    s.send(0, 2, A, s.flit(3))
+    s.run(20)
+    s.counters()
+    s.write(REG_CONTROL, CONTROL_CLEAR_COUNTERS)
+    s.counters()
+    s.read_range(REG_TIMESTAMP, 200, 0xFFFFFFFF)
+
+    s.case("log_drop_in_slice")
+    s.setup()
+    for k in range(2):
+        copy_a = s.flit(10 + k)
+        s.send(k, 1, A, copy_a)
+        s.send(k, 1, B, s.variant(copy_a))
+    s.run(40)
+    s.counters()
+
+    s.case("log_full_and_clear")
+    s.setup()
+    for round_number in range(17):
+        for channel in range(4):
+            copy_a = s.flit(round_number)
+            s.send(2, channel, A, copy_a)
+            s.send(2, channel, B, s.variant(copy_a))
+        s.run(40)
+        s.write(REG_CONTROL, CONTROL_CLEAR_FAULTS | RELEASE_BOTH)
+        s.write(REG_CONTROL, RELEASE_BOTH)
+    s.counters()
+    s.log_record(63)
+    s.log_record(17, words=(0, 5, 6, 11))
+    s.write(REG_CONTROL, CONTROL_CLEAR_LOG)
+    s.read(REG_LOG_COUNT)
+    s.read(REG_STATUS)
+    copy_a = s.flit(44)
+    s.send(0, 2, A, copy_a)
+    s.send(1, 2, B, s.variant(copy_a))
+    s.run(40)
+    s.counters()
+    s.log_record(0)
+
+
+BUILDERS = {
+    "rules":    [rules, thresholds],
+    "window":   [window],
+    "review":   [review],
+    "second":   [second],
+    "regport":  [registers],
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="write the directed case scripts")
+    parser.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases"))
+    parser.add_argument("--only", default=None)
+    arguments = parser.parse_args()
+    os.makedirs(arguments.out, exist_ok=True)
+    for seed, (name, builders) in enumerate(sorted(BUILDERS.items())):
+        if arguments.only and name != arguments.only:
+            continue
+        script = Script(name, 1000 + seed)
+        try:
+            for builder in builders:
+                builder(script)
+        except AmbiguousCase as error:
+            print("%s: case %d is ambiguous: %s" % (name, script.cases - 1, error))
+            return 1
+        path = script.save(arguments.out)
+        print("%-8s %3d cases %5d records  %s" % (name, script.cases, len(script.lines), os.path.normpath(path)))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
