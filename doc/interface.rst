@@ -158,8 +158,7 @@ The signature of a copy is its crc field bits [15:0] (flit bits [159:144]).
 Each plane link is valid/ready. A flit is transferred in every cycle in which
 ``plane_P_valid[c]`` and ``plane_P_ready[c]`` are both high at the pins. A
 flit offered while ready is low is not transferred; the sender holds it.
-``plane_P_ready`` is a register output. It is low during a core reset and for
-the cycles given in section 9.
+``plane_P_ready`` is a register output. It is low during a core reset (section 11).
 
 The block never drops a transferred flit at the port. Inside a slice each
 plane has a four-entry skid. Three register stages lie between the slice's
@@ -271,8 +270,10 @@ removed as lost (``event_lost_P``) and the copy goes on to R7 to R10 with the
 suspect mark. The owed check comes before the same-cycle compare.
 
 R7. Same cycle. When the heads of both planes carry CRC-good copies of the
-same tag in the same cycle and neither was dropped by R3 to R6, the two
-copies are compared directly (R8 outcomes). Neither is written to a store.
+same tag in the same cycle, neither was dropped by R3 to R6 and neither plane
+holds the tag, the two copies are compared directly (R8 outcomes). Neither is
+written to a store. When a plane holds the tag, each head is handled alone:
+the holder's head by R10 and the other head by R8.
 
 R8. Second copy. When the other plane holds the tag, the copy is compared
 with the held copy, which is read from the other plane's store, and the tag
@@ -297,12 +298,13 @@ ordering assumption makes this case a fault of the sender.
 
 R11. A held copy becomes due when its window ends (section 6) or at once
 when its partner plane is fenced. Held copies of a fenced plane are
-discarded; the tag becomes free.
+discarded without an event, and the tag becomes free.
 
 R12. In each cycle the timer offers the due copy with the lowest tag. It is
 read from its own plane's store and leaves alone, and the tag becomes free.
-If the partner of that tag is at the head of its skid in the same cycle, the
-partner wins: the pair is voted by R8 and no lone send happens.
+If the partner of that tag is at the head of its skid in the same cycle as a
+CRC-good copy that reaches R8, the partner wins: the pair is voted by R8 and
+no lone send happens. A partner head that R3 to R6 drop does not win.
 
 R13. A lone send by expiry, with the partner plane Q open, is counted as
 follows. If Q has a CRC credit, one credit is used and nothing more happens,
@@ -315,6 +317,9 @@ R14. A suspect copy that becomes due is not sent alone unless its own plane
 has a CRC credit (one is then used) or its partner plane is fenced. Otherwise
 ``event_divergence`` is counted, both planes are fenced and nothing leaves,
 because the copy differs from the copy that already left for the same tag.
+No log record is made, since the other copy has already left. A suspect copy
+that is sent alone is a lone send by expiry, and R13 applies to its partner
+plane.
 
 R15. The owed list and the CRC credits of a plane are cleared when the plane
 is fenced.
@@ -322,12 +327,16 @@ is fenced.
 5.6 Order of work in one cycle
 ------------------------------
 
-S1 gives at most one cycle's output slot. When the timer has a due copy, the
-lone send takes the slot and both skid heads wait, except a head that is the
-due tag's partner (R12). Otherwise, when both heads would produce an output
-for different tags, plane A's head goes first and plane B's head waits one
-cycle. Heads whose rule produces no output (R3, R4, R6 stale, R9, R10) never
-wait for the slot. A head also waits while the egress buffer has no room.
+S1 gives at most one output slot per cycle. When the timer has a due copy,
+the lone send takes the slot and both skid heads wait, except a head that is
+the due tag's partner (R12). Otherwise, when both heads would produce an
+output for different tags, plane A's head goes first and plane B's head waits
+one cycle. Heads whose rule produces no output (R3, R4, R6 stale, R9, R10) do
+not wait for the slot.
+
+While the egress buffer has no room for another output, both heads and the
+timer wait, whatever rule they would follow. Letting first copies in while
+their partners wait would let one plane run ahead onto reused tags.
 
 6. Alignment window
 ===================
@@ -366,9 +375,10 @@ reset ends. A plane is fenced by:
 * an owed-list overflow in any slice (``fault_owed`` is set);
 * a write of ``CONTROL.FENCE_A`` or ``CONTROL.FENCE_B``.
 
-A fence reaches the S1 stage and the skid entries of all four slices within 4
-cycles of the event that caused it. Copies that reach S1 from then on follow
-R3 and R5.
+A fence reaches the S1 stage and the skid entries of all four slices at most
+3 cycles after the slice's event pulse that caused it (2 cycles for a
+divergence), and at most 2 cycles after a ``CONTROL`` write is executed.
+Copies that reach S1 from then on follow R3 and R5.
 
 A fence is released only by ``CONTROL.RELEASE_A`` or ``CONTROL.RELEASE_B``.
 A release has no effect while ``fault_fatal`` is set. The threshold checks
@@ -383,7 +393,11 @@ handled by the rules of section 5 as new copies, which can give lone sends,
 late events or a divergence.
 
 The fault outputs are sticky and are cleared by ``CONTROL.CLEAR_FAULTS``,
-which does not release a fence.
+which does not release a fence. ``fault_late`` and ``fault_crc`` are set again
+in the next cycle while the counter is still at its threshold. In one
+``CONTROL`` write, a fence or fault cause wins over a release or clear:
+``CLEAR_COUNTERS`` with ``RELEASE_x``, or ``CLEAR_FAULTS`` with ``RELEASE_x``,
+needs two writes.
 
 8. Events, counters and log
 ===========================
@@ -393,6 +407,7 @@ which does not release a fence.
 
 The top adds up the events of all four slices in 32-bit counters that
 saturate at 0xFFFFFFFF. A counter can take up to four events in one cycle.
+Events in the cycle of a ``CLEAR_COUNTERS`` are counted after the clear.
 
 8.2 Mismatch log
 ----------------
@@ -408,9 +423,11 @@ and ``event_log_drop`` is counted.
 The top takes records from the slices in turn, lowest channel first among
 those waiting, and stores each as one 512-bit entry across the two log
 SRAMs: bits [357:0] as sent, channel in [359:358], the low 32 bits of the
-timestamp in [391:360], zero above. The log keeps the first 64 records until
-``CONTROL.CLEAR_LOG``. A record that finds the log full is dropped and
-counted in ``LOG_DROP``.
+timestamp in [391:360], zero above. The timestamp is taken when the last
+beat arrives. The log keeps the first 64 records until ``CONTROL.CLEAR_LOG``.
+A record that finds the log full is dropped and counted in ``LOG_DROP``, which
+also counts the slices' ``event_log_drop``. A record completed in the cycle of
+``CLEAR_LOG`` becomes entry 0.
 
 9. Register port
 ================
@@ -470,7 +487,8 @@ Addr     Name                Type  Reset         Content
 =======  ==================  ====  ============  ==========================================
 
 A write of ``LOG_INDEX`` loads the read window from the log before the write
-is acknowledged. ``CONTROL.CLEAR_COUNTERS`` clears the counters from 0x08 to
+is acknowledged. For an index at or above ``LOG_COUNT`` the window reads
+zero. ``CONTROL.CLEAR_COUNTERS`` clears the counters from 0x08 to
 0x13, not the timestamp.
 
 The owed-list overflow event fences only its plane; the STATUS and fault bits

@@ -148,7 +148,9 @@ module control_registers (
       address_q <= request_address;
       data_q    <= request_data;
     end
-    if (state == CLOSED)
+    // All ones only as the cancel answer leaves CLOSED. Written through the
+    // whole reset, the bus could change while the reg_clk side samples it.
+    if (reset_n && state == CLOSED && request_seen)
       read_data <= 32'hFFFF_FFFF;
     else if (state == ACCESS)
       read_data <= read_word;
