@@ -1,0 +1,451 @@
+// ============================================================================
+// slice_scoreboard.sv : S1 decision and per-tag state of both planes
+// ============================================================================
+
+module slice_scoreboard
+  import slice_pkg::*;
+#(
+  parameter int TAGS = 64
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         fence_a,
+  input  logic         fence_b,
+  input  logic [7:0]   window,
+  input  logic         head_valid_a,
+  input  logic [5:0]   head_tag_a,
+  input  logic [15:0]  head_signature_a,
+  input  logic         head_crc_good_a,
+  input  logic         head_valid_b,
+  input  logic [5:0]   head_tag_b,
+  input  logic [15:0]  head_signature_b,
+  input  logic         head_crc_good_b,
+  input  logic         port_held_a,
+  input  logic         port_held_b,
+  input  logic         egress_room,
+  output logic         take_a,
+  output logic         take_b,
+  output logic         store_write_a,
+  output logic         store_write_b,
+  output logic         store_read_a,
+  output logic [5:0]   store_read_tag_a,
+  output logic         store_read_b,
+  output logic [5:0]   store_read_tag_b,
+  output logic         issue,
+  output token_kind_e  issue_kind,
+  output logic         issue_plane,
+  output logic [5:0]   issue_tag,
+  output logic         fenced_a,
+  output logic         fenced_b,
+  output logic         crc_a,
+  output logic         crc_b,
+  output logic         stale_a,
+  output logic         stale_b,
+  output logic         lost_a,
+  output logic         lost_b,
+  output logic         late_a,
+  output logic         late_b,
+  output logic         owed_full_a,
+  output logic         owed_full_b
+);
+
+  // ==========================================================================
+  // State
+  // ==========================================================================
+  logic [63:0] held_a;
+  logic [63:0] held_b;
+  logic [63:0] suspect;
+  logic [15:0] signature [64];
+  logic [1:0]  credit_a;
+  logic [1:0]  credit_b;
+
+  logic        expiry_valid;
+  logic [5:0]  expiry_tag;
+  logic [63:0] expiry_select;
+
+  logic        owed_hit_a;
+  logic        owed_hit_b;
+  logic        owed_equal_a;
+  logic        owed_equal_b;
+  logic        owed_list_full_a;
+  logic        owed_list_full_b;
+
+  // ==========================================================================
+  // Head fields
+  // ==========================================================================
+  logic [5:0]  tag_a;
+  logic [5:0]  tag_b;
+  logic [15:0] signature_a;
+  logic [15:0] signature_b;
+  logic        in_range_a;
+  logic        in_range_b;
+  logic        window_zero;
+
+  assign tag_a       = head_tag_a;
+  assign tag_b       = head_tag_b;
+  assign signature_a = head_signature_a;
+  assign signature_b = head_signature_b;
+  assign in_range_a  = (32'(tag_a) < TAGS);
+  assign in_range_b  = (32'(tag_b) < TAGS);
+  assign window_zero = (window == 8'd0);
+
+  // ==========================================================================
+  // Head rules
+  // ==========================================================================
+  // R3 fence, R4 bad CRC, R5 partner fenced, R6 owed check. A tag beyond
+  // TAGS has no state and leaves alone as under R5.
+  logic present_a;
+  logic present_b;
+  logic checked_a;
+  logic checked_b;
+  logic alone_a;
+  logic alone_b;
+  logic stale_owed_a;
+  logic stale_owed_b;
+  logic lost_owed_a;
+  logic lost_owed_b;
+  logic live_a;
+  logic live_b;
+
+  assign present_a    = head_valid_a & egress_room;
+  assign present_b    = head_valid_b & egress_room;
+  assign fenced_a     = present_a & fence_a;
+  assign fenced_b     = present_b & fence_b;
+  assign crc_a        = present_a & ~fence_a & ~head_crc_good_a;
+  assign crc_b        = present_b & ~fence_b & ~head_crc_good_b;
+  assign alone_a      = present_a & ~fence_a & head_crc_good_a & (fence_b | ~in_range_a);
+  assign alone_b      = present_b & ~fence_b & head_crc_good_b & (fence_a | ~in_range_b);
+  assign checked_a    = present_a & ~fence_a & head_crc_good_a & ~fence_b & in_range_a;
+  assign checked_b    = present_b & ~fence_b & head_crc_good_b & ~fence_a & in_range_b;
+  assign stale_owed_a = checked_a & owed_hit_a & owed_equal_a;
+  assign stale_owed_b = checked_b & owed_hit_b & owed_equal_b;
+  assign lost_owed_a  = checked_a & owed_hit_a & ~owed_equal_a;
+  assign lost_owed_b  = checked_b & owed_hit_b & ~owed_equal_b;
+  assign live_a       = checked_a & ~stale_owed_a;
+  assign live_b       = checked_b & ~stale_owed_b;
+
+  // R7 same cycle for a free tag, then R8 second copy, R9 first copy, R10
+  // repeated copy. With the tag held, the holder's head is a repeat and the
+  // other head votes against the store.
+  logic pair;
+  logic single_a;
+  logic single_b;
+  logic vote_a;
+  logic vote_b;
+  logic repeat_a;
+  logic repeat_b;
+  logic first_a;
+  logic first_b;
+  logic write_a;
+  logic write_b;
+  logic immediate_a;
+  logic immediate_b;
+
+  assign pair        = live_a & live_b & (tag_a == tag_b) & ~held_a[tag_a] & ~held_b[tag_a];
+  assign single_a    = live_a & ~pair;
+  assign single_b    = live_b & ~pair;
+  assign vote_a      = single_a & held_b[tag_a];
+  assign vote_b      = single_b & held_a[tag_b];
+  assign repeat_a    = single_a & held_a[tag_a];
+  assign repeat_b    = single_b & held_b[tag_b];
+  assign first_a     = single_a & ~held_a[tag_a] & ~held_b[tag_a];
+  assign first_b     = single_b & ~held_a[tag_b] & ~held_b[tag_b];
+  assign write_a     = first_a & ~window_zero;
+  assign write_b     = first_b & ~window_zero;
+  assign immediate_a = first_a & window_zero;
+  assign immediate_b = first_b & window_zero;
+
+  // ==========================================================================
+  // Output slot
+  // ==========================================================================
+  // A due copy takes the slot unless a head is its partner. Otherwise plane
+  // A goes first, and heads without an output do not wait. Without egress
+  // room every head waits, so that first copies of one plane cannot run
+  // ahead onto reused tags.
+  logic need_a;
+  logic need_b;
+  logic partner_a;
+  logic partner_b;
+  logic serve_timer;
+  logic serve_a;
+  logic serve_b;
+
+  assign need_a      = alone_a | pair | vote_a | immediate_a;
+  assign need_b      = alone_b | vote_b | immediate_b;
+  assign partner_a   = vote_a & expiry_select[tag_a];
+  assign partner_b   = vote_b & expiry_select[tag_b];
+  assign serve_timer = egress_room & expiry_valid & ~partner_a & ~partner_b;
+  assign serve_a     = egress_room & need_a & (expiry_valid ? partner_a : 1'b1);
+  assign serve_b     = egress_room & need_b & (expiry_valid ? partner_b : ~need_a);
+
+  assign take_a = present_a & (~need_a | serve_a);
+  assign take_b = present_b & (pair ? serve_a : (~need_b | serve_b));
+
+  // ==========================================================================
+  // Lone send by expiry
+  // ==========================================================================
+  // A timer send and a first copy under W = 0 are counted alike (R13), and a
+  // suspect copy needs a credit of its own plane or a fenced partner (R14).
+  // A list is full when it holds four records at the start of the cycle,
+  // even if the partner's head removes one in the same cycle.
+  logic        expiry_plane;
+  logic        expiry_suspect;
+  logic [15:0] expiry_signature;
+  logic        lone;
+  logic        lone_plane;
+  logic [5:0]  lone_tag;
+  logic        lone_suspect;
+  logic [15:0] lone_signature;
+  logic        partner_fenced;
+  logic        own_credit;
+  logic        partner_credit;
+  logic        suspect_checked;
+  logic        blocked;
+  logic        counted;
+  logic        use_own_credit;
+  logic        use_partner_credit;
+  logic        late;
+  logic        partner_full;
+  logic        owed_full;
+  logic        owed_append;
+
+  assign expiry_plane   = |(expiry_select & held_b);
+  assign expiry_suspect = |(expiry_select & suspect);
+
+  // One reduction per bit keeps the 64-way select a balanced tree.
+  logic [63:0] signature_column [16];
+
+  always_comb begin
+    for (int b = 0; b < 16; b++) begin
+      for (int t = 0; t < 64; t++) begin
+        signature_column[b][t] = signature[t][b];
+      end
+      expiry_signature[b] = |(expiry_select & signature_column[b]);
+    end
+  end
+
+  assign lone           = serve_timer | (serve_a & immediate_a) | (serve_b & immediate_b);
+  assign lone_plane     = serve_timer ? expiry_plane     : serve_b;
+  assign lone_tag       = serve_timer ? expiry_tag       : (serve_b ? tag_b       : tag_a);
+  assign lone_suspect   = serve_timer ? expiry_suspect   : (serve_b ? lost_owed_b : lost_owed_a);
+  assign lone_signature = serve_timer ? expiry_signature : (serve_b ? signature_b : signature_a);
+
+  assign partner_fenced     = lone_plane ? fence_a : fence_b;
+  assign own_credit         = lone_plane ? (credit_b != 2'd0) : (credit_a != 2'd0);
+  assign partner_credit     = lone_plane ? (credit_a != 2'd0) : (credit_b != 2'd0);
+  assign suspect_checked    = lone & lone_suspect & ~partner_fenced;
+  assign blocked            = suspect_checked & ~own_credit;
+  assign use_own_credit     = suspect_checked & own_credit;
+  assign counted            = lone & ~blocked & ~partner_fenced;
+  assign use_partner_credit = counted & partner_credit;
+  assign late               = counted & ~partner_credit;
+  assign partner_full       = lone_plane ? owed_list_full_a : owed_list_full_b;
+  assign owed_full          = late & partner_full;
+  assign owed_append        = late & ~owed_full;
+
+  // ==========================================================================
+  // Events
+  // ==========================================================================
+  assign stale_a     = stale_owed_a | repeat_a;
+  assign stale_b     = stale_owed_b | repeat_b;
+  assign lost_a      = take_a & lost_owed_a;
+  assign lost_b      = take_b & lost_owed_b;
+  assign late_a      = late & (lone_plane == PLANE_B);
+  assign late_b      = late & (lone_plane == PLANE_A);
+  assign owed_full_a = owed_full & (lone_plane == PLANE_B);
+  assign owed_full_b = owed_full & (lone_plane == PLANE_A);
+
+  // ==========================================================================
+  // Owed lists
+  // ==========================================================================
+  owed_list u_owed_a (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .clear            (fence_a),
+    .lookup_tag       (tag_a),
+    .lookup_signature (signature_a),
+    .hit              (owed_hit_a),
+    .signature_equal  (owed_equal_a),
+    .remove           (take_a & checked_a & owed_hit_a),
+    .append           (owed_append & (lone_plane == PLANE_B)),
+    .append_tag       (lone_tag),
+    .append_signature (lone_signature),
+    .full             (owed_list_full_a)
+  );
+
+  owed_list u_owed_b (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .clear            (fence_b),
+    .lookup_tag       (tag_b),
+    .lookup_signature (signature_b),
+    .hit              (owed_hit_b),
+    .signature_equal  (owed_equal_b),
+    .remove           (take_b & checked_b & owed_hit_b),
+    .append           (owed_append & (lone_plane == PLANE_A)),
+    .append_tag       (lone_tag),
+    .append_signature (lone_signature),
+    .full             (owed_list_full_b)
+  );
+
+  // ==========================================================================
+  // CRC credits
+  // ==========================================================================
+  logic credit_used_a;
+  logic credit_used_b;
+
+  assign credit_used_a = (use_own_credit & (lone_plane == PLANE_A)) | (use_partner_credit & (lone_plane == PLANE_B));
+  assign credit_used_b = (use_own_credit & (lone_plane == PLANE_B)) | (use_partner_credit & (lone_plane == PLANE_A));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || fence_a) begin
+      credit_a <= 2'd0;
+    end else if (crc_a && !credit_used_a) begin
+      credit_a <= (credit_a == 2'd3) ? 2'd3 : credit_a + 2'd1;
+    end else if (credit_used_a && !crc_a) begin
+      credit_a <= credit_a - 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || fence_b) begin
+      credit_b <= 2'd0;
+    end else if (crc_b && !credit_used_b) begin
+      credit_b <= (credit_b == 2'd3) ? 2'd3 : credit_b + 2'd1;
+    end else if (credit_used_b && !crc_b) begin
+      credit_b <= credit_b - 2'd1;
+    end
+  end
+
+  // ==========================================================================
+  // Per-tag state
+  // ==========================================================================
+  // A tag is freed by a vote against its held copy, by a timer send and by a
+  // fence of its holder (R11). It is taken by a first copy (R9).
+  logic [TAGS-1:0] free_a;
+  logic [TAGS-1:0] free_b;
+  logic [TAGS-1:0] hold_a;
+  logic [TAGS-1:0] hold_b;
+
+  always_comb begin
+    for (int t = 0; t < TAGS; t++) begin
+      free_a[t] = fence_a
+                | (serve_b & vote_b & (tag_b == 6'(t)))
+                | (serve_timer & expiry_select[t] & (expiry_plane == PLANE_A));
+      free_b[t] = fence_b
+                | (serve_a & vote_a & (tag_a == 6'(t)))
+                | (serve_timer & expiry_select[t] & (expiry_plane == PLANE_B));
+      hold_a[t] = write_a & (tag_a == 6'(t));
+      hold_b[t] = write_b & (tag_b == 6'(t));
+    end
+  end
+
+  for (genvar t = 0; t < 64; t++) begin : g_tag
+    if (t < TAGS) begin : g_state
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          held_a[t] <= 1'b0;
+          held_b[t] <= 1'b0;
+        end else begin
+          held_a[t] <= (held_a[t] & ~free_a[t]) | hold_a[t];
+          held_b[t] <= (held_b[t] & ~free_b[t]) | hold_b[t];
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (hold_a[t]) begin
+          suspect[t]   <= lost_owed_a;
+          signature[t] <= signature_a;
+        end else if (hold_b[t]) begin
+          suspect[t]   <= lost_owed_b;
+          signature[t] <= signature_b;
+        end
+      end
+    end else begin : g_absent
+      assign held_a[t]    = 1'b0;
+      assign held_b[t]    = 1'b0;
+      assign suspect[t]   = 1'b0;
+      assign signature[t] = 16'd0;
+    end
+  end
+
+  // ==========================================================================
+  // Window timer
+  // ==========================================================================
+  window_timer #(
+    .TAGS (TAGS)
+  ) u_timer (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .window        (window),
+    .stall_a       ((head_valid_a & ~take_a) | port_held_a),
+    .stall_b       ((head_valid_b & ~take_b) | port_held_b),
+    .fence_a       (fence_a),
+    .fence_b       (fence_b),
+    .held_a        (held_a),
+    .held_b        (held_b),
+    .write_a       (write_a),
+    .write_tag_a   (tag_a),
+    .write_b       (write_b),
+    .write_tag_b   (tag_b),
+    .expiry_valid  (expiry_valid),
+    .expiry_tag    (expiry_tag),
+    .expiry_select (expiry_select)
+  );
+
+  // ==========================================================================
+  // Stores
+  // ==========================================================================
+  // Reads are issued before the slot is decided, to keep the output slot out
+  // of the macro's address setup. A due copy of a plane always wins that
+  // plane's store, and a head that is its partner reads the same tag, so the
+  // read serves whichever token S1 issues. An unused read has no effect.
+  logic expiry_in_a;
+  logic expiry_in_b;
+
+  assign expiry_in_a      = expiry_valid & (expiry_plane == PLANE_A);
+  assign expiry_in_b      = expiry_valid & (expiry_plane == PLANE_B);
+  assign store_write_a    = write_a;
+  assign store_write_b    = write_b;
+  assign store_read_a     = expiry_in_a | vote_b;
+  assign store_read_b     = expiry_in_b | vote_a;
+  assign store_read_tag_a = expiry_in_a ? expiry_tag : tag_b;
+  assign store_read_tag_b = expiry_in_b ? expiry_tag : tag_a;
+
+  // ==========================================================================
+  // Token to the vote pipeline
+  // ==========================================================================
+  assign issue = serve_timer | serve_a | serve_b;
+
+  // A blocked lone send (R14) is a divergence without an output.
+  always_comb begin
+    if (serve_timer) begin
+      issue_plane = expiry_plane;
+      issue_tag   = expiry_tag;
+      issue_kind  = TOKEN_LONE_STORE;
+    end else if (serve_b) begin
+      issue_plane = PLANE_B;
+      issue_tag   = tag_b;
+      if (vote_b) begin
+        issue_kind = TOKEN_VOTE_STORE;
+      end else begin
+        issue_kind = TOKEN_LONE_HEAD;
+      end
+    end else begin
+      issue_plane = PLANE_A;
+      issue_tag   = tag_a;
+      if (pair) begin
+        issue_kind = TOKEN_VOTE_HEADS;
+      end else if (vote_a) begin
+        issue_kind = TOKEN_VOTE_STORE;
+      end else begin
+        issue_kind = TOKEN_LONE_HEAD;
+      end
+    end
+
+    if (blocked) begin
+      issue_kind = TOKEN_SUSPECT_DIVERGED;
+    end
+  end
+
+endmodule
