@@ -193,3 +193,7 @@ each needs two independent faults of the planes.
 * A copy lost without a CRC error, followed by a new copy of the same tag
   whose partner then arrives after the window: the new copy is suspect and
   raises a divergence.
+* A CRC credit is not tied to a tag. A CRC-bad copy on plane A followed by a
+  late copy of another tag on plane A lets plane B's copy of that tag leave
+  alone on the credit, and the late plane A copy then leaves as a second
+  response, or, after tag reuse, as the response to the next transaction.

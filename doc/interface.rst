@@ -118,8 +118,10 @@ Port                       Dir    Width  Description
 ``scan_out``               out    2      scan chain outputs
 =========================  =====  =====  ==================================================
 
-Every ``event_*`` output is a registered one-cycle pulse per event. At most
-one event of each name occurs per slice per cycle.
+Every ``event_*`` output is a registered one-cycle pulse per event. When two
+events of one name occur in one cycle (a discard at the skid entry and one at
+S1, or a bad head and a bad store read), the second pulse follows in a later
+cycle.
 
 3. Flit and CRC-32
 ==================
@@ -252,7 +254,10 @@ R2. The CRC of every copy is checked at the skid entry and stored with it.
 5.4 Rules at S1
 ---------------
 
-A copy at the head of a skid is handled by the first rule that applies.
+A copy at the head of a skid is handled by the first rule that applies, in
+the order R3, R4, R6, R5, then R7 to R10. The owed check comes before the
+partner-fence rule, so a late copy of an owed plane is dropped as stale even
+after its partner plane has been fenced.
 
 R3. Fence. A copy of a fenced plane is discarded (``event_fenced_P``).
 
@@ -297,14 +302,16 @@ ordering assumption makes this case a fault of the sender.
 ----------
 
 R11. A held copy becomes due when its window ends (section 6) or at once
-when its partner plane is fenced. Held copies of a fenced plane are
-discarded without an event, and the tag becomes free.
+when its partner plane is fenced. A copy made due by a fence leaves as by R5,
+without R13 or R14, even when the fence is released before it leaves. Held
+copies of a fenced plane are discarded without an event, and the tag becomes
+free.
 
-R12. In each cycle the timer offers the due copy with the lowest tag. It is
-read from its own plane's store and leaves alone, and the tag becomes free.
-If the partner of that tag is at the head of its skid in the same cycle as a
-CRC-good copy that reaches R8, the partner wins: the pair is voted by R8 and
-no lone send happens. A partner head that R3 to R6 drop does not win.
+R12. When a skid head is a CRC-good copy that reaches R8 as the partner of
+any due copy, the partner wins: the pair is voted by R8 and the timer waits.
+Otherwise the timer offers the due copy with the lowest tag. It is read from
+its own plane's store and leaves alone, and the tag becomes free. A partner
+head that R3 to R6 drop does not win.
 
 R13. A lone send by expiry, with the partner plane Q open, is counted as
 follows. If Q has a CRC credit, one credit is used and nothing more happens,
@@ -313,7 +320,7 @@ because the missing copy is taken to be the CRC-bad one. Otherwise
 owed list. If that list is full, ``event_owed_full_Q`` is counted, no record
 is made and plane Q is fenced.
 
-R14. A suspect copy that becomes due is not sent alone unless its own plane
+R14. A suspect copy that becomes due by its window is not sent alone unless its own plane
 has a CRC credit (one is then used) or its partner plane is fenced. Otherwise
 ``event_divergence`` is counted, both planes are fenced and nothing leaves,
 because the copy differs from the copy that already left for the same tag.
@@ -343,15 +350,17 @@ their partners wait would let one plane run ahead onto reused tags.
 
 The window W is the ``WINDOW`` register (0 to 255). Each plane has a time
 base that advances in every cycle in which the block does not hold that plane
-back. A plane is held back in a cycle when S1 does not take its head copy,
-and during the cycles in which a flit that the port refused could still be on
+back. A plane is held back in a cycle when its skid holds a copy that S1
+does not take, and during the cycles in which a flit that the port refused could still be on
 its way to S1: from a cycle in which the port's ready is low up to and
 including the third cycle after ready is high again.
 
 A copy held by plane P waits for plane Q and is aged on Q's time base. With
 ``x`` the value of Q's time base in the cycle in which the copy is written,
-the copy becomes due once Q's time base reaches ``x + W - 1``, and it leaves
-alone at the earliest in the next cycle. Without back-pressure, a partner that
+the copy becomes due at the end of the first cycle in which Q's time base
+advances while its value is at least ``x + W - 1``. A copy therefore never
+becomes due while Q is held back. It leaves alone at the earliest in the next
+cycle. Without back-pressure, a partner that
 reaches the west pins at most W cycles after the first copy is voted, and one
 that arrives W+1 or more cycles after it is late.
 
@@ -375,6 +384,12 @@ reset ends. A plane is fenced by:
 * an owed-list overflow in any slice (``fault_owed`` is set);
 * a write of ``CONTROL.FENCE_A`` or ``CONTROL.FENCE_B``.
 
+A slice that finds a divergence treats both planes as fenced at its own S1
+from the next cycle, until the top's fences arrive. An R14 divergence is
+found at S1, so nothing else leaves that slice after it. An R8 divergence is
+found at S3, two cycles after the pair passed S1, so pairs that passed S1 in
+those two cycles can still be voted.
+
 A fence reaches the S1 stage and the skid entries of all four slices at most
 3 cycles after the slice's event pulse that caused it (2 cycles for a
 divergence), and at most 2 cycles after a ``CONTROL`` write is executed.
@@ -390,7 +405,7 @@ Software programs the window and thresholds and releases the fences with both
 planes idle, that is with no response of this block in flight on either
 plane. A release with copies in flight is allowed: the copies are then
 handled by the rules of section 5 as new copies, which can give lone sends,
-late events or a divergence.
+late events, a divergence or a second response to a finished transaction.
 
 The fault outputs are sticky and are cleared by ``CONTROL.CLEAR_FAULTS``,
 which does not release a fence. ``fault_late`` and ``fault_crc`` are set again
