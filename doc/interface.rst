@@ -92,9 +92,9 @@ Port                       Dir    Width  Description
 ``voted_valid``            out    1      voted flit valid, registered
 ``voted_flit``             out    176    voted flit, registered
 ``voted_ready``            in     1      room in the top's east buffer, registered in the top
-``fence_a``                in     1      plane A fenced (broadcast register)
-``fence_b``                in     1      plane B fenced (broadcast register)
-``window``                 in     8      alignment window in cycles
+``fence_a``                in     1      plane A fenced, registered in the slice
+``fence_b``                in     1      plane B fenced, registered in the slice
+``window``                 in     8      alignment window in cycles, registered in the slice
 ``event_late_a``           out    1      lone send with plane A missing, counted late
 ``event_late_b``           out    1      as above for plane B
 ``event_crc_a``            out    1      plane A copy dropped for a bad CRC, or a bad store read
@@ -367,8 +367,8 @@ that arrives W+1 or more cycles after it is late.
 W = 0: a first copy does not wait. A copy whose partner is not at S1 in the
 same cycle leaves alone at once, as a lone send by expiry (R13).
 
-A write of ``WINDOW`` applies to copies that are written from the third cycle
-after the register write completes. Held copies keep their deadlines.
+A write of ``WINDOW`` applies to copies that are written from the fourth
+cycle after the register write is executed. Held copies keep their deadlines.
 
 7. Fences and faults
 ====================
@@ -390,9 +390,10 @@ found at S1, so nothing else leaves that slice after it. An R8 divergence is
 found at S3, two cycles after the pair passed S1, so pairs that passed S1 in
 those two cycles can still be voted.
 
-A fence reaches the S1 stage and the skid entries of all four slices at most
-3 cycles after the slice's event pulse that caused it (2 cycles for a
-divergence), and at most 2 cycles after a ``CONTROL`` write is executed.
+The slice registers its fence and window inputs. A fence therefore reaches
+the S1 stage and the skid entries of all four slices at most 4 cycles after
+the slice's event pulse that caused it (3 cycles for a divergence), and at
+most 3 cycles after a ``CONTROL`` write is executed.
 Copies that reach S1 from then on follow R3 and R5.
 
 A fence is released only by ``CONTROL.RELEASE_A`` or ``CONTROL.RELEASE_B``.
