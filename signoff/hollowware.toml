@@ -1,0 +1,48 @@
+# ============================================================================
+# hollowware.toml : sign-off configuration of the top, revision A
+# ============================================================================
+include = "signoff/hollowware.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/hollowware/1_synth.v"
+odb   = "build/hollowware/final.odb"
+gds   = "build/hollowware/final.gds"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/hollowware.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/hollowware.shift.sdc"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["tb/macro/fakeregfile_64x64.v"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["tb/macro/fakeram7_64x256.v"]
+
+[[macro]]
+name = "channel_slice"
+lef  = "build/channel_slice/abstract/channel_slice.lef"
+gds  = "build/channel_slice/final.gds"
+lib  = { slow = "build/channel_slice/abstract/channel_slice.slow.lib", fast = "build/channel_slice/abstract/channel_slice.fast.lib" }
+
+[[inserted]]
+hold   = { scan_enable = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["core_rst_n", "reg_rst_n"]
+reason = "each reset enters through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["reg_req"]
+reason = "the register request crosses to core_clk through a two-flop synchronizer"
