@@ -1,0 +1,108 @@
+# ============================================================================
+# hollowware.func.sdc : top functional mode, core_clk and reg_clk
+# ============================================================================
+
+set core_period 943
+set reg_period  10000
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name reg_clk  -period $reg_period  [get_ports reg_clk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Test controls
+# ----------------------------------------------------------------------------
+# Functional mode holds scan off. A session that sets flow_scan_free leaves
+# scan_enable and scan_mode switching, for hold repair of shift paths.
+if {![info exists ::flow_scan_free] || !$::flow_scan_free} {
+  set_case_analysis 0 [get_ports scan_enable]
+  set_case_analysis 0 [get_ports scan_mode]
+}
+
+# ----------------------------------------------------------------------------
+# Drivers and loads
+# ----------------------------------------------------------------------------
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 3 [get_ports {plane_a_ready* plane_b_ready* voted_valid* voted_flit*}]
+set_load 8 [get_ports {fault_* fence_*}]
+set_load 4 [get_ports {reg_ack reg_rdata* scan_out*}]
+
+# ----------------------------------------------------------------------------
+# Derates
+# ----------------------------------------------------------------------------
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The memories have a typical view only.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+
+# ----------------------------------------------------------------------------
+# core_clk ports
+# ----------------------------------------------------------------------------
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+
+set plane_inputs  [get_ports {plane_a_valid* plane_a_flit* plane_b_valid* plane_b_flit*}]
+set plane_outputs [get_ports {plane_a_ready* plane_b_ready*}]
+set_input_delay  {*}$core_outside -max 425 $plane_inputs
+set_input_delay  {*}$core_outside -min 0   $plane_inputs
+set_output_delay {*}$core_outside -max 425 $plane_outputs
+set_output_delay {*}$core_outside -min 0   $plane_outputs
+
+set_input_delay  {*}$core_outside -max 380 [get_ports voted_ready*]
+set_input_delay  {*}$core_outside -min 0   [get_ports voted_ready*]
+set_output_delay {*}$core_outside -max 380 [get_ports {voted_valid* voted_flit*}]
+set_output_delay {*}$core_outside -min 0   [get_ports {voted_valid* voted_flit*}]
+
+set_output_delay {*}$core_outside -max 515 [get_ports {fault_* fence_*}]
+set_output_delay {*}$core_outside -min 0   [get_ports {fault_* fence_*}]
+
+# Scan ports carry no functional data; half a period each way.
+set_input_delay  {*}$core_outside -max 471 [get_ports {scan_enable scan_mode scan_in*}]
+set_input_delay  {*}$core_outside -min 0   [get_ports {scan_enable scan_mode scan_in*}]
+set_output_delay {*}$core_outside -max 471 [get_ports scan_out*]
+set_output_delay {*}$core_outside -min 0   [get_ports scan_out*]
+
+# ----------------------------------------------------------------------------
+# reg_clk ports
+# ----------------------------------------------------------------------------
+set reg_outside [at_mean_arrival reg_clk]
+
+set_input_delay  {*}$reg_outside -max 5000 [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
+set_input_delay  {*}$reg_outside -min 0    [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
+set_output_delay {*}$reg_outside -max 5000 [get_ports {reg_ack reg_rdata*}]
+set_output_delay {*}$reg_outside -min 0    [get_ports {reg_ack reg_rdata*}]
+
+# ----------------------------------------------------------------------------
+# Asynchronous resets
+# ----------------------------------------------------------------------------
+# Each reset enters a two-flop synchronizer of its own domain. Its arrival
+# is bounded to one core period so that all four slices and the top see the
+# synchronized edge in the same cycle; hold does not apply to an
+# asynchronous input.
+set_input_delay  {*}$core_outside 0 [get_ports core_rst_n]
+set_input_delay  {*}$reg_outside  0 [get_ports reg_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
+
+# ----------------------------------------------------------------------------
+# Register port crossings
+# ----------------------------------------------------------------------------
+# Request, address and data cross to core_clk through the request
+# synchronizer, acknowledge and read data cross back through the acknowledge
+# synchronizer. The held bus must settle within one core period of the
+# synchronized handshake, whatever the clocks' phase; hold does not apply
+# between unrelated clocks.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks reg_clk]  -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks reg_clk]  -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]

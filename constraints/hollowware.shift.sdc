@@ -1,0 +1,84 @@
+# ============================================================================
+# hollowware.shift.sdc : top scan shift mode, both clocks at 10 ns
+# ============================================================================
+
+set period 10000
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+create_clock -name core_clk -period $period [get_ports core_clk]
+create_clock -name reg_clk  -period $period [get_ports reg_clk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Test controls
+# ----------------------------------------------------------------------------
+# Shift holds every scan flop on its scan input and every clock gate open.
+set_case_analysis 1 [get_ports scan_enable]
+set_case_analysis 1 [get_ports scan_mode]
+
+# ----------------------------------------------------------------------------
+# Drivers and loads
+# ----------------------------------------------------------------------------
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# ----------------------------------------------------------------------------
+# Derates
+# ----------------------------------------------------------------------------
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The memories have a typical view only.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+
+# ----------------------------------------------------------------------------
+# core_clk ports
+# ----------------------------------------------------------------------------
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+
+set core_inputs  [get_ports {plane_* voted_ready* scan_enable scan_mode scan_in*}]
+set core_outputs [get_ports {plane_a_ready* plane_b_ready* voted_valid* voted_flit* fault_* fence_* scan_out*}]
+set core_inputs  [remove_from_collection $core_inputs $core_outputs]
+set_input_delay  {*}$core_outside -max 5000 $core_inputs
+set_input_delay  {*}$core_outside -min 0    $core_inputs
+set_output_delay {*}$core_outside -max 5000 $core_outputs
+set_output_delay {*}$core_outside -min 0    $core_outputs
+
+# ----------------------------------------------------------------------------
+# reg_clk ports
+# ----------------------------------------------------------------------------
+set reg_outside [at_mean_arrival reg_clk]
+
+set_input_delay  {*}$reg_outside -max 5000 [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
+set_input_delay  {*}$reg_outside -min 0    [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
+set_output_delay {*}$reg_outside -max 5000 [get_ports {reg_ack reg_rdata*}]
+set_output_delay {*}$reg_outside -min 0    [get_ports {reg_ack reg_rdata*}]
+
+# ----------------------------------------------------------------------------
+# Asynchronous resets
+# ----------------------------------------------------------------------------
+# As in functional mode: each reset enters its own synchronizer; hold does
+# not apply to an asynchronous input.
+set_input_delay  {*}$core_outside 0 [get_ports core_rst_n]
+set_input_delay  {*}$reg_outside  0 [get_ports reg_rst_n]
+set_max_delay $period -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
+
+# ----------------------------------------------------------------------------
+# Register port crossings
+# ----------------------------------------------------------------------------
+# The clocks stay unrelated in shift; chains never cross them, and the held
+# bus keeps its functional bound. Hold does not apply between them.
+set_max_delay 943 -ignore_clock_latency -from [get_clocks reg_clk]  -to [get_clocks core_clk]
+set_max_delay 943 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks reg_clk]  -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]

@@ -1,0 +1,29 @@
+# ============================================================================
+# abstract.tcl : slice LEF abstract and one-corner Liberty model
+# ============================================================================
+
+source flow/common.tcl
+set view   $::env(VIEW)
+set source $::env(SOURCE)
+set out    $level_dir/abstract
+file mkdir $out
+
+# ----------------------------------------------------------------------------
+# LEF
+# ----------------------------------------------------------------------------
+if {$view eq "lef"} {
+  open_checkpoint $source [lindex $place_corners 0]
+  write_abstract_lef -bloat_occupied_layers $out/$design_name.lef
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Liberty
+# ----------------------------------------------------------------------------
+# One corner per session: with several loaded, every model takes the slow
+# clock-to-output. The clock's driving cell stays out of the model.
+open_checkpoint $source $view
+set ::timing_model 1
+read_constraints func
+estimate_parasitics -placement
+write_timing_model -library_name ${design_name}_$view -cell_name $design_name $out/$design_name.$view.lib

@@ -1,0 +1,58 @@
+# ============================================================================
+# settings.tcl : channel_slice flow settings by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+set design_name        channel_slice
+set rtl_dirs           {rtl/lib rtl/slice}
+set blackbox_modules   {}
+set blackbox_parameters {}
+set period_ps          943
+set level_macros       {fakeregfile_64x64}
+set level_blocks       {}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set core_utilization   0.53
+# The outline is sized for 53% with scan flops in; placement repair and the
+# timing-driven placer's resizing may add up to 7 points.
+set utilization_window {0.50 0.60}
+set core_margin_x      1.08
+set core_margin_y      1.08
+set west_region        0.35
+set east_region        0.20
+set store_a_pattern    {*u_store_a*u_macro}
+set store_b_pattern    {*u_store_b*u_macro}
+set macro_channel      16.0
+set macro_halo         1.0
+set min_row_channel    8.0
+set min_tap_row        14.0
+set pin_layers_west    {M4 M6}
+set pin_layers_south   {M5}
+set max_crossing_use   0.70
+set crossing_patterns  {*u_store_a*u_macro *u_store_b*u_macro}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set min_routing_layer  M1
+set min_signal_layer   M2
+set max_routing_layer  M6
+set supply_pin_layer   M6
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set unstitched_outputs {scan_out*}
+set place_density      0.70
+set place_corners      {slow}
+set routing_adjustment 0.25
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+set sdc_func           constraints/channel_slice.func.sdc
+set sdc_shift          constraints/channel_slice.shift.sdc
