@@ -48,6 +48,7 @@
     ],
     "inc": [],
     "data": [
+      "tests/cases/models.hex",
       "tests/cases/regport.hex",
       "tests/cases/review.hex",
       "tests/cases/rules.hex",
@@ -65,7 +66,8 @@
       "+test=backpressure +seed=1",
       "+test=backpressure +seed=2",
       "+test=resets +seed=3",
-      "+test=resets +seed=4"
+      "+test=resets +seed=4",
+      "+test=models"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_slice0"

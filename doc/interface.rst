@@ -303,7 +303,8 @@ ordering assumption makes this case a fault of the sender.
 
 R11. A held copy becomes due when its window ends (section 6) or at once
 when its partner plane is fenced. A copy made due by a fence leaves as by R5,
-without R13 or R14, even when the fence is released before it leaves. Held
+without R13 or R14, even when the fence is released before it leaves. A
+copy already due by its window when the fence comes keeps that reason. Held
 copies of a fenced plane are discarded without an event, and the tag becomes
 free.
 
@@ -344,6 +345,10 @@ not wait for the slot.
 While the egress buffer has no room for another output, both heads and the
 timer wait, whatever rule they would follow. Letting first copies in while
 their partners wait would let one plane run ahead onto reused tags.
+
+All rules of one cycle read the state as it was at the start of that cycle:
+a CRC credit added, or an owed record removed, by a head in one cycle counts
+for the timer's lone send from the next cycle.
 
 6. Alignment window
 ===================
@@ -388,7 +393,8 @@ A slice that finds a divergence treats both planes as fenced at its own S1
 from the next cycle, until the top's fences arrive. An R14 divergence is
 found at S1, so nothing else leaves that slice after it. An R8 divergence is
 found at S3, two cycles after the pair passed S1, so pairs that passed S1 in
-those two cycles can still be voted.
+those two cycles are still voted. The slice's own fence acts at S1 only, not
+at the skid entry.
 
 The slice registers its fence and window inputs. A fence therefore reaches
 the S1 stage and the skid entries of all four slices at most 4 cycles after
