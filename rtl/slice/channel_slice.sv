@@ -56,6 +56,27 @@ module channel_slice
   assign scan_out = 2'b00;
 
   // ==========================================================================
+  // Fence and window registers
+  // ==========================================================================
+  logic       fence_sampled_a;
+  logic       fence_sampled_b;
+  logic [7:0] window_sampled;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      fence_sampled_a <= 1'b1;
+      fence_sampled_b <= 1'b1;
+    end else begin
+      fence_sampled_a <= fence_a;
+      fence_sampled_b <= fence_b;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    window_sampled <= window;
+  end
+
+  // ==========================================================================
   // Ingress
   // ==========================================================================
   logic         take_a;
@@ -66,41 +87,49 @@ module channel_slice
   logic [175:0] head_flit_b;
   logic         head_crc_good_a;
   logic         head_crc_good_b;
+  logic [5:0]   head_tag_a;
+  logic [5:0]   head_tag_b;
+  logic [15:0]  head_signature_a;
+  logic [15:0]  head_signature_b;
   logic         discard_a;
   logic         discard_b;
   logic         port_held_a;
   logic         port_held_b;
 
   slice_ingress u_ingress_a (
-    .clk           (core_clk),
-    .rst_n         (core_rst_n),
-    .scan_enable   (scan_enable),
-    .valid         (plane_a_valid),
-    .flit          (plane_a_flit),
-    .fence         (fence_a),
-    .take          (take_a),
-    .ready         (plane_a_ready),
-    .head_valid    (head_valid_a),
-    .head_flit     (head_flit_a),
-    .head_crc_good (head_crc_good_a),
-    .discard       (discard_a),
-    .port_held     (port_held_a)
+    .clk            (core_clk),
+    .rst_n          (core_rst_n),
+    .scan_enable    (scan_enable),
+    .valid          (plane_a_valid),
+    .flit           (plane_a_flit),
+    .fence          (fence_sampled_a),
+    .take           (take_a),
+    .ready          (plane_a_ready),
+    .head_valid     (head_valid_a),
+    .head_flit      (head_flit_a),
+    .head_crc_good  (head_crc_good_a),
+    .head_tag       (head_tag_a),
+    .head_signature (head_signature_a),
+    .discard        (discard_a),
+    .port_held      (port_held_a)
   );
 
   slice_ingress u_ingress_b (
-    .clk           (core_clk),
-    .rst_n         (core_rst_n),
-    .scan_enable   (scan_enable),
-    .valid         (plane_b_valid),
-    .flit          (plane_b_flit),
-    .fence         (fence_b),
-    .take          (take_b),
-    .ready         (plane_b_ready),
-    .head_valid    (head_valid_b),
-    .head_flit     (head_flit_b),
-    .head_crc_good (head_crc_good_b),
-    .discard       (discard_b),
-    .port_held     (port_held_b)
+    .clk            (core_clk),
+    .rst_n          (core_rst_n),
+    .scan_enable    (scan_enable),
+    .valid          (plane_b_valid),
+    .flit           (plane_b_flit),
+    .fence          (fence_sampled_b),
+    .take           (take_b),
+    .ready          (plane_b_ready),
+    .head_valid     (head_valid_b),
+    .head_flit      (head_flit_b),
+    .head_crc_good  (head_crc_good_b),
+    .head_tag       (head_tag_b),
+    .head_signature (head_signature_b),
+    .discard        (discard_b),
+    .port_held      (port_held_b)
   );
 
   // ==========================================================================
@@ -129,22 +158,26 @@ module channel_slice
   logic        s1_late_b;
   logic        s1_owed_full_a;
   logic        s1_owed_full_b;
+  logic        s3_divergence;
 
   slice_scoreboard #(
     .TAGS (TAGS)
   ) u_scoreboard (
     .clk              (core_clk),
     .rst_n            (core_rst_n),
-    .fence_a          (fence_a),
-    .fence_b          (fence_b),
-    .window           (window),
+    .fence_a          (fence_sampled_a),
+    .fence_b          (fence_sampled_b),
+    .fence_next_a     (fence_a),
+    .fence_next_b     (fence_b),
+    .window           (window_sampled),
+    .divergence_found (s3_divergence),
     .head_valid_a     (head_valid_a),
-    .head_tag_a       (head_flit_a[133:128]),
-    .head_signature_a (head_flit_a[159:144]),
+    .head_tag_a       (head_tag_a),
+    .head_signature_a (head_signature_a),
     .head_crc_good_a  (head_crc_good_a),
     .head_valid_b     (head_valid_b),
-    .head_tag_b       (head_flit_b[133:128]),
-    .head_signature_b (head_flit_b[159:144]),
+    .head_tag_b       (head_tag_b),
+    .head_signature_b (head_signature_b),
     .head_crc_good_b  (head_crc_good_b),
     .port_held_a      (port_held_a),
     .port_held_b      (port_held_b),
@@ -184,7 +217,7 @@ module channel_slice
   skid_store u_store_a (
     .clk          (core_clk),
     .write_enable (store_write_a),
-    .write_tag    (head_flit_a[133:128]),
+    .write_tag    (head_tag_a),
     .write_flit   (head_flit_a),
     .read_enable  (store_read_a),
     .read_tag     (store_read_tag_a),
@@ -194,7 +227,7 @@ module channel_slice
   skid_store u_store_b (
     .clk          (core_clk),
     .write_enable (store_write_b),
-    .write_tag    (head_flit_b[133:128]),
+    .write_tag    (head_tag_b),
     .write_flit   (head_flit_b),
     .read_enable  (store_read_b),
     .read_tag     (store_read_tag_b),
@@ -207,7 +240,6 @@ module channel_slice
   logic         push;
   logic [175:0] push_flit;
   logic         release_credit;
-  logic         s3_divergence;
   logic         s3_store_crc_a;
   logic         s3_store_crc_b;
   logic         log_load;

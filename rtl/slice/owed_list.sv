@@ -19,9 +19,38 @@ module owed_list (
 
   localparam int RECORDS = 4;
 
+  // ==========================================================================
+  // Records and parked append
+  // ==========================================================================
+  // An append is parked for one cycle behind the youngest record, so the
+  // late append strobe only loads one flop. The parked tag and signature are
+  // loaded in every cycle and must not depend on the strobe. Every use reads
+  // the merged view, which is the list as if the append had been written at
+  // once.
   logic [RECORDS-1:0] record_valid;
   logic [5:0]         record_tag       [RECORDS];
   logic [15:0]        record_signature [RECORDS];
+  logic               parked;
+  logic [5:0]         parked_tag;
+  logic [15:0]        parked_signature;
+
+  logic [RECORDS-1:0] view_valid;
+  logic [5:0]         view_tag       [RECORDS];
+  logic [15:0]        view_signature [RECORDS];
+
+  always_comb begin
+    for (int i = 0; i < RECORDS; i++) begin
+      if (record_valid[i]) begin
+        view_valid[i]     = 1'b1;
+        view_tag[i]       = record_tag[i];
+        view_signature[i] = record_signature[i];
+      end else begin
+        view_valid[i]     = parked & ((i == 0) ? 1'b1 : record_valid[(i + RECORDS - 1) % RECORDS]);
+        view_tag[i]       = parked_tag;
+        view_signature[i] = parked_signature;
+      end
+    end
+  end
 
   // ==========================================================================
   // Lookup
@@ -32,7 +61,7 @@ module owed_list (
 
   always_comb begin
     for (int i = 0; i < RECORDS; i++) begin
-      match[i] = record_valid[i] & (record_tag[i] == lookup_tag);
+      match[i] = view_valid[i] & (view_tag[i] == lookup_tag);
     end
   end
 
@@ -46,76 +75,55 @@ module owed_list (
   assign at_or_above_match[3] = |match[3:0];
 
   assign hit  = |match;
-  assign full = &record_valid;
+  assign full = &view_valid;
 
   always_comb begin
     signature_equal = 1'b0;
     for (int i = 0; i < RECORDS; i++) begin
-      signature_equal |= oldest_match[i] & (record_signature[i] == lookup_signature);
+      signature_equal |= oldest_match[i] & (view_signature[i] == lookup_signature);
     end
   end
 
   // ==========================================================================
-  // Remove and append
+  // Remove
   // ==========================================================================
-  // Records stay packed from entry 0. A removal closes the gap, and an
-  // append goes to the first free entry after the removal. Both end
-  // positions come from the registered list, so the late remove and append
-  // strobes only steer the last multiplexer.
+  // A removal closes the gap, so the records stay packed from entry 0.
   logic [RECORDS-1:0] shift_down;
-  logic [RECORDS-1:0] last_record;
-  logic [RECORDS-1:0] first_free;
-  logic [RECORDS-1:0] append_here;
-  logic [RECORDS-1:0] next_valid;
-  logic [5:0]         next_tag       [RECORDS];
-  logic [15:0]        next_signature [RECORDS];
 
   assign shift_down = remove ? at_or_above_match : '0;
 
-  always_comb begin
-    for (int i = 0; i < RECORDS; i++) begin
-      last_record[i] = record_valid[i] & ((i == RECORDS - 1) ? 1'b1 : ~record_valid[(i + 1) % RECORDS]);
-      first_free[i]  = ~record_valid[i] & ((i == 0) ? 1'b1 : record_valid[(i + RECORDS - 1) % RECORDS]);
-    end
-  end
-
-  assign append_here = append ? (remove ? last_record : first_free) : '0;
-
-  always_comb begin
-    for (int i = 0; i < RECORDS; i++) begin
-      if (append_here[i]) begin
-        next_valid[i]     = 1'b1;
-        next_tag[i]       = append_tag;
-        next_signature[i] = append_signature;
-      end else if (shift_down[i]) begin
-        next_valid[i]     = (i == RECORDS - 1) ? 1'b0 : record_valid[(i + 1) % RECORDS];
-        next_tag[i]       = record_tag[(i + 1) % RECORDS];
-        next_signature[i] = record_signature[(i + 1) % RECORDS];
-      end else begin
-        next_valid[i]     = record_valid[i];
-        next_tag[i]       = record_tag[i];
-        next_signature[i] = record_signature[i];
-      end
-    end
-  end
-
-  // ==========================================================================
-  // Records
-  // ==========================================================================
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || clear) begin
       record_valid <= '0;
-    end else if (clear) begin
-      record_valid <= '0;
+      parked       <= 1'b0;
     end else begin
-      record_valid <= next_valid;
+      for (int i = 0; i < RECORDS; i++) begin
+        if (!shift_down[i]) begin
+          record_valid[i] <= view_valid[i];
+        end else if (i == RECORDS - 1) begin
+          record_valid[i] <= 1'b0;
+        end else begin
+          record_valid[i] <= view_valid[(i + 1) % RECORDS];
+        end
+      end
+      parked <= append;
     end
   end
 
   always_ff @(posedge clk) begin
+    parked_tag       <= append_tag;
+    parked_signature <= append_signature;
+  end
+
+  always_ff @(posedge clk) begin
     for (int i = 0; i < RECORDS; i++) begin
-      record_tag[i]       <= next_tag[i];
-      record_signature[i] <= next_signature[i];
+      if (shift_down[i]) begin
+        record_tag[i]       <= view_tag[(i + 1) % RECORDS];
+        record_signature[i] <= view_signature[(i + 1) % RECORDS];
+      end else begin
+        record_tag[i]       <= view_tag[i];
+        record_signature[i] <= view_signature[i];
+      end
     end
   end
 

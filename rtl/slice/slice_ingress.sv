@@ -14,6 +14,8 @@ module slice_ingress (
   output logic         head_valid,
   output logic [175:0] head_flit,
   output logic         head_crc_good,
+  output logic [5:0]   head_tag,
+  output logic [15:0]  head_signature,
   output logic         discard,
   output logic         port_held
 );
@@ -82,8 +84,31 @@ module slice_ingress (
     assign entry[i] = stored;
   end
 
-  assign head_flit     = entry[read_pointer][175:0];
-  assign head_crc_good = entry[read_pointer][176];
+  assign head_flit = entry[read_pointer][175:0];
+
+  // ==========================================================================
+  // Head fields for S1
+  // ==========================================================================
+  // The fields that S1 decides on are kept in a register of their own, so
+  // they come straight from flops and not through the 177-bit head
+  // multiplexer. take only steers the last multiplexer.
+  logic [22:0] arrival_fields;
+  logic [22:0] following_fields;
+  logic [22:0] kept_fields;
+  logic [22:0] head_fields;
+
+  assign arrival_fields   = {arrival_crc_good, flit[159:144], flit[133:128]};
+  assign following_fields = (occupancy == 3'd1) ? arrival_fields
+                          : {entry[read_pointer + 2'd1][176], entry[read_pointer + 2'd1][159:144], entry[read_pointer + 2'd1][133:128]};
+  assign kept_fields      = (occupancy == 3'd0) ? arrival_fields : head_fields;
+
+  always_ff @(posedge clk) begin
+    head_fields <= take ? following_fields : kept_fields;
+  end
+
+  assign head_crc_good  = head_fields[22];
+  assign head_signature = head_fields[21:6];
+  assign head_tag       = head_fields[5:0];
 
   // ==========================================================================
   // Ready

@@ -11,7 +11,10 @@ module slice_scoreboard
   input  logic         rst_n,
   input  logic         fence_a,
   input  logic         fence_b,
+  input  logic         fence_next_a,
+  input  logic         fence_next_b,
   input  logic [7:0]   window,
+  input  logic         divergence_found,
   input  logic         head_valid_a,
   input  logic [5:0]   head_tag_a,
   input  logic [15:0]  head_signature_a,
@@ -59,9 +62,11 @@ module slice_scoreboard
   logic [1:0]  credit_a;
   logic [1:0]  credit_b;
 
+  logic [63:0] due_now;
   logic        expiry_valid;
   logic [5:0]  expiry_tag;
   logic [63:0] expiry_select;
+  logic        expiry_by_fence;
 
   logic        owed_hit_a;
   logic        owed_hit_b;
@@ -69,6 +74,37 @@ module slice_scoreboard
   logic        owed_equal_b;
   logic        owed_list_full_a;
   logic        owed_list_full_b;
+
+  // ==========================================================================
+  // Fences at S1
+  // ==========================================================================
+  // After a divergence of its own the slice treats both planes as fenced
+  // until the top's fences arrive. The tag vectors take the same fences from
+  // registers of their own, which keeps their several hundred loads off the
+  // head rules.
+  logic local_fence;
+  logic local_fence_next;
+  logic blocked;
+  logic s1_fence_a;
+  logic s1_fence_b;
+  logic tag_fence_a;
+  logic tag_fence_b;
+
+  assign local_fence_next = blocked | divergence_found | (local_fence & ~(fence_a & fence_b));
+  assign s1_fence_a       = fence_a | local_fence;
+  assign s1_fence_b       = fence_b | local_fence;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      local_fence <= 1'b0;
+      tag_fence_a <= 1'b1;
+      tag_fence_b <= 1'b1;
+    end else begin
+      local_fence <= local_fence_next;
+      tag_fence_a <= fence_next_a | local_fence_next;
+      tag_fence_b <= fence_next_b | local_fence_next;
+    end
+  end
 
   // ==========================================================================
   // Head fields
@@ -92,8 +128,8 @@ module slice_scoreboard
   // ==========================================================================
   // Head rules
   // ==========================================================================
-  // R3 fence, R4 bad CRC, R5 partner fenced, R6 owed check. A tag beyond
-  // TAGS has no state and leaves alone as under R5.
+  // R3 fence, R4 bad CRC, R6 owed check, then R5 partner fenced. A tag
+  // beyond TAGS has no state and leaves alone as under R5.
   logic present_a;
   logic present_b;
   logic checked_a;
@@ -109,20 +145,20 @@ module slice_scoreboard
 
   assign present_a    = head_valid_a & egress_room;
   assign present_b    = head_valid_b & egress_room;
-  assign fenced_a     = present_a & fence_a;
-  assign fenced_b     = present_b & fence_b;
-  assign crc_a        = present_a & ~fence_a & ~head_crc_good_a;
-  assign crc_b        = present_b & ~fence_b & ~head_crc_good_b;
-  assign alone_a      = present_a & ~fence_a & head_crc_good_a & (fence_b | ~in_range_a);
-  assign alone_b      = present_b & ~fence_b & head_crc_good_b & (fence_a | ~in_range_b);
-  assign checked_a    = present_a & ~fence_a & head_crc_good_a & ~fence_b & in_range_a;
-  assign checked_b    = present_b & ~fence_b & head_crc_good_b & ~fence_a & in_range_b;
+  assign fenced_a     = present_a & s1_fence_a;
+  assign fenced_b     = present_b & s1_fence_b;
+  assign crc_a        = present_a & ~s1_fence_a & ~head_crc_good_a;
+  assign crc_b        = present_b & ~s1_fence_b & ~head_crc_good_b;
+  assign checked_a    = present_a & ~s1_fence_a & head_crc_good_a & in_range_a;
+  assign checked_b    = present_b & ~s1_fence_b & head_crc_good_b & in_range_b;
   assign stale_owed_a = checked_a & owed_hit_a & owed_equal_a;
   assign stale_owed_b = checked_b & owed_hit_b & owed_equal_b;
   assign lost_owed_a  = checked_a & owed_hit_a & ~owed_equal_a;
   assign lost_owed_b  = checked_b & owed_hit_b & ~owed_equal_b;
-  assign live_a       = checked_a & ~stale_owed_a;
-  assign live_b       = checked_b & ~stale_owed_b;
+  assign alone_a      = present_a & ~s1_fence_a & head_crc_good_a & ~stale_owed_a & (s1_fence_b | ~in_range_a);
+  assign alone_b      = present_b & ~s1_fence_b & head_crc_good_b & ~stale_owed_b & (s1_fence_a | ~in_range_b);
+  assign live_a       = checked_a & ~stale_owed_a & ~s1_fence_b;
+  assign live_b       = checked_b & ~stale_owed_b & ~s1_fence_a;
 
   // R7 same cycle for a free tag, then R8 second copy, R9 first copy, R10
   // repeated copy. With the tag held, the holder's head is a repeat and the
@@ -158,10 +194,11 @@ module slice_scoreboard
   // ==========================================================================
   // Output slot
   // ==========================================================================
-  // A due copy takes the slot unless a head is its partner. Otherwise plane
-  // A goes first, and heads without an output do not wait. Without egress
-  // room every head waits, so that first copies of one plane cannot run
-  // ahead onto reused tags.
+  // A head that votes against any due copy takes the slot, plane A first.
+  // Otherwise the lowest due copy takes it, and without a due copy plane A
+  // goes first. Heads without an output do not wait. Without egress room
+  // every head waits, so that first copies of one plane cannot run ahead
+  // onto reused tags.
   logic need_a;
   logic need_b;
   logic partner_a;
@@ -172,11 +209,11 @@ module slice_scoreboard
 
   assign need_a      = alone_a | pair | vote_a | immediate_a;
   assign need_b      = alone_b | vote_b | immediate_b;
-  assign partner_a   = vote_a & expiry_select[tag_a];
-  assign partner_b   = vote_b & expiry_select[tag_b];
+  assign partner_a   = vote_a & due_now[tag_a];
+  assign partner_b   = vote_b & due_now[tag_b];
   assign serve_timer = egress_room & expiry_valid & ~partner_a & ~partner_b;
   assign serve_a     = egress_room & need_a & (expiry_valid ? partner_a : 1'b1);
-  assign serve_b     = egress_room & need_b & (expiry_valid ? partner_b : ~need_a);
+  assign serve_b     = egress_room & need_b & (expiry_valid ? (partner_b & ~partner_a) : ~need_a);
 
   assign take_a = present_a & (~need_a | serve_a);
   assign take_b = present_b & (pair ? serve_a : (~need_b | serve_b));
@@ -186,21 +223,19 @@ module slice_scoreboard
   // ==========================================================================
   // A timer send and a first copy under W = 0 are counted alike (R13), and a
   // suspect copy needs a credit of its own plane or a fenced partner (R14).
-  // A list is full when it holds four records at the start of the cycle,
-  // even if the partner's head removes one in the same cycle.
+  // A copy made due by its partner's fence is never counted (R11). A list is
+  // full when it holds four records at the start of the cycle, even if the
+  // partner's head removes one in the same cycle.
   logic        expiry_plane;
   logic        expiry_suspect;
   logic [15:0] expiry_signature;
   logic        lone;
   logic        lone_plane;
-  logic [5:0]  lone_tag;
   logic        lone_suspect;
-  logic [15:0] lone_signature;
   logic        partner_fenced;
   logic        own_credit;
   logic        partner_credit;
   logic        suspect_checked;
-  logic        blocked;
   logic        counted;
   logic        use_own_credit;
   logic        use_partner_credit;
@@ -224,13 +259,11 @@ module slice_scoreboard
     end
   end
 
-  assign lone           = serve_timer | (serve_a & immediate_a) | (serve_b & immediate_b);
-  assign lone_plane     = serve_timer ? expiry_plane     : serve_b;
-  assign lone_tag       = serve_timer ? expiry_tag       : (serve_b ? tag_b       : tag_a);
-  assign lone_suspect   = serve_timer ? expiry_suspect   : (serve_b ? lost_owed_b : lost_owed_a);
-  assign lone_signature = serve_timer ? expiry_signature : (serve_b ? signature_b : signature_a);
+  assign lone         = serve_timer | (serve_a & immediate_a) | (serve_b & immediate_b);
+  assign lone_plane   = serve_timer ? expiry_plane   : serve_b;
+  assign lone_suspect = serve_timer ? expiry_suspect : (serve_b ? lost_owed_b : lost_owed_a);
 
-  assign partner_fenced     = lone_plane ? fence_a : fence_b;
+  assign partner_fenced     = (lone_plane ? s1_fence_a : s1_fence_b) | (serve_timer & expiry_by_fence);
   assign own_credit         = lone_plane ? (credit_b != 2'd0) : (credit_a != 2'd0);
   assign partner_credit     = lone_plane ? (credit_a != 2'd0) : (credit_b != 2'd0);
   assign suspect_checked    = lone & lone_suspect & ~partner_fenced;
@@ -258,33 +291,46 @@ module slice_scoreboard
   // ==========================================================================
   // Owed lists
   // ==========================================================================
+  // A record of list A comes from a timer send of plane B or from a W = 0
+  // send of head B, and a head only sends alone while no copy is due, so the
+  // record's source is known early.
+  logic [5:0]  record_tag_a;
+  logic [5:0]  record_tag_b;
+  logic [15:0] record_signature_a;
+  logic [15:0] record_signature_b;
+
+  assign record_tag_a       = expiry_valid ? expiry_tag       : tag_b;
+  assign record_tag_b       = expiry_valid ? expiry_tag       : tag_a;
+  assign record_signature_a = expiry_valid ? expiry_signature : signature_b;
+  assign record_signature_b = expiry_valid ? expiry_signature : signature_a;
+
   owed_list u_owed_a (
     .clk              (clk),
     .rst_n            (rst_n),
-    .clear            (fence_a),
+    .clear            (tag_fence_a),
     .lookup_tag       (tag_a),
     .lookup_signature (signature_a),
     .hit              (owed_hit_a),
     .signature_equal  (owed_equal_a),
     .remove           (take_a & checked_a & owed_hit_a),
     .append           (owed_append & (lone_plane == PLANE_B)),
-    .append_tag       (lone_tag),
-    .append_signature (lone_signature),
+    .append_tag       (record_tag_a),
+    .append_signature (record_signature_a),
     .full             (owed_list_full_a)
   );
 
   owed_list u_owed_b (
     .clk              (clk),
     .rst_n            (rst_n),
-    .clear            (fence_b),
+    .clear            (tag_fence_b),
     .lookup_tag       (tag_b),
     .lookup_signature (signature_b),
     .hit              (owed_hit_b),
     .signature_equal  (owed_equal_b),
     .remove           (take_b & checked_b & owed_hit_b),
     .append           (owed_append & (lone_plane == PLANE_A)),
-    .append_tag       (lone_tag),
-    .append_signature (lone_signature),
+    .append_tag       (record_tag_b),
+    .append_signature (record_signature_b),
     .full             (owed_list_full_b)
   );
 
@@ -298,7 +344,7 @@ module slice_scoreboard
   assign credit_used_b = (use_own_credit & (lone_plane == PLANE_B)) | (use_partner_credit & (lone_plane == PLANE_A));
 
   always_ff @(posedge clk) begin
-    if (!rst_n || fence_a) begin
+    if (!rst_n || tag_fence_a) begin
       credit_a <= 2'd0;
     end else if (crc_a && !credit_used_a) begin
       credit_a <= (credit_a == 2'd3) ? 2'd3 : credit_a + 2'd1;
@@ -308,7 +354,7 @@ module slice_scoreboard
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || fence_b) begin
+    if (!rst_n || tag_fence_b) begin
       credit_b <= 2'd0;
     end else if (crc_b && !credit_used_b) begin
       credit_b <= (credit_b == 2'd3) ? 2'd3 : credit_b + 2'd1;
@@ -329,10 +375,10 @@ module slice_scoreboard
 
   always_comb begin
     for (int t = 0; t < TAGS; t++) begin
-      free_a[t] = fence_a
+      free_a[t] = tag_fence_a
                 | (serve_b & vote_b & (tag_b == 6'(t)))
                 | (serve_timer & expiry_select[t] & (expiry_plane == PLANE_A));
-      free_b[t] = fence_b
+      free_b[t] = tag_fence_b
                 | (serve_a & vote_a & (tag_a == 6'(t)))
                 | (serve_timer & expiry_select[t] & (expiry_plane == PLANE_B));
       hold_a[t] = write_a & (tag_a == 6'(t));
@@ -375,31 +421,34 @@ module slice_scoreboard
   window_timer #(
     .TAGS (TAGS)
   ) u_timer (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .window        (window),
-    .stall_a       ((head_valid_a & ~take_a) | port_held_a),
-    .stall_b       ((head_valid_b & ~take_b) | port_held_b),
-    .fence_a       (fence_a),
-    .fence_b       (fence_b),
-    .held_a        (held_a),
-    .held_b        (held_b),
-    .write_a       (write_a),
-    .write_tag_a   (tag_a),
-    .write_b       (write_b),
-    .write_tag_b   (tag_b),
-    .expiry_valid  (expiry_valid),
-    .expiry_tag    (expiry_tag),
-    .expiry_select (expiry_select)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .window          (window),
+    .stall_a         ((head_valid_a & ~take_a) | port_held_a),
+    .stall_b         ((head_valid_b & ~take_b) | port_held_b),
+    .fence_a         (tag_fence_a),
+    .fence_b         (tag_fence_b),
+    .held_a          (held_a),
+    .held_b          (held_b),
+    .write_a         (write_a),
+    .write_tag_a     (tag_a),
+    .write_b         (write_b),
+    .write_tag_b     (tag_b),
+    .due_now         (due_now),
+    .expiry_valid    (expiry_valid),
+    .expiry_tag      (expiry_tag),
+    .expiry_select   (expiry_select),
+    .expiry_by_fence (expiry_by_fence)
   );
 
   // ==========================================================================
   // Stores
   // ==========================================================================
   // Reads are issued before the slot is decided, to keep the output slot out
-  // of the macro's address setup. A due copy of a plane always wins that
-  // plane's store, and a head that is its partner reads the same tag, so the
-  // read serves whichever token S1 issues. An unused read has no effect.
+  // of the macro's address setup. A due copy of a plane wins that plane's
+  // store unless the other head votes against a due copy of it, and a vote
+  // against a due copy always takes the slot, so the read serves whichever
+  // token S1 issues. An unused read has no effect.
   logic expiry_in_a;
   logic expiry_in_b;
 
@@ -409,8 +458,8 @@ module slice_scoreboard
   assign store_write_b    = write_b;
   assign store_read_a     = expiry_in_a | vote_b;
   assign store_read_b     = expiry_in_b | vote_a;
-  assign store_read_tag_a = expiry_in_a ? expiry_tag : tag_b;
-  assign store_read_tag_b = expiry_in_b ? expiry_tag : tag_a;
+  assign store_read_tag_a = (expiry_in_a & ~partner_b) ? expiry_tag : tag_b;
+  assign store_read_tag_b = (expiry_in_b & ~partner_a) ? expiry_tag : tag_a;
 
   // ==========================================================================
   // Token to the vote pipeline

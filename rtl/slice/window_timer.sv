@@ -18,9 +18,11 @@ module window_timer #(
   input  logic [5:0]  write_tag_a,
   input  logic        write_b,
   input  logic [5:0]  write_tag_b,
+  output logic [63:0] due_now,
   output logic        expiry_valid,
   output logic [5:0]  expiry_tag,
-  output logic [63:0] expiry_select
+  output logic [63:0] expiry_select,
+  output logic        expiry_by_fence
 );
 
   // ==========================================================================
@@ -47,37 +49,66 @@ module window_timer #(
   // ==========================================================================
   // Deadlines and due flags
   // ==========================================================================
-  // A copy held by one plane is aged on the other plane's time base. The due
-  // flag is registered and only means something while the tag is held.
+  // A copy held by one plane is aged on the other plane's time base and only
+  // becomes due in a cycle in which that time base advances, so a partner
+  // that is held back never makes it late. The advance is known late in the
+  // cycle, so each tag registers its deadline match and the flag takes the
+  // registered advance one cycle later. The flags only mean something while
+  // the tag is held.
   logic [7:0]  deadline_a;
   logic [7:0]  deadline_b;
-  logic        due_at_write;
+  logic        window_one;
+  logic        advanced_a;
+  logic        advanced_b;
   logic [63:0] due;
+  logic [63:0] by_fence;
 
-  assign deadline_a   = time_b + window - 8'd1;
-  assign deadline_b   = time_a + window - 8'd1;
-  assign due_at_write = (window == 8'd1);
+  assign deadline_a = time_b + window - 8'd1;
+  assign deadline_b = time_a + window - 8'd1;
+  assign window_one = (window == 8'd1);
+
+  always_ff @(posedge clk) begin
+    advanced_a <= advance_a;
+    advanced_b <= advance_b;
+  end
 
   for (genvar t = 0; t < 64; t++) begin : g_tag
     if (t < TAGS) begin : g_state
       logic [7:0] deadline;
       logic [7:0] partner_time;
+      logic       at_deadline;
+      logic       was_due;
 
       assign partner_time = held_a[t] ? time_b : time_a;
+      assign due[t]       = was_due | (at_deadline & (held_a[t] ? advanced_b : advanced_a));
+
+      always_ff @(posedge clk) begin
+        if ((write_a && write_tag_a == 6'(t)) || (write_b && write_tag_b == 6'(t))) begin
+          was_due     <= 1'b0;
+          at_deadline <= window_one;
+        end else begin
+          was_due     <= due[t];
+          at_deadline <= (partner_time == deadline);
+        end
+      end
 
       always_ff @(posedge clk) begin
         if (write_a && write_tag_a == 6'(t)) begin
           deadline <= deadline_a;
-          due[t]   <= due_at_write;
         end else if (write_b && write_tag_b == 6'(t)) begin
           deadline <= deadline_b;
-          due[t]   <= due_at_write;
-        end else begin
-          due[t]   <= due[t] | (partner_time == deadline);
         end
       end
+
+      // Made due by its partner's fence (R11): the copy keeps leaving as by
+      // R5 after a release.
+      always_ff @(posedge clk) begin
+        by_fence[t] <= (held_a[t] & (by_fence[t] | (fence_b & ~due[t])))
+                     | (held_b[t] & (by_fence[t] | (fence_a & ~due[t])));
+      end
     end else begin : g_absent
-      assign due[t] = 1'b0;
+      assign due[t]      = 1'b0;
+      assign by_fence[t] = 1'b0;
     end
   end
 
@@ -86,11 +117,10 @@ module window_timer #(
   // ==========================================================================
   // A fenced holder's copy is discarded by the scoreboard and never offered.
   // An open holder's copy is due at once when its partner plane is fenced.
-  logic [63:0] due_now;
   logic [63:0] due_below;
 
-  assign due_now = (held_a & ~{64{fence_a}} & (due | {64{fence_b}}))
-                 | (held_b & ~{64{fence_b}} & (due | {64{fence_a}}));
+  assign due_now = (held_a & ~{64{fence_a}} & (due | by_fence | {64{fence_b}}))
+                 | (held_b & ~{64{fence_b}} & (due | by_fence | {64{fence_a}}));
 
   always_comb begin
     due_below = {due_now[62:0], 1'b0};
@@ -99,8 +129,9 @@ module window_timer #(
     end
   end
 
-  assign expiry_select = due_now & ~due_below;
-  assign expiry_valid  = |due_now;
+  assign expiry_select   = due_now & ~due_below;
+  assign expiry_valid    = |due_now;
+  assign expiry_by_fence = |(expiry_select & by_fence);
 
   for (genvar b = 0; b < 6; b++) begin : g_tag_bit
     logic [63:0] with_bit;
