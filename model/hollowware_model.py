@@ -76,11 +76,22 @@ COUNTER_OF_EVENT = {
 
 COUNTER_ADDRESSES = list(range(REG_LATE_A, REG_LOG_DROP + 1))
 
-# A fence caused by a copy at S1 in cycle n reaches S1 at an unknown cycle
-# of this range. The model uses the last cycle and rejects cases in which a
-# copy meets the fence anywhere inside the range.
-FENCE_EARLIEST = 2
-FENCE_LATEST   = 10
+# An event found in cycle f is pulsed one cycle later, or later still when it
+# is the second event of its name in that cycle. Its fence passes the top's
+# fence register and the slice's fence register, so S1 sees it from f + 3 at
+# the earliest, and at most FENCE_AFTER_PULSE cycles after the pulse (section
+# 7). The model takes the pulse at f + PULSE_LATEST at the latest, sets the
+# fence at the last cycle and rejects cases in which a copy meets the fence
+# in any cycle from the earliest up to it.
+FENCE_EARLIEST         = 3
+PULSE_LATEST           = 2
+FENCE_AFTER_PULSE      = 4
+FENCE_AFTER_DIVERGENCE = 3
+
+# A compare of two copies at S1 in cycle n finds a divergence at S3 in n + 2.
+# Section 7 does not say when the pulse of a divergence found at S1 follows,
+# so the model allows it as late as that of a compare of the same cycle.
+S1_TO_S3 = 2
 
 # Egress from the S1 decision to the east pins: latency and flits in flight.
 # The depth is the model's own choice; outcomes must not depend on it.
@@ -185,7 +196,61 @@ def self_test():
     record = copy_a | (copy_b << 176) | (6 << 352) | (2 << 358)
     for word in range(11):
         assert block.read(REG_LOG_WINDOW + word) == (record >> (32 * word)) & 0xFFFFFFFF
+
+    # Owed check before the partner fence: stale dropped, lost leaves alone
+    block = released(4)
+    late = make_flit(0x71, 0x0000)
+    lost = make_flit(0x72, 0x0001)
+    block.run([(0, 0, PLANE_A, late), (2, 0, PLANE_A, lost)], 30)
+    block.write(REG_CONTROL, CONTROL_FENCE_A)
+    other = make_flit(0x73, 0x0001)
+    outputs = block.run([(0, 0, PLANE_B, late), (3, 0, PLANE_B, other)], 30)
+    assert outputs[0] == [other], outputs
+    assert [block.read(address) for address in (REG_LATE_B, REG_STALE_B, REG_LOST_B)] == [2, 1, 1]
+
+    # A due partner wins over the lowest due tag
+    block = released(12)
+    low = make_flit(0x81, 0x0001)
+    high = make_flit(0x85, 0x0005)
+    sends = [(0, 0, PLANE_A, low), (1, 0, PLANE_A, high), (14, 0, PLANE_B, high)]
+    for k in range(EGRESS_DEPTH):
+        flit = make_flit(0x90 + k, 0x0010 + k)
+        sends += [(2 + k, 0, PLANE_A, flit), (2 + k, 0, PLANE_B, flit)]
+    outputs = block.run(sends, 60, stalls=[(0, 20, 0x1)])
+    assert [tag_of(flit) for flit in outputs[0][-2:]] == [5, 1], outputs
+    assert block.read(REG_LATE_B) == 1
+
+    # Due by a fence, released before it leaves: no late event
+    block = released(255)
+    held = [make_flit(0xC0 + tag, tag) for tag in range(12)]
+    block.run([(tag, 1, PLANE_A, flit) for tag, flit in enumerate(held)], 40)
+    block.hold = 0x2
+    block.write(REG_CONTROL, CONTROL_FENCE_B)
+    assert block.idle(30) == [[], [], [], []]
+    block.write(REG_CONTROL, CONTROL_RELEASE_B)
+    block.hold = 0
+    outputs = block.idle(40)
+    assert outputs[1] == held, outputs
+    assert block.read(REG_LATE_B) == 0 and block.read(REG_STATUS) == 0
+
+    # No vote after a divergence at S1 in the same slice
+    block = released(4)
+    block.run([(0, 3, PLANE_B, make_flit(0xA0, 0x0000))], 30)
+    sends = [(0, 3, PLANE_A, make_flit(0xA1, 0x0000))]
+    for k in range(3):
+        flit = make_flit(0xB0 + k, 1 + k)
+        sends += [(1 + k, 3, PLANE_A, flit), (4 + k, 3, PLANE_B, flit)]
+    outputs = block.run(sends, 40)
+    assert outputs[3] == [], outputs
+    assert block.read(REG_DIVERGENCE) == 1 and block.read(REG_FENCED_B) == 3
     return True
+
+
+def released(window):
+    block = Block()
+    block.write(REG_WINDOW, window)
+    block.write(REG_CONTROL, CONTROL_RELEASE_A | CONTROL_RELEASE_B)
+    return block
 
 
 # ============================================================================
@@ -204,6 +269,7 @@ class Slice:
         self.suspect = [False] * TAGS
         self.deadline = [0] * TAGS
         self.due = [False] * TAGS
+        self.fence_due = [False] * TAGS
         self.owed = [[], []]
         self.credit = [0, 0]
         self.time_base = [0, 0]
@@ -216,19 +282,42 @@ class Slice:
         self.log_record = None
         self.log_pending_since = None
         self.egress = collections.deque()
+        self.local_fence = None
 
     def busy(self):
         return (any(self.queue) or any(self.incoming) or any(self.skid) or self.egress
                 or any(holder is not None for holder in self.holder))
 
     # ------------------------------------------------------------------------
+    # Own fence after a divergence (section 7)
+    # ------------------------------------------------------------------------
+
+    def fence_locally(self, found, last):
+        first = found + 1
+        if self.local_fence is not None and self.local_fence[1] > found:
+            first = min(first, self.local_fence[0])
+            last = max(last, self.local_fence[1])
+        self.local_fence = (first, last)
+
+    def locally_fenced(self, cycle):
+        return self.local_fence is not None and self.local_fence[0] <= cycle < self.local_fence[1]
+
+    def is_due(self, tag):
+        return self.holder[tag] is not None and (self.due[tag] or self.fence_due[tag])
+
+    # ------------------------------------------------------------------------
     # One core cycle
     # ------------------------------------------------------------------------
 
-    def step(self, cycle, fence, entry_fence, window, top, egress_room=True):
+    def step(self, cycle, top_fence, window, top, egress_room=True):
         events = collections.Counter()
         outputs = []
         activity = False
+        entry_fence = top_fence
+        if self.locally_fenced(cycle):
+            fence = (True, True)
+        else:
+            fence = tuple(top_fence)
 
         # West pins
         for plane in (PLANE_A, PLANE_B):
@@ -252,13 +341,23 @@ class Slice:
                     if len(self.skid[plane]) > SKID_DEPTH:
                         raise AssertionError("skid overflow")
 
-        # Held copies of a fenced plane (R11)
+        # Held copies of a fenced plane, and copies made due by a fence (R11)
         for tag in range(TAGS):
-            if self.holder[tag] is not None and fence[self.holder[tag]]:
-                top.note_unchecked(("fenced", self.holder[tag]))
+            holder = self.holder[tag]
+            if holder is None:
+                continue
+            if fence[holder]:
                 self.holder[tag] = None
+            elif fence[1 - holder] and not self.due[tag]:
+                self.fence_due[tag] = True
 
-        # Head classification (R3 to R6)
+        # Credits and owed lists as at the start of the cycle, since S1
+        # updates them for both heads and the timer at once
+        self.credit_start = list(self.credit)
+        self.credit_change = [0, 0]
+        self.owed_start = [len(self.owed[0]), len(self.owed[1])]
+
+        # Head classification in the order R3, R4, R6, R5
         heads = [self.skid[plane][0] if self.skid[plane] else None for plane in (0, 1)]
         plans = [None, None]
         for plane in (PLANE_A, PLANE_B):
@@ -269,71 +368,72 @@ class Slice:
             partner = 1 - plane
             if fence[plane]:
                 plans[plane] = {"kind": "fenced"}
-            elif not crc_good(flit):
+                continue
+            if not crc_good(flit):
                 plans[plane] = {"kind": "crc"}
+                continue
+            index = None
+            for position, (tag, sig) in enumerate(self.owed[plane]):
+                if tag == tag_of(flit):
+                    index = position
+                    break
+            if index is not None and self.owed[plane][index][1] == signature(flit):
+                plans[plane] = {"kind": "stale_owed", "index": index}
             elif fence[partner]:
-                plans[plane] = {"kind": "alone", "output": True}
+                plans[plane] = {"kind": "alone", "lost": index, "slot": True}
             else:
-                index = None
-                for position, (tag, sig) in enumerate(self.owed[plane]):
-                    if tag == tag_of(flit):
-                        index = position
-                        break
-                if index is not None and self.owed[plane][index][1] == signature(flit):
-                    plans[plane] = {"kind": "stale_owed", "index": index}
-                else:
-                    plans[plane] = {"kind": "live", "lost": index}
+                plans[plane] = {"kind": "live", "lost": index}
 
-        # Same-cycle pair (R7) or per-plane rules (R8 to R10)
+        # Same-cycle pair (R7) or per-plane rules (R8 to R10). A compare or a
+        # lone send takes the output slot whatever its outcome, which S1
+        # does not know yet.
         live = [plane for plane in (0, 1) if plans[plane] and plans[plane]["kind"] == "live"]
-        pair = len(live) == 2 and tag_of(heads[0]) == tag_of(heads[1])
+        pair = (len(live) == 2 and tag_of(heads[0]) == tag_of(heads[1])
+                and self.holder[tag_of(heads[0])] is None)
         if pair:
-            equal = heads[0] == heads[1]
             for plane in (0, 1):
                 plans[plane]["rule"] = "pair"
-            plans[0]["output"] = equal
-            plans[1]["output"] = False
+            plans[0]["slot"] = True
+            plans[1]["slot"] = False
         else:
             for plane in live:
                 tag = tag_of(heads[plane])
-                suspect = plans[plane]["lost"] is not None
                 if self.holder[tag] == 1 - plane:
                     plans[plane]["rule"] = "second"
-                    plans[plane]["output"] = self.store[tag] == heads[plane]
+                    plans[plane]["slot"] = True
                 elif self.holder[tag] is None and window == 0:
                     plans[plane]["rule"] = "first_now"
-                    plans[plane]["output"] = (not suspect) or self.credit[plane] > 0
+                    plans[plane]["slot"] = True
                 elif self.holder[tag] is None:
                     plans[plane]["rule"] = "first"
-                    plans[plane]["output"] = False
+                    plans[plane]["slot"] = False
                 else:
                     plans[plane]["rule"] = "repeat"
-                    plans[plane]["output"] = False
+                    plans[plane]["slot"] = False
 
-        # Timer (R12)
-        due_tag = None
-        for tag in range(TAGS):
-            holder = self.holder[tag]
-            if holder is not None and (self.due[tag] or fence[1 - holder]):
-                due_tag = tag
-                break
+        # Partner of any due copy, else the lowest due tag (R12)
         partner_head = None
-        if due_tag is not None:
-            partner = 1 - self.holder[due_tag]
-            plan = plans[partner]
-            if (plan and plan.get("rule") == "second"
-                    and tag_of(heads[partner]) == due_tag):
-                partner_head = partner
-            elif self.due[due_tag] and not fence[partner]:
+        for plane in (PLANE_A, PLANE_B):
+            plan = plans[plane]
+            if plan and plan.get("rule") == "second" and self.is_due(tag_of(heads[plane])):
+                partner_head = plane
+                break
+        due_tag = None
+        if partner_head is None:
+            for tag in range(TAGS):
+                if self.is_due(tag):
+                    due_tag = tag
+                    break
+            if due_tag is not None and not self.fence_due[due_tag] and not fence[1 - self.holder[due_tag]]:
                 if top.in_fence_uncertainty(cycle):
                     raise AmbiguousCase("window expiry inside a fence's uncertain range")
                 if top.in_access:
                     raise AmbiguousCase("window expiry during a register access")
 
         # Output slot (5.6)
-        wants = [bool(plans[plane] and plans[plane].get("output")) for plane in (0, 1)]
+        wants = [bool(plans[plane] and plans[plane].get("slot")) for plane in (0, 1)]
         taken = [heads[plane] is not None for plane in (0, 1)]
-        if due_tag is not None and partner_head is None:
+        if due_tag is not None:
             for plane in (0, 1):
                 if wants[plane]:
                     taken[plane] = False
@@ -346,8 +446,7 @@ class Slice:
             taken = [False, False]
         if not egress_room:
             taken = [False, False]
-            if partner_head is None:
-                due_tag = None
+            due_tag = None
 
         # Heads
         divergences = []
@@ -364,10 +463,7 @@ class Slice:
                 continue
             if kind == "crc":
                 events[("crc", plane)] += 1
-                self.credit[plane] = min(CREDIT_MAX, self.credit[plane] + 1)
-                continue
-            if kind == "alone":
-                outputs.append(flit)
+                self.credit_change[plane] += 1
                 continue
             if kind == "stale_owed":
                 del self.owed[plane][plan["index"]]
@@ -377,49 +473,55 @@ class Slice:
             if suspect:
                 del self.owed[plane][plan["lost"]]
                 events[("lost", plane)] += 1
+            if kind == "alone":
+                outputs.append(flit)
+                continue
             rule = plan["rule"]
             if rule == "pair":
                 if plane == PLANE_A:
                     if heads[0] == heads[1]:
                         outputs.append(flit)
                     else:
-                        divergences.append((heads[0], heads[1], tag))
+                        divergences.append((heads[0], heads[1], tag, cycle + S1_TO_S3))
             elif rule == "second":
                 held = self.store[tag]
                 self.holder[tag] = None
                 if held == flit:
                     outputs.append(flit)
                 elif plane == PLANE_A:
-                    divergences.append((flit, held, tag))
+                    divergences.append((flit, held, tag, cycle + S1_TO_S3))
                 else:
-                    divergences.append((held, flit, tag))
+                    divergences.append((held, flit, tag, cycle + S1_TO_S3))
             elif rule == "first":
                 self.holder[tag] = plane
                 self.store[tag] = flit
                 self.suspect[tag] = suspect
                 self.deadline[tag] = self.time_base[1 - plane] + window - 1
                 self.due[tag] = False
+                self.fence_due[tag] = False
             elif rule == "first_now":
-                self.lone_send(plane, tag, flit, suspect, fence, events, outputs,
+                self.lone_send(plane, tag, flit, suspect, False, events, outputs,
                                divergences, top, cycle)
             else:
                 events[("stale", plane)] += 1
 
         # Lone send by expiry (R12 to R14)
-        if due_tag is not None and partner_head is None and egress_room:
+        if due_tag is not None:
             plane = self.holder[due_tag]
             flit = self.store[due_tag]
             self.holder[due_tag] = None
             activity = True
-            self.lone_send(plane, due_tag, flit, self.suspect[due_tag], fence,
+            alone = self.fence_due[due_tag] or fence[1 - plane]
+            self.lone_send(plane, due_tag, flit, self.suspect[due_tag], alone,
                            events, outputs, divergences, top, cycle)
 
-        # Divergence and log record
-        for copy_a, copy_b, tag in divergences:
+        # Divergence, own fence and log record
+        for copy_a, copy_b, tag, found in divergences:
             events[("divergence", 0)] += 1
-            top.request_fence(cycle, (True, True), "fatal")
+            pulse = cycle + S1_TO_S3 + PULSE_LATEST
+            top.request_fence(found, (True, True), "fatal", pulse)
+            self.fence_locally(found, pulse + FENCE_AFTER_DIVERGENCE)
             if copy_a is None:
-                top.note_unchecked(("log", None))
                 continue
             record = copy_a | (copy_b << 176) | (tag << 352)
             if self.log_record is not None:
@@ -432,21 +534,23 @@ class Slice:
 
         if len(outputs) > 1:
             raise AssertionError("two outputs in one cycle")
+        for plane in (PLANE_A, PLANE_B):
+            self.credit[plane] = min(CREDIT_MAX, self.credit_start[plane] + self.credit_change[plane])
 
-        # Time bases and due marks
-        held_back = []
+        # Time bases and due marks (section 6)
+        advancing = []
         for plane in (PLANE_A, PLANE_B):
             waiting = heads[plane] is not None and not taken[plane]
             refused = (self.last_ready_low[plane] is not None
                        and cycle - self.last_ready_low[plane] <= 4)
-            held_back.append(waiting or refused)
+            advancing.append(not (waiting or refused))
         for tag in range(TAGS):
             holder = self.holder[tag]
-            if holder is not None and not self.due[tag]:
+            if holder is not None and not self.due[tag] and advancing[1 - holder]:
                 if self.time_base[1 - holder] >= self.deadline[tag]:
                     self.due[tag] = True
         for plane in (PLANE_A, PLANE_B):
-            if not held_back[plane]:
+            if advancing[plane]:
                 self.time_base[plane] += 1
 
         # Ready rule (4.1)
@@ -459,30 +563,27 @@ class Slice:
             self.ready_pin[plane] = self.ready_register[plane]
             self.ready_register[plane] = ready_next
 
-        for name, count in events.items():
-            if count > 1:
-                raise AmbiguousCase("two %s events in one cycle" % (name,))
         return outputs, events, activity
 
-    def lone_send(self, plane, tag, flit, suspect, fence, events, outputs,
+    def lone_send(self, plane, tag, flit, suspect, partner_fenced, events, outputs,
                   divergences, top, cycle):
         partner = 1 - plane
-        if suspect and not fence[partner]:
-            if self.credit[plane] > 0:
-                self.credit[plane] -= 1
-                top.note_unchecked(("late", partner))
-                top.note_unchecked(("owed", partner))
+        # Partner fenced, or made due by its fence: leaves as by R5 (R11)
+        if partner_fenced:
+            outputs.append(flit)
+            return
+        if suspect:
+            if self.credit_start[plane] > 0:
+                self.credit_change[plane] -= 1
             else:
-                divergences.append((None, None, tag))
+                divergences.append((None, None, tag, cycle))
                 return
         outputs.append(flit)
-        if fence[partner]:
-            return
-        if self.credit[partner] > 0:
-            self.credit[partner] -= 1
+        if self.credit_start[partner] > 0:
+            self.credit_change[partner] -= 1
             return
         events[("late", partner)] += 1
-        if len(self.owed[partner]) < OWED_DEPTH:
+        if self.owed_start[partner] < OWED_DEPTH:
             self.owed[partner].append((tag, signature(flit)))
         else:
             top.request_fence(cycle, (partner == PLANE_A, partner == PLANE_B), "owed")
@@ -510,6 +611,7 @@ class Block:
         self.fence_pending = []
         self.uncertain = []
         self.in_access = False
+        self.hold = 0
         self.last_activity = -1
         self.faults = {"fatal": False, "late": False, "crc": False, "owed": False}
         self.counters = {address: 0 for address in COUNTER_ADDRESSES}
@@ -521,21 +623,21 @@ class Block:
         self.log_window = 0
         self.log_busy_until = -1
         self.log_current = None
-        self.unchecked = set()
 
     # ------------------------------------------------------------------------
     # Fences
     # ------------------------------------------------------------------------
 
-    def note_unchecked(self, what):
-        self.unchecked.add(what)
-
     def in_fence_uncertainty(self, cycle):
         return any(first <= cycle <= last for first, last in self.uncertain)
 
-    def request_fence(self, cycle, planes, reason):
-        self.fence_pending.append((cycle + FENCE_LATEST, planes))
-        self.uncertain.append((cycle + FENCE_EARLIEST, cycle + FENCE_LATEST - 1))
+    def request_fence(self, found, planes, reason, pulse=None):
+        if pulse is None:
+            pulse = found + PULSE_LATEST
+        after = FENCE_AFTER_DIVERGENCE if reason == "fatal" else FENCE_AFTER_PULSE
+        last = pulse + after
+        self.fence_pending.append((last, planes))
+        self.uncertain.append((found + FENCE_EARLIEST, last - 1))
         self.faults[reason] = True
 
     def set_fence(self, planes):
@@ -549,16 +651,19 @@ class Block:
                     unit.clear_plane(plane)
 
     def threshold_fences(self):
+        causes = []
         if self.late_threshold:
             for plane, address in ((0, REG_LATE_A), (1, REG_LATE_B)):
                 if self.counters[address] >= self.late_threshold:
-                    self.faults["late"] = True
-                    self.set_fence((plane == 0, plane == 1))
+                    causes.append((plane, "late"))
         if self.crc_threshold:
             for plane, address in ((0, REG_CRC_A), (1, REG_CRC_B)):
                 if self.counters[address] >= self.crc_threshold:
-                    self.faults["crc"] = True
-                    self.set_fence((plane == 0, plane == 1))
+                    causes.append((plane, "crc"))
+        for plane, reason in causes:
+            self.faults[reason] = True
+            self.set_fence((plane == 0, plane == 1))
+        return causes
 
     # ------------------------------------------------------------------------
     # Core cycles
@@ -576,15 +681,16 @@ class Block:
         for unit in self.slices:
             before_threshold = dict(self.counters)
             room = len(unit.egress) < EGRESS_DEPTH
-            decided, events, activity = unit.step(cycle, fence, fence, self.window, self, room)
+            decided, events, activity = unit.step(cycle, fence, self.window, self, room)
             for flit in decided:
                 unit.egress.append((cycle + EGRESS_LATENCY, flit))
             produced = []
-            stalled = any(first <= cycle < first + length and mask >> unit.channel & 1
-                          for first, length, mask in stalls)
+            stalled = (self.hold >> unit.channel & 1
+                       or any(first <= cycle < first + length and mask >> unit.channel & 1
+                              for first, length, mask in stalls))
             if unit.egress and unit.egress[0][0] <= cycle and not stalled:
                 produced.append(unit.egress.popleft()[1])
-            if activity and self.in_fence_uncertainty(cycle):
+            if activity and self.in_fence_uncertainty(cycle) and not unit.locally_fenced(cycle):
                 raise AmbiguousCase("copy at S1 while a fence may or may not be seen (channel %d, cycle %d)"
                                     % (unit.channel, cycle))
             outputs.append(produced)
@@ -592,23 +698,28 @@ class Block:
             for (name, plane), count in events.items():
                 address = COUNTER_OF_EVENT[(name, plane)]
                 self.counters[address] = min(0xFFFFFFFF, self.counters[address] + count)
-            self.check_threshold_events(before_threshold, cycle)
+            self.check_threshold_events(before_threshold, cycle, events)
         self.log_writer(cycle)
         if activity_seen:
             self.last_activity = cycle
         self.cycle += 1
         return outputs
 
-    def check_threshold_events(self, before, cycle):
+    def check_threshold_events(self, before, cycle, events):
         pairs = []
         if self.late_threshold:
-            pairs += [(REG_LATE_A, 0, self.late_threshold, "late"),
-                      (REG_LATE_B, 1, self.late_threshold, "late")]
+            pairs += [(REG_LATE_A, ("late", 0), self.late_threshold, "late"),
+                      (REG_LATE_B, ("late", 1), self.late_threshold, "late")]
         if self.crc_threshold:
-            pairs += [(REG_CRC_A, 0, self.crc_threshold, "crc"),
-                      (REG_CRC_B, 1, self.crc_threshold, "crc")]
-        for address, plane, threshold, reason in pairs:
+            pairs += [(REG_CRC_A, ("crc", 0), self.crc_threshold, "crc"),
+                      (REG_CRC_B, ("crc", 1), self.crc_threshold, "crc")]
+        for address, event, threshold, reason in pairs:
             if before[address] < threshold <= self.counters[address]:
+                # The second pulse of one name follows at an unknown cycle
+                if before[address] + 1 < threshold:
+                    raise AmbiguousCase("threshold reached by a second %s event of one cycle"
+                                        % (event,))
+                plane = event[1]
                 self.request_fence(cycle, (plane == 0, plane == 1), reason)
 
     def log_writer(self, cycle):
@@ -694,6 +805,9 @@ class Block:
     def write(self, address, value):
         value &= 0xFFFFFFFF
         if address == REG_CONTROL:
+            # A fence or fault cause of this cycle wins over a release or clear
+            causes = self.threshold_fences()
+            fatal = self.faults["fatal"]
             if value & CONTROL_FENCE_A:
                 self.set_fence((True, False))
             if value & CONTROL_FENCE_B:
@@ -706,11 +820,13 @@ class Block:
                     self.counters[counter] = 0
             if value & CONTROL_CLEAR_LOG:
                 self.log = []
-            if not self.faults["fatal"]:
-                if value & CONTROL_RELEASE_A:
-                    self.fence[0] = False
-                if value & CONTROL_RELEASE_B:
-                    self.fence[1] = False
+            for plane, reason in causes:
+                self.faults[reason] = True
+            held = {plane for plane, _ in causes}
+            for plane, release, fence in ((0, CONTROL_RELEASE_A, CONTROL_FENCE_A),
+                                          (1, CONTROL_RELEASE_B, CONTROL_FENCE_B)):
+                if value & release and not value & fence and not fatal and plane not in held:
+                    self.fence[plane] = False
             self.threshold_fences()
         elif address == REG_WINDOW:
             self.window = value & 0xFF

@@ -43,6 +43,7 @@ OP_VOTED      = 0x07
 OP_PINS       = 0x08
 OP_STALL      = 0x09
 OP_READ_RANGE = 0x0A
+OP_HOLD       = 0x0B
 
 RESET_CORE = 1
 RESET_REG  = 2
@@ -69,8 +70,10 @@ class Script:
         self.lines = []
         self.sends = []
         self.stalls = []
-        self.unchecked = set()
         self.cases = 0
+        self.shadow = None
+        self.held_outputs = None
+        self.shadow_outputs = None
 
     # ------------------------------------------------------------------------
     # Flits
@@ -97,11 +100,11 @@ class Script:
 
     def case(self, name):
         assert len(name) <= 24, name
+        assert self.shadow is None, "hold left open"
         text = int.from_bytes(name.encode().rjust(24, b"\0"), "big")
         self.lines.append(record(OP_CASE, a=self.cases, payload=text & ((1 << 176) - 1),
                                  c=text >> 176))
         self.cases += 1
-        self.unchecked = set()
 
     def reset(self, which=RESET_BOTH):
         self.block.reset()
@@ -113,26 +116,65 @@ class Script:
                 self.lines.append(record(OP_VOTED, b=channel, payload=flit))
 
     def access(self, action):
-        outputs = self.block.idle(CYCLES_PER_ACCESS // 2)
-        value = action()
-        later = self.block.idle(CYCLES_PER_ACCESS - CYCLES_PER_ACCESS // 2)
-        for channel in range(4):
-            outputs[channel].extend(later[channel])
-        self.emit_outputs(outputs)
+        value = None
+        for block in self.blocks():
+            outputs = block.idle(CYCLES_PER_ACCESS // 2)
+            value = action(block)
+            later = block.idle(CYCLES_PER_ACCESS - CYCLES_PER_ACCESS // 2)
+            for channel in range(4):
+                outputs[channel].extend(later[channel])
+            self.collect(block, outputs)
         return value
 
     def write(self, address, value):
-        self.access(lambda: self.block.write(address, value))
+        self.access(lambda block: block.write(address, value))
         self.lines.append(record(OP_WRITE, b=address, payload=value & 0xFFFFFFFF))
 
     def read(self, address, mask=0xFFFFFFFF):
-        value = self.access(lambda: self.block.read(address))
+        value = self.access(lambda block: block.read(address))
         self.lines.append(record(OP_READ, b=address, payload=(value & mask) | (mask << 32)))
         return value
 
     def read_range(self, address, low, high):
-        self.access(lambda: None)
+        self.access(lambda block: None)
         self.lines.append(record(OP_READ_RANGE, b=address, payload=low | (high << 32)))
+
+    # ------------------------------------------------------------------------
+    # voted_ready held low across runs and register accesses
+    # ------------------------------------------------------------------------
+    #
+    # From the first hold to the next counter check a shadow block without
+    # the hold runs the same script; both must give the same outcome.
+
+    def blocks(self):
+        return [self.block] if self.shadow is None else [self.block, self.shadow]
+
+    def collect(self, block, outputs):
+        if block is self.block:
+            self.emit_outputs(outputs)
+            if self.shadow is not None:
+                for channel in range(4):
+                    self.held_outputs[channel].extend(outputs[channel])
+        else:
+            for channel in range(4):
+                self.shadow_outputs[channel].extend(outputs[channel])
+
+    def hold(self, channels):
+        if channels and self.shadow is None:
+            self.shadow = copy.deepcopy(self.block)
+            self.shadow.hold = 0
+            self.held_outputs = [[] for _ in range(4)]
+            self.shadow_outputs = [[] for _ in range(4)]
+        self.block.hold = channels
+        self.lines.append(record(OP_HOLD, c=channels))
+
+    def compare_shadow(self):
+        if self.shadow is None or self.block.hold:
+            return
+        if (self.held_outputs != self.shadow_outputs
+                or self.shadow.counters != self.block.counters):
+            raise AmbiguousCase("holding voted_ready changes the outcome")
+        self.shadow = None
 
     def send(self, cycle, channel, plane, flit):
         self.sends.append((cycle, channel, plane, flit))
@@ -145,15 +187,21 @@ class Script:
     def stall(self, start, length, channels=0xF):
         self.stalls.append((start, length, channels))
 
-    def run(self, cycles, flags=0, unchecked=()):
+    def run(self, cycles, flags=0):
+        # The testbench offers each plane's copies in record order
+        for channel in range(4):
+            for plane in (A, B):
+                queued = [send[0] for send in self.sends if send[1:3] == (channel, plane)]
+                assert queued == sorted(queued), "copies of one plane out of order"
         if self.stalls:
             reference = copy.deepcopy(self.block)
             expected = reference.run(self.sends, cycles)
+        if self.shadow is not None:
+            self.collect(self.shadow, self.shadow.run(self.sends, cycles))
         outputs = self.block.run(self.sends, cycles, self.stalls)
         if self.stalls and (outputs != expected or reference.counters != self.block.counters):
             raise AmbiguousCase("back-pressure changes the outcome")
-        self.unchecked |= set(unchecked)
-        self.emit_outputs(outputs)
+        self.collect(self.block, outputs)
         for cycle, channel, plane, flit in self.sends:
             self.lines.append(record(OP_SEND, a=cycle, b=channel, c=plane, payload=flit))
         for start, length, channels in self.stalls:
@@ -174,21 +222,11 @@ class Script:
 
     def counters(self):
         self.pins()
-        skipped = set(self.unchecked) | set(self.block.unchecked)
-        masked = set()
-        for name, plane in skipped:
-            if name == "late":
-                masked.add(REG_LATE_A + plane)
-            elif name == "fenced":
-                masked.add(REG_FENCED_A + plane)
-            elif name == "log":
-                masked.add(REG_LOG_DROP)
-        log_known = ("log", None) not in skipped
         for address in COUNTER_ADDRESSES:
-            self.read(address, 0 if address in masked else 0xFFFFFFFF)
-        self.read(REG_STATUS, 0xFFFFFFFF if log_known else 0x3F)
-        self.read(REG_LOG_COUNT, 0xFFFFFFFF if log_known else 0)
-        self.block.unchecked = set()
+            self.read(address)
+        self.read(REG_STATUS)
+        self.read(REG_LOG_COUNT)
+        self.compare_shadow()
 
     def setup(self, window=16, late_threshold=0, crc_threshold=0):
         self.reset()
@@ -344,7 +382,7 @@ def rules(script):
     s.run(30)
     s.send(0, 2, B, s.bad(s.flit(11)))
     s.send(3, 2, B, s.flit(9))
-    s.run(40, unchecked=[("late", A)])
+    s.run(40)
     s.counters()
 
     s.case("CRC_four_in_one_cycle")
@@ -579,7 +617,7 @@ def review(script):
     s.write(REG_CONTROL, CONTROL_FENCE_A)
     for k, flit in enumerate(held):
         s.send(10 + k, 1, B, flit)
-    s.run(44, unchecked=[("fenced", A)])
+    s.run(44)
     s.counters()
 
     s.case("E5_divergence_held")
@@ -589,7 +627,7 @@ def review(script):
     diverging = s.flit(30)
     s.send(10, 0, A, diverging)
     s.send(10, 0, B, s.variant(diverging))
-    s.run(40, unchecked=[("fenced", A)])
+    s.run(40)
     s.counters()
 
     s.case("B1_skid_full_rate")
@@ -654,6 +692,150 @@ def second(script):
     s.stall(5, 45)
     s.run(120)
     s.counters()
+
+
+# ============================================================================
+# Counterexamples of the protocol models
+# ============================================================================
+
+def paced_pairs(script, count, tags, lags, stalls, margin=4):
+    """Pairs sent in turn over tags, each tag again only margin cycles after
+    its response left the east pins under the given stalls; returns the run
+    length"""
+    s = script
+    probe = copy.deepcopy(s.block)
+    start = probe.cycle
+    absolute = [(start + first, length, mask) for first, length, mask in stalls]
+    sent = [0] * 4
+    busy = [set() for _ in range(4)]
+    free_from = [{} for _ in range(4)]
+    offset = 0
+    while any(busy) or min(sent) < count:
+        for channel, lag_b in enumerate(lags):
+            if sent[channel] == count:
+                continue
+            tag = sent[channel] % tags
+            if tag in busy[channel] or free_from[channel].get(tag, 0) > offset:
+                continue
+            flit = s.flit(tag)
+            s.pair(offset, channel, flit, lag_b)
+            for plane, lag in ((A, max(0, -lag_b)), (B, max(0, lag_b))):
+                probe.slices[channel].queue[plane].append((start + offset + lag, flit))
+            busy[channel].add(tag)
+            sent[channel] += 1
+        for channel, produced in enumerate(probe.step(absolute)):
+            for flit in produced:
+                busy[channel].discard(tag_of(flit))
+                free_from[channel][tag_of(flit)] = offset + 1 + margin
+        offset += 1
+        if offset > 5000:
+            raise AmbiguousCase("paced pairs do not drain")
+    for first, length, channels in stalls:
+        s.stall(first, length, channels)
+    return offset + 30
+
+
+def stall_pattern(script, length, lows, highs):
+    """voted_ready low in random bursts, separately per channel"""
+    s = script
+    stalls = []
+    for channel in range(4):
+        cycle = s.random.randrange(4)
+        while cycle < length:
+            low = s.random.choice(lows)
+            stalls.append((cycle, low, 1 << channel))
+            cycle += low + s.random.choice(highs)
+    return stalls
+
+
+def models(script):
+    s = script
+
+    # Owed check before the partner fence: no duplicate, lost still leaves
+    s.case("C1_duplicate_after_fence")
+    s.setup(window=4)
+    late = s.flit(0)
+    lost = s.flit(1)
+    s.send(0, 0, A, late)
+    s.send(2, 0, A, lost)
+    s.run(40)
+    s.write(REG_CONTROL, CONTROL_FENCE_A)
+    s.send(0, 0, B, late)
+    s.send(3, 0, B, s.variant(lost))
+    s.run(40)
+    s.counters()
+    s.write(REG_CONTROL, CONTROL_RELEASE_A)
+    s.pair(0, 0, s.flit(0), lag_b=1)
+    s.pair(4, 0, s.flit(1), lag_b=-1)
+    s.run(30)
+    s.counters()
+
+    # Copies due by a fence leave without R13 or R14 after the release
+    s.case("C2_lost_after_release")
+    s.setup(window=4)
+    s.send(0, 1, B, s.flit(5))
+    s.run(40)
+    s.write(REG_WINDOW, 255)
+    held = [s.flit(tag) for tag in range(12)]
+    for tag, flit in enumerate(held):
+        s.send(tag, 1, A, flit)
+    s.run(40)
+    s.hold(0x2)
+    s.write(REG_CONTROL, CONTROL_FENCE_B)
+    s.write(REG_CONTROL, CONTROL_RELEASE_B)
+    s.hold(0)
+    s.write(REG_WINDOW, 4)
+    s.send(0, 1, B, held[0])
+    s.run(40)
+    s.counters()
+
+    # Release with the plane A copy in flight: a second response leaves
+    s.case("C3_release_in_flight")
+    s.setup(window=4)
+    s.write(REG_CONTROL, CONTROL_FENCE_A)
+    answer = s.flit(3)
+    s.send(0, 2, B, answer)
+    s.run(30)
+    s.write(REG_CONTROL, CONTROL_RELEASE_A)
+    s.send(0, 2, A, answer)
+    s.run(30)
+    s.counters()
+    s.pair(0, 2, s.flit(3), lag_b=-2)
+    s.run(30)
+    s.counters()
+
+    # Plane B copies at S1 from the cycle of an R14 divergence
+    s.case("C8_no_vote_after_R14")
+    s.setup(window=4)
+    s.send(0, 3, B, s.flit(0))
+    s.run(30)
+    s.send(0, 3, A, s.flit(0))
+    for k in range(3):
+        flit = s.flit(1 + k)
+        s.send(1 + k, 3, A, flit)
+        s.send(4 + k, 3, B, flit)
+    s.run(40)
+    s.counters()
+
+    # Pairs at S1 in the two cycles after a compare that diverges are voted
+    s.case("C8_votes_after_R8")
+    s.setup()
+    diverging = s.flit(40)
+    s.send(0, 1, A, diverging)
+    s.send(0, 1, B, s.variant(diverging))
+    for k in range(4):
+        s.pair(1 + k, 1, s.flit(41 + k))
+    s.run(40)
+    s.counters()
+
+    # Planes one cycle apart under voted_ready bursts: every pair is voted
+    for name, width in (("C9_no_late_window_2", 2), ("C10_no_late_window_1", 1)):
+        s.case(name)
+        s.setup(window=width)
+        stalls = stall_pattern(s, 260, lows=(1, 1, 2, 3, 5, 8, 12, 20), highs=(1, 1, 2, 3))
+        cycles = paced_pairs(s, 140, 12, (1, -1, 1, -1), stalls)
+        s.run(cycles)
+        s.counters()
 
 
 # ============================================================================
@@ -741,11 +923,12 @@ def registers(script):
 
 
 BUILDERS = {
-    "rules":    [rules, thresholds],
-    "window":   [window],
-    "review":   [review],
-    "second":   [second],
-    "regport":  [registers],
+    "regport":  (1000, [registers]),
+    "review":   (1001, [review]),
+    "rules":    (1002, [rules, thresholds]),
+    "second":   (1003, [second]),
+    "window":   (1004, [window]),
+    "models":   (1005, [models]),
 }
 
 
@@ -755,10 +938,10 @@ def main():
     parser.add_argument("--only", default=None)
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)
-    for seed, (name, builders) in enumerate(sorted(BUILDERS.items())):
+    for name, (seed, builders) in BUILDERS.items():
         if arguments.only and name != arguments.only:
             continue
-        script = Script(name, 1000 + seed)
+        script = Script(name, seed)
         try:
             for builder in builders:
                 builder(script)

@@ -41,6 +41,7 @@ module hollowware_tb;
   localparam logic [7:0] OP_PINS       = 8'h08;
   localparam logic [7:0] OP_STALL      = 8'h09;
   localparam logic [7:0] OP_READ_RANGE = 8'h0A;
+  localparam logic [7:0] OP_HOLD       = 8'h0B;
 
   localparam int RESET_CORE = 1;
   localparam int RESET_REG  = 2;
@@ -350,6 +351,7 @@ module hollowware_tb;
   longint       stall_start [$];
   longint       stall_length [$];
   int           stall_channels [$];
+  logic [3:0]   hold_channels = '0;
   int           random_stall_percent = 0;
   int           long_stall_left [4];
   int           long_stall_percent = 0;
@@ -546,7 +548,7 @@ module hollowware_tb;
       end else if (long_stall_percent > 0 && $urandom_range(999) < long_stall_percent) begin
         long_stall_left[c] = $urandom_range(60, 8);
       end
-      voted_ready[c] = !stalled(c) && long_stall_left[c] == 0
+      voted_ready[c] = !stalled(c) && !hold_channels[c] && long_stall_left[c] == 0
                        && !($urandom_range(99) < random_stall_percent);
       if (!voted_ready[c])
         stalled_cycles++;
@@ -699,6 +701,7 @@ module hollowware_tb;
         end
 
         OP_RESET: begin
+          hold_channels = '0;
           if (a == RESET_CORE)
             pulse_core_reset();
           else if (a == RESET_REG)
@@ -731,6 +734,9 @@ module hollowware_tb;
         end
 
         OP_VOTED: expect_flit[b].push_back(payload);
+
+        // voted_ready low across runs and register accesses
+        OP_HOLD: hold_channels = c[3:0];
 
         OP_RUN: begin
           @(negedge core_clk);
@@ -1062,7 +1068,7 @@ module hollowware_tb;
       "workload":     run_workload();
       "backpressure": run_backpressure();
       "resets":       run_resets();
-      "rules", "window", "review", "second", "regport":
+      "rules", "window", "review", "second", "regport", "models":
         run_script({"tests/cases/", test_name, ".hex"});
       default: fail({"unknown test ", test_name});
     endcase
