@@ -15,7 +15,7 @@ ci-model:
 	$(PYTHON) model/hollowware_model.py --self-test
 
 ci-function-top:
-	signoff run signoff/hollowware.toml -j $(CI_JOBS) \
+	signoff run signoff/hollowware.toml -j $(CI_JOBS) -D slice_views=$(CI_DIR)/no_views \
 	  --only lock,design,bench,coverage,mutants --out $(CI_OUT)/hollowware.function
 
 ci-function-slice:
@@ -28,5 +28,5 @@ ci-early: ci-flow
 	$(MAKE) --no-print-directory BUILD=$(CI_DIR) $(CI_DIR)/$(TOP)/1_synth.v
 	signoff run signoff/channel_slice.toml -j $(CI_JOBS) \
 	  --early $(CI_DIR)/$(SLICE)/3_1_global_place.odb --out $(CI_OUT)/channel_slice.early
-	signoff run signoff/hollowware.toml -j $(CI_JOBS) \
+	signoff run signoff/hollowware.toml -j $(CI_JOBS) -D slice_views=$(CI_DIR)/no_views \
 	  --early $(CI_DIR)/$(TOP)/1_synth.v --out $(CI_OUT)/hollowware.early

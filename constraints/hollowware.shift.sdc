@@ -45,9 +45,8 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 
-set core_inputs  [get_ports {plane_* voted_ready* scan_enable scan_mode scan_in*}]
+set core_inputs  [get_ports {plane_a_valid* plane_a_flit* plane_b_valid* plane_b_flit* voted_ready* scan_enable scan_mode scan_in*}]
 set core_outputs [get_ports {plane_a_ready* plane_b_ready* voted_valid* voted_flit* fault_* fence_* scan_out*}]
-set core_inputs  [remove_from_collection $core_inputs $core_outputs]
 set_input_delay  {*}$core_outside -max 5000 $core_inputs
 set_input_delay  {*}$core_outside -min 0    $core_inputs
 set_output_delay {*}$core_outside -max 5000 $core_outputs

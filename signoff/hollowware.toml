@@ -4,6 +4,9 @@
 include = "signoff/hollowware.limits.toml"
 design  = "design.json"
 
+[vars]
+slice_views = "build/channel_slice/abstract"
+
 [files]
 synth = "build/hollowware/1_synth.v"
 odb   = "build/hollowware/final.odb"
@@ -27,9 +30,9 @@ model = ["tb/macro/fakeram7_64x256.v"]
 
 [[macro]]
 name = "channel_slice"
-lef  = "build/channel_slice/abstract/channel_slice.lef"
+lef  = "$slice_views/channel_slice.lef"
 gds  = "build/channel_slice/final.gds"
-lib  = { slow = "build/channel_slice/abstract/channel_slice.slow.lib", fast = "build/channel_slice/abstract/channel_slice.fast.lib" }
+lib  = { slow = "$slice_views/channel_slice.slow.lib", typical = "$slice_views/channel_slice.typical.lib", fast = "$slice_views/channel_slice.fast.lib" }
 
 [[inserted]]
 hold   = { scan_enable = 0, scan_mode = 0 }
@@ -46,3 +49,13 @@ reason = "each reset enters through its own two-flop synchronizer"
 scheme = "synchroniser"
 from   = ["reg_req"]
 reason = "the register request crosses to core_clk through a two-flop synchronizer"
+
+# Scan ports in functional mode, where scan_enable is held at 0; their
+# budget is the constraints' half period.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.471]
+output_ns = [0.0, 0.471]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
