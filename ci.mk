@@ -15,7 +15,7 @@ ci-model:
 	$(PYTHON) model/hollowware_model.py --self-test
 
 ci-function-top:
-	signoff run signoff/hollowware.toml -j $(CI_JOBS) -D slice_views=$(CI_DIR)/no_views \
+	signoff run signoff/hollowware.toml -j $(CI_JOBS) \
 	  --only lock,design,bench,coverage,mutants --out $(CI_OUT)/hollowware.function
 
 ci-function-slice:
