@@ -65,6 +65,7 @@
       "tests/cases/review.hex",
       "tests/cases/rules.hex",
       "tests/cases/second.hex",
+      "tests/cases/slices.hex",
       "tests/cases/window.hex"
     ],
     "seconds": 40,
@@ -79,7 +80,8 @@
       "+test=backpressure +seed=2",
       "+test=resets +seed=3",
       "+test=resets +seed=4",
-      "+test=models"
+      "+test=models",
+      "+test=slices"
     ],
     "timescale": "1ns/1ps"
   },

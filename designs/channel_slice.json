@@ -53,6 +53,7 @@
       "tests/cases/review.hex",
       "tests/cases/rules.hex",
       "tests/cases/second.hex",
+      "tests/cases/slices.hex",
       "tests/cases/window.hex"
     ],
     "seconds": 40,
@@ -67,7 +68,8 @@
       "+test=backpressure +seed=2",
       "+test=resets +seed=3",
       "+test=resets +seed=4",
-      "+test=models"
+      "+test=models",
+      "+test=slices"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_slice0"

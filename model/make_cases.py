@@ -10,7 +10,7 @@ import random
 import sys
 
 from hollowware_model import (
-    AmbiguousCase, Block, make_flit, flip_bit, tag_of,
+    AmbiguousCase, Block, make_flit, flip_bit, tag_of, signature,
     PLANE_A, PLANE_B, CYCLES_PER_ACCESS, COUNTER_ADDRESSES,
     REG_ID, REG_STATUS, REG_CONTROL, REG_WINDOW, REG_LATE_THRESHOLD,
     REG_CRC_THRESHOLD, REG_LATE_A, REG_LATE_B, REG_CRC_A, REG_CRC_B,
@@ -55,6 +55,45 @@ RUN_READY_HIGH = 1
 LOG_WORD_MASKS = {11: 0x000000FF, 12: 0xFFFFFF00}
 
 
+# ============================================================================
+# Signatures
+# ============================================================================
+#
+# The CRC is affine in the data bits, so for each signature bit one data mask
+# flips that bit alone. A flit can then be given any signature.
+
+def signature_masks():
+    base = signature(make_flit(0, 0))
+    rows = []
+    for bit in range(128):
+        vector = signature(make_flit(1 << bit, 0)) ^ base
+        mask = 1 << bit
+        for row_vector, row_mask in rows:
+            if vector & (1 << (row_vector.bit_length() - 1)):
+                vector ^= row_vector
+                mask ^= row_mask
+        if vector:
+            rows.append((vector, mask))
+            rows.sort(reverse=True)
+    assert len(rows) == 16
+    return rows
+
+
+SIGNATURE_MASKS = signature_masks()
+
+
+def with_signature(flit, value):
+    difference = signature(flit) ^ value
+    data = flit & ((1 << 128) - 1)
+    for row_vector, row_mask in SIGNATURE_MASKS:
+        if difference & (1 << (row_vector.bit_length() - 1)):
+            difference ^= row_vector
+            data ^= row_mask
+    result = make_flit(data, (flit >> 128) & 0xFFFF)
+    assert signature(result) == value
+    return result
+
+
 def record(op, a=0, b=0, c=0, payload=0):
     value = (op << 224) | ((a & 0xFFFF) << 208) | ((b & 0xFFFF) << 192)
     value |= ((c & 0xFFFF) << 176) | (payload & ((1 << 176) - 1))
@@ -63,8 +102,10 @@ def record(op, a=0, b=0, c=0, payload=0):
 
 class Script:
 
-    def __init__(self, name, seed):
+    def __init__(self, name, seed, spread=False):
         self.name = name
+        self.spread = spread
+        self.spread_case = False
         self.random = random.Random(seed)
         self.block = Block()
         self.lines = []
@@ -105,6 +146,7 @@ class Script:
         self.lines.append(record(OP_CASE, a=self.cases, payload=text & ((1 << 176) - 1),
                                  c=text >> 176))
         self.cases += 1
+        self.spread_case = False
 
     def reset(self, which=RESET_BOTH):
         self.block.reset()
@@ -160,6 +202,8 @@ class Script:
                 self.shadow_outputs[channel].extend(outputs[channel])
 
     def hold(self, channels):
+        if channels and self.spread_case:
+            channels = 0xF
         if channels and self.shadow is None:
             self.shadow = copy.deepcopy(self.block)
             self.shadow.hold = 0
@@ -187,7 +231,21 @@ class Script:
     def stall(self, start, length, channels=0xF):
         self.stalls.append((start, length, channels))
 
+    def spread_sends(self):
+        """A run on one channel is given to all four channels alike"""
+        channels = {send[1] for send in self.sends}
+        if not self.spread or len(channels) != 1:
+            return
+        channel = channels.pop()
+        self.sends = [(cycle, target, plane, flit) for cycle, _, plane, flit in self.sends
+                      for target in range(4)]
+        self.stalls = [(start, length, 0xF if channels_mask & (1 << channel) else 0)
+                       for start, length, channels_mask in self.stalls]
+        self.stalls = [stall for stall in self.stalls if stall[2]]
+        self.spread_case = True
+
     def run(self, cycles, flags=0):
+        self.spread_sends()
         # The testbench offers each plane's copies in record order
         for channel in range(4):
             for plane in (A, B):
@@ -239,9 +297,11 @@ class Script:
         self.write(REG_CONTROL, RELEASE_BOTH)
 
     def log_record(self, index, words=range(16)):
-        self.write(REG_LOG_INDEX, index)
-        for word in words:
-            self.read(REG_LOG_WINDOW + word, LOG_WORD_MASKS.get(word, 0xFFFFFFFF))
+        indices = range(4 * index, 4 * index + 4) if self.spread_case else (index,)
+        for shown in indices:
+            self.write(REG_LOG_INDEX, shown)
+            for word in words:
+                self.read(REG_LOG_WINDOW + word, LOG_WORD_MASKS.get(word, 0xFFFFFFFF))
 
     def save(self, folder):
         path = os.path.join(folder, self.name + ".hex")
@@ -839,6 +899,126 @@ def models(script):
 
 
 # ============================================================================
+# Per-slice and per-tag state of all four slices
+# ============================================================================
+
+def tag_sweep(script, width, round_number, late_signature):
+    """Every tag of every slice once, five cycles apart so that no output
+    waits for another and the deadlines take every value modulo 4. Half the
+    partners come at the window's edge and half one cycle late; the late
+    copies carry the given signature. Neither the window nor the window plus
+    one is a multiple of 5, so a partner never meets a first copy at the
+    pins."""
+    s = script
+    assert width % 5 in (1, 2, 3)
+    sends = []
+    for channel in range(4):
+        for tag in range(64):
+            first = A if (tag // 2 + channel + round_number // 2) % 2 == 0 else B
+            late = (tag + channel + round_number) % 2
+            flit = s.flit(tag)
+            if late:
+                flit = with_signature(flit, late_signature)
+            sends.append((5 * tag, channel, first, flit))
+            sends.append((5 * tag + width + late, channel, 1 - first, flit))
+    for cycle, channel, plane, flit in sorted(sends, key=lambda item: item[0]):
+        s.send(cycle, channel, plane, flit)
+    s.run(5 * 64 + width + 40)
+
+
+def owed_four(script, missing, tags, order, lost=None):
+    """Four lone sends per slice fill the owed list of the plane given for
+    each channel; the late copies then come in the given order. The copy
+    with the index lost has other data and the newest record's signature,
+    so only the oldest matching record tells it from a stale copy."""
+    s = script
+    flits = [[s.flit(tag) for tag in tags] for _ in range(4)]
+    for channel in range(4):
+        for k, flit in enumerate(flits[channel]):
+            s.send(8 * k, channel, 1 - missing[channel], flit)
+    s.run(50)
+    for channel in range(4):
+        for k, index in enumerate(order):
+            flit = flits[channel][index]
+            if index == lost:
+                flit = with_signature(s.variant(flit), signature(flits[channel][3]))
+            s.send(8 * k, channel, missing[channel], flit)
+    s.run(60)
+
+
+def slices(script):
+    s = script
+
+    s.case("tags_every_slice")
+    s.setup()
+    sweeps = ((71, 0x0000), (102, 0x0000), (166, 0xFFFF), (133, 0xFFFF), (198, 0x5555), (91, 0xAAAA),
+              (37, 0x0000), (52, 0x0000), (233, 0xFFFF), (121, 0xFFFF), (146, 0x3333), (251, 0xCCCC))
+    for round_number, (width, late_signature) in enumerate(sweeps):
+        s.write(REG_WINDOW, width)
+        tag_sweep(s, width, round_number, late_signature)
+    s.counters()
+
+    s.case("owed_four_every_slice")
+    s.setup(window=4)
+    owed_four(s, (A, B, A, B), (10, 11, 12, 13), (2, 0, 3, 1))
+    owed_four(s, (B, A, B, A), (20, 21, 22, 23), (3, 1, 0, 2))
+    owed_four(s, (A, B, A, B), (5, 6, 5, 7), (1, 0, 2, 3))
+    owed_four(s, (B, A, B, A), (40, 41, 40, 42), (2, 1, 0, 3))
+    s.counters()
+
+    for name, missing in (("owed_four_lost_AB", (A, B, A, B)), ("owed_four_lost_BA", (B, A, B, A))):
+        s.case(name)
+        s.setup(window=4)
+        owed_four(s, missing, (30, 31, 32, 33), (1, 3, 0, 2), lost=1)
+        s.counters()
+
+    s.case("R14_lost_window_0")
+    s.setup(window=4)
+    owed = [s.flit(tag) for tag in (3, 4)]
+    for channel in range(4):
+        for k, flit in enumerate(owed):
+            s.send(6 * k, channel, channel % 2, flit)
+    s.run(40)
+    s.write(REG_WINDOW, 0)
+    for channel in range(4):
+        s.send(0, channel, 1 - channel % 2, owed[0])
+        s.send(4, channel, 1 - channel % 2, s.variant(owed[1]))
+    s.run(40)
+    s.counters()
+
+    for second_plane in (A, B):
+        s.case("divergence_second_%s" % "AB"[second_plane])
+        s.setup()
+        for channel in range(4):
+            copy_first = s.flit(50 + channel)
+            s.send(channel, channel, 1 - second_plane, copy_first)
+            s.send(channel + 3, channel, second_plane, s.variant(copy_first))
+        s.run(50)
+        s.counters()
+        for index in range(4):
+            s.log_record(index)
+
+    s.case("R10_repeated_copy_B")
+    s.setup()
+    for channel in range(4):
+        held = s.flit(40 + channel)
+        s.send(channel, channel, B, held)
+        s.send(channel + 3, channel, B, s.variant(held))
+        s.send(channel + 8, channel, A, held)
+    s.run(40)
+    s.counters()
+
+    s.case("CRC_B_four_in_one_cycle")
+    s.setup()
+    for channel in range(4):
+        flit = s.flit(channel)
+        s.send(3, channel, A, flit)
+        s.send(3, channel, B, s.bad(flit, 130 + channel))
+    s.run(40)
+    s.counters()
+
+
+# ============================================================================
 # Register port and log
 # ============================================================================
 
@@ -929,7 +1109,11 @@ BUILDERS = {
     "second":   (1003, [second]),
     "window":   (1004, [window]),
     "models":   (1005, [models]),
+    "slices":   (1006, [slices, rules, thresholds, window, second, models]),
 }
+
+# Scripts whose single-channel runs are given to all four channels
+SPREAD = {"slices"}
 
 
 def main():
@@ -941,7 +1125,7 @@ def main():
     for name, (seed, builders) in BUILDERS.items():
         if arguments.only and name != arguments.only:
             continue
-        script = Script(name, seed)
+        script = Script(name, seed, spread=name in SPREAD)
         try:
             for builder in builders:
                 builder(script)

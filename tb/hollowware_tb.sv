@@ -13,7 +13,7 @@ module hollowware_tb;
   localparam int CHANNELS     = 4;
   localparam int TAGS         = 64;
   localparam int FLIT_BITS    = 176;
-  localparam int SCRIPT_DEPTH = 8192;
+  localparam int SCRIPT_DEPTH = 32768;
 
   localparam logic [7:0] REG_ID             = 8'h00;
   localparam logic [7:0] REG_CONTROL        = 8'h02;
@@ -1068,7 +1068,7 @@ module hollowware_tb;
       "workload":     run_workload();
       "backpressure": run_backpressure();
       "resets":       run_resets();
-      "rules", "window", "review", "second", "regport", "models":
+      "rules", "window", "review", "second", "regport", "models", "slices":
         run_script({"tests/cases/", test_name, ".hex"});
       default: fail({"unknown test ", test_name});
     endcase
