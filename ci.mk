@@ -30,3 +30,10 @@ ci-early: ci-flow
 	  --early $(CI_DIR)/$(SLICE)/3_1_global_place.odb --out $(CI_OUT)/channel_slice.early
 	signoff run signoff/hollowware.toml -j $(CI_JOBS) -D slice_views=$(CI_DIR)/no_views \
 	  --early $(CI_DIR)/$(TOP)/1_synth.v --out $(CI_OUT)/hollowware.early
+
+# ----------------------------------------------------------------------------
+# Protocol models, outside CI
+# ----------------------------------------------------------------------------
+.PHONY: model
+model:
+	model/murphi/run.sh $(BUILD)/murphi
