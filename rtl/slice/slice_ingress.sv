@@ -15,7 +15,6 @@ module slice_ingress (
   output logic [175:0] head_flit,
   output logic         head_crc_good,
   output logic [5:0]   head_tag,
-  output logic [63:0]  head_tag_select,
   output logic [15:0]  head_signature,
   output logic         discard,
   output logic         port_held
@@ -105,12 +104,6 @@ module slice_ingress (
 
   always_ff @(posedge clk) begin
     head_fields <= take ? following_fields : kept_fields;
-  end
-
-  // A one-hot copy of the head tag, decoded ahead of the register, steers
-  // the per-tag lookups and writes of S1.
-  always_ff @(posedge clk) begin
-    head_tag_select <= take ? (64'd1 << following_fields[5:0]) : (64'd1 << kept_fields[5:0]);
   end
 
   assign head_crc_good  = head_fields[22];

@@ -17,12 +17,10 @@ module slice_scoreboard
   input  logic         divergence_found,
   input  logic         head_valid_a,
   input  logic [5:0]   head_tag_a,
-  input  logic [63:0]  head_tag_select_a,
   input  logic [15:0]  head_signature_a,
   input  logic         head_crc_good_a,
   input  logic         head_valid_b,
   input  logic [5:0]   head_tag_b,
-  input  logic [63:0]  head_tag_select_b,
   input  logic [15:0]  head_signature_b,
   input  logic         head_crc_good_b,
   input  logic         port_held_a,
@@ -65,9 +63,10 @@ module slice_scoreboard
   logic [1:0]  credit_b;
 
   logic [63:0] due_now;
-  logic [63:0] due_by_fence;
   logic        expiry_valid;
+  logic [5:0]  expiry_tag;
   logic [63:0] expiry_select;
+  logic        expiry_by_fence;
 
   logic        owed_hit_a;
   logic        owed_hit_b;
@@ -112,8 +111,6 @@ module slice_scoreboard
   // ==========================================================================
   logic [5:0]  tag_a;
   logic [5:0]  tag_b;
-  logic [63:0] select_a;
-  logic [63:0] select_b;
   logic [15:0] signature_a;
   logic [15:0] signature_b;
   logic        in_range_a;
@@ -122,8 +119,6 @@ module slice_scoreboard
 
   assign tag_a       = head_tag_a;
   assign tag_b       = head_tag_b;
-  assign select_a    = head_tag_select_a;
-  assign select_b    = head_tag_select_b;
   assign signature_a = head_signature_a;
   assign signature_b = head_signature_b;
   assign in_range_a  = (32'(tag_a) < TAGS);
@@ -171,10 +166,6 @@ module slice_scoreboard
   logic pair;
   logic single_a;
   logic single_b;
-  logic held_a_at_a;
-  logic held_b_at_a;
-  logic held_a_at_b;
-  logic held_b_at_b;
   logic vote_a;
   logic vote_b;
   logic repeat_a;
@@ -186,21 +177,15 @@ module slice_scoreboard
   logic immediate_a;
   logic immediate_b;
 
-  // Holder lookups through the one-hot head tags
-  assign held_a_at_a = |(held_a & select_a);
-  assign held_b_at_a = |(held_b & select_a);
-  assign held_a_at_b = |(held_a & select_b);
-  assign held_b_at_b = |(held_b & select_b);
-
-  assign pair        = live_a & live_b & (tag_a == tag_b) & ~held_a_at_a & ~held_b_at_a;
+  assign pair        = live_a & live_b & (tag_a == tag_b) & ~held_a[tag_a] & ~held_b[tag_a];
   assign single_a    = live_a & ~pair;
   assign single_b    = live_b & ~pair;
-  assign vote_a      = single_a & held_b_at_a;
-  assign vote_b      = single_b & held_a_at_b;
-  assign repeat_a    = single_a & held_a_at_a;
-  assign repeat_b    = single_b & held_b_at_b;
-  assign first_a     = single_a & ~held_a_at_a & ~held_b_at_a;
-  assign first_b     = single_b & ~held_a_at_b & ~held_b_at_b;
+  assign vote_a      = single_a & held_b[tag_a];
+  assign vote_b      = single_b & held_a[tag_b];
+  assign repeat_a    = single_a & held_a[tag_a];
+  assign repeat_b    = single_b & held_b[tag_b];
+  assign first_a     = single_a & ~held_a[tag_a] & ~held_b[tag_a];
+  assign first_b     = single_b & ~held_a[tag_b] & ~held_b[tag_b];
   assign write_a     = first_a & ~window_zero;
   assign write_b     = first_b & ~window_zero;
   assign immediate_a = first_a & window_zero;
@@ -224,44 +209,14 @@ module slice_scoreboard
 
   assign need_a      = alone_a | pair | vote_a | immediate_a;
   assign need_b      = alone_b | vote_b | immediate_b;
-  assign partner_a   = vote_a & |(due_now & select_a);
-  assign partner_b   = vote_b & |(due_now & select_b);
+  assign partner_a   = vote_a & due_now[tag_a];
+  assign partner_b   = vote_b & due_now[tag_b];
   assign serve_timer = egress_room & expiry_valid & ~partner_a & ~partner_b;
   assign serve_a     = egress_room & need_a & (expiry_valid ? partner_a : 1'b1);
   assign serve_b     = egress_room & need_b & (expiry_valid ? (partner_b & ~partner_a) : ~need_a);
 
   assign take_a = present_a & (~need_a | serve_a);
   assign take_b = present_b & (pair ? serve_a : (~need_b | serve_b));
-
-  // ==========================================================================
-  // Lowest due copy
-  // ==========================================================================
-  // A tree of two-way selects, each steered by whether its lower half has a
-  // due copy, reads the fields of the lowest due copy without waiting for the
-  // one-hot pick. Node n has the children 2n and 2n + 1, and tag t is leaf
-  // 64 + t. The fields only mean something while a copy is due.
-  localparam int FIELDS = 25;
-
-  logic [127:1]      node_due;
-  logic [FIELDS-1:0] node_fields [1:127];
-  logic [5:0]        expiry_tag;
-  logic              expiry_by_fence;
-  logic              expiry_plane;
-  logic              expiry_suspect;
-  logic [15:0]       expiry_signature;
-
-  for (genvar t = 0; t < 64; t++) begin : g_leaf
-    assign node_due[64 + t]    = due_now[t];
-    assign node_fields[64 + t] = {6'(t), due_by_fence[t], held_b[t], suspect[t], signature[t]};
-  end
-
-  for (genvar n = 1; n < 64; n++) begin : g_node
-    assign node_due[n]    = node_due[2 * n] | node_due[2 * n + 1];
-    assign node_fields[n] = node_due[2 * n] ? node_fields[2 * n] : node_fields[2 * n + 1];
-  end
-
-  assign expiry_valid = node_due[1];
-  assign {expiry_tag, expiry_by_fence, expiry_plane, expiry_suspect, expiry_signature} = node_fields[1];
 
   // ==========================================================================
   // Lone send by expiry
@@ -271,6 +226,9 @@ module slice_scoreboard
   // A copy made due by its partner's fence is never counted (R11). A list is
   // full when it holds four records at the start of the cycle, even if the
   // partner's head removes one in the same cycle.
+  logic        expiry_plane;
+  logic        expiry_suspect;
+  logic [15:0] expiry_signature;
   logic        lone;
   logic        lone_plane;
   logic        lone_suspect;
@@ -285,6 +243,21 @@ module slice_scoreboard
   logic        partner_full;
   logic        owed_full;
   logic        owed_append;
+
+  assign expiry_plane   = |(expiry_select & held_b);
+  assign expiry_suspect = |(expiry_select & suspect);
+
+  // One reduction per bit keeps the 64-way select a balanced tree.
+  logic [63:0] signature_column [16];
+
+  always_comb begin
+    for (int b = 0; b < 16; b++) begin
+      for (int t = 0; t < 64; t++) begin
+        signature_column[b][t] = signature[t][b];
+      end
+      expiry_signature[b] = |(expiry_select & signature_column[b]);
+    end
+  end
 
   assign lone         = serve_timer | (serve_a & immediate_a) | (serve_b & immediate_b);
   assign lone_plane   = serve_timer ? expiry_plane   : serve_b;
@@ -403,13 +376,13 @@ module slice_scoreboard
   always_comb begin
     for (int t = 0; t < TAGS; t++) begin
       free_a[t] = tag_fence_a
-                | (serve_b & vote_b & select_b[t])
+                | (serve_b & vote_b & (tag_b == 6'(t)))
                 | (serve_timer & expiry_select[t] & (expiry_plane == PLANE_A));
       free_b[t] = tag_fence_b
-                | (serve_a & vote_a & select_a[t])
+                | (serve_a & vote_a & (tag_a == 6'(t)))
                 | (serve_timer & expiry_select[t] & (expiry_plane == PLANE_B));
-      hold_a[t] = write_a & select_a[t];
-      hold_b[t] = write_b & select_b[t];
+      hold_a[t] = write_a & (tag_a == 6'(t));
+      hold_b[t] = write_b & (tag_b == 6'(t));
     end
   end
 
@@ -458,12 +431,14 @@ module slice_scoreboard
     .held_a          (held_a),
     .held_b          (held_b),
     .write_a         (write_a),
-    .write_select_a  (select_a),
+    .write_tag_a     (tag_a),
     .write_b         (write_b),
-    .write_select_b  (select_b),
+    .write_tag_b     (tag_b),
     .due_now         (due_now),
-    .due_by_fence    (due_by_fence),
-    .expiry_select   (expiry_select)
+    .expiry_valid    (expiry_valid),
+    .expiry_tag      (expiry_tag),
+    .expiry_select   (expiry_select),
+    .expiry_by_fence (expiry_by_fence)
   );
 
   // ==========================================================================

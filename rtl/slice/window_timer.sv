@@ -15,12 +15,14 @@ module window_timer #(
   input  logic [63:0] held_a,
   input  logic [63:0] held_b,
   input  logic        write_a,
-  input  logic [63:0] write_select_a,
+  input  logic [5:0]  write_tag_a,
   input  logic        write_b,
-  input  logic [63:0] write_select_b,
+  input  logic [5:0]  write_tag_b,
   output logic [63:0] due_now,
-  output logic [63:0] due_by_fence,
-  output logic [63:0] expiry_select
+  output logic        expiry_valid,
+  output logic [5:0]  expiry_tag,
+  output logic [63:0] expiry_select,
+  output logic        expiry_by_fence
 );
 
   // ==========================================================================
@@ -81,7 +83,7 @@ module window_timer #(
       assign due[t]       = was_due | (at_deadline & (held_a[t] ? advanced_b : advanced_a));
 
       always_ff @(posedge clk) begin
-        if ((write_a && write_select_a[t]) || (write_b && write_select_b[t])) begin
+        if ((write_a && write_tag_a == 6'(t)) || (write_b && write_tag_b == 6'(t))) begin
           was_due     <= 1'b0;
           at_deadline <= window_one;
         end else begin
@@ -91,9 +93,9 @@ module window_timer #(
       end
 
       always_ff @(posedge clk) begin
-        if (write_a && write_select_a[t]) begin
+        if (write_a && write_tag_a == 6'(t)) begin
           deadline <= deadline_a;
-        end else if (write_b && write_select_b[t]) begin
+        end else if (write_b && write_tag_b == 6'(t)) begin
           deadline <= deadline_b;
         end
       end
@@ -127,7 +129,18 @@ module window_timer #(
     end
   end
 
-  assign expiry_select = due_now & ~due_below;
-  assign due_by_fence  = by_fence;
+  assign expiry_select   = due_now & ~due_below;
+  assign expiry_valid    = |due_now;
+  assign expiry_by_fence = |(expiry_select & by_fence);
+
+  for (genvar b = 0; b < 6; b++) begin : g_tag_bit
+    logic [63:0] with_bit;
+
+    for (genvar t = 0; t < 64; t++) begin : g_member
+      assign with_bit[t] = ((t >> b) % 2 == 1) ? expiry_select[t] : 1'b0;
+    end
+
+    assign expiry_tag[b] = |with_bit;
+  end
 
 endmodule
