@@ -1,0 +1,107 @@
+.. ===========================================================================
+.. runs.rst : table of implementation runs
+.. ===========================================================================
+
+====================
+Hollowware-LSC runs
+====================
+
+1. Table
+========
+
+Each run that decided something is listed below, failed ones too. Timing is
+at the slow corner (SS, 0.63 V, 100 C) in functional mode, with scan flops,
+clock gates, 5% derates (10% on the SRAMs) and 30 ps setup uncertainty, on
+placement estimates of the wires. Overflow is from a trial global route
+after detailed placement. Area is the placed standard-cell and macro area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 14 10 12 8 8 8 10 8
+
+   * - Run
+     - Level, RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Cells
+   * - P1
+     - slice, first RTL
+     - detailed placement
+     - -803
+     - -823
+     - not run
+     - 0
+     - not run
+     - 6,477
+     - 37,562
+   * - P2
+     - slice, scan enable switching
+     - detailed placement
+     - -1,852
+     - -4,421
+     - not run
+     - not run
+     - not run
+     - 6,486
+     - 36,764
+   * - P3
+     - slice, commit 669456e
+     - detailed placement
+     - -198.5
+     - -238
+     - not run
+     - 0
+     - not run
+     - 6,501
+     - 37,320
+   * - P4
+     - top, on the placed slice's model
+     - detailed placement
+     - -30.7
+     - -0.06
+     - not run
+     - 0
+     - not run
+     - 54,890
+     - 20,590
+
+   * - P5
+     - slice, due-select tree (not kept)
+     - detailed placement
+     - -220.2
+     - -150
+     - not run
+     - not run
+     - not run
+     - 6,634
+     - 38,282
+   * - P6 slice
+     - slice, commit bb2367a
+     - detailed placement
+     - -198.5
+     - -238
+     - not run
+     - 0
+     - not run
+     - 6,501
+     - 37,320
+   * - P6 top
+     - top, commit bb2367a
+     - detailed placement
+     - -154.9
+     - -0.16
+     - not run
+     - 1,292
+     - not run
+     - 54,877
+     - 20,616
+
+2. Records
+==========
+
+Each run of the table has a record in this folder, named after the run.
