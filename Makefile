@@ -127,7 +127,7 @@ ci-flow:
 
 test-floorplan-check:
 	@if $(PYTHON) scripts/check_floorplan.py --level $(SLICE) \
-	    --def tests/cases/floorplan/bad_slice.def > $(BUILD)/check_floorplan_bad.txt 2>&1; then \
+	    --def tests/cases/floorplan/bad_slice_def.txt > $(BUILD)/check_floorplan_bad.txt 2>&1; then \
 	  cat $(BUILD)/check_floorplan_bad.txt; \
 	  echo "check_floorplan.py passed its bad case"; exit 1; \
 	else \
