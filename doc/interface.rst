@@ -97,7 +97,7 @@ Port                       Dir    Width  Description
 ``window``                 in     8      alignment window in cycles, registered in the slice
 ``event_late_a``           out    1      lone send with plane A missing, counted late
 ``event_late_b``           out    1      as above for plane B
-``event_crc_a``            out    1      plane A copy dropped for a bad CRC, or a bad store read
+``event_crc_a``            out    1      plane A copy dropped by R4, or a bad store read
 ``event_crc_b``            out    1      as above for plane B
 ``event_stale_a``          out    1      plane A copy dropped as stale
 ``event_stale_b``          out    1      as above for plane B
@@ -225,7 +225,10 @@ and updates the per-tag state for all of them at once.
 5.2 Per-tag state
 -----------------
 
-Each slice keeps, for each of its 64 tags, the state below.
+Each slice keeps, for each of its 48 tags (0 to 47, parameter ``TAGS``), the
+state below. The header's tag field has six bits, so a flit can carry a tag
+of 48 to 63. Such a tag is outside the range that the memory subsystem issues
+and is handled by rule R4.
 
 ============  =============================================================
 Field         Meaning
@@ -261,9 +264,12 @@ after its partner plane has been fenced.
 
 R3. Fence. A copy of a fenced plane is discarded (``event_fenced_P``).
 
-R4. Bad CRC. A CRC-bad copy is dropped without touching the tag state,
-because its tag cannot be trusted. It is counted (``event_crc_P``) and adds
-one CRC credit to its plane (saturating at 3).
+R4. Bad CRC or tag out of range. A CRC-bad copy is dropped without touching
+the tag state, because its tag cannot be trusted. It is counted
+(``event_crc_P``) and adds one CRC credit to its plane (saturating at 3). A
+CRC-good copy with a tag of 48 or above is dropped and counted in the same
+way, but adds no credit, because its partner is expected to carry the same
+tag and no lone send follows.
 
 R5. Partner fenced. A CRC-good copy whose partner plane is fenced leaves
 alone at once, without an owed record or a late event.
@@ -548,7 +554,10 @@ synchronizer without an asynchronous clear in its own clock domain, so both
 its assertion and its release act on a clock edge. All other registers have a
 synchronous reset or none. A reset acts from the third rising edge of its
 clock after the input falls, and ends at the third rising edge after the
-input rises.
+input rises. The core reset is registered once more at each slice's
+``core_rst_n`` pin and, by an equal stage, for the top's own core-domain
+logic, so the whole core domain enters and leaves reset on the fourth rising
+edge of ``core_clk`` after the input changes.
 
 =============  =====================  ==========================================================
 Reset          Minimum low time       Effect
