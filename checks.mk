@@ -1,0 +1,55 @@
+# ============================================================================
+# checks.mk : the project's own checks beside sign-off
+# ============================================================================
+
+STA        ?= sta
+CHECKS_OUT := $(BUILD)/checks
+
+.PHONY: own-checks xcheck vt-share flat-timing test-own-checks
+
+own-checks: xcheck vt-share flat-timing
+
+# ----------------------------------------------------------------------------
+# Four-state reset simulation
+# ----------------------------------------------------------------------------
+XCHECK_TOP   ?= $(BUILD)/$(TOP)/final.v
+XCHECK_SLICE ?= $(BUILD)/$(SLICE)/final.v
+
+xcheck:
+	$(PYTHON) scripts/xcheck.py --top $(XCHECK_TOP) --slice $(XCHECK_SLICE) --out $(CHECKS_OUT)/xcheck
+
+# ----------------------------------------------------------------------------
+# SLVT share per level
+# ----------------------------------------------------------------------------
+vt-share:
+	$(PYTHON) scripts/vt_share.py --level $(SLICE) --def $(BUILD)/$(SLICE)/final.def
+	$(PYTHON) scripts/vt_share.py --level $(TOP) --def $(BUILD)/$(TOP)/final.def
+
+# ----------------------------------------------------------------------------
+# Flat timing
+# ----------------------------------------------------------------------------
+# Both levels' final netlists and extracted parasitics in one session for
+# each corner and mode.
+FLAT_RUNS := slow.func fast.func slow.shift fast.shift
+
+flat-timing: $(foreach run,$(FLAT_RUNS),$(CHECKS_OUT)/flat.$(run).txt)
+	$(PYTHON) scripts/flat_summary.py $^
+
+$(CHECKS_OUT)/flat.%.txt: flow/flat_timing.tcl
+	@mkdir -p $(CHECKS_OUT)
+	CORNER=$(word 1,$(subst ., ,$*)) MODE=$(word 2,$(subst ., ,$*)) BUILD=$(BUILD) REPORT=$@.part \
+	  $(STA) -no_init -no_splash -exit -threads $(THREADS) flow/flat_timing.tcl > $(CHECKS_OUT)/flat.$*.log 2>&1
+	mv $@.part $@
+
+# ----------------------------------------------------------------------------
+# Bad cases
+# ----------------------------------------------------------------------------
+# Each check must fail on its bad input.
+test-own-checks:
+	@if $(PYTHON) scripts/vt_share.py --level bad --def tests/cases/vt/bad_slvt_def.txt; then \
+	  echo "vt_share.py passed its bad case"; exit 1; \
+	else echo "vt_share.py failed its bad case, as it must"; fi
+	@if $(PYTHON) scripts/xcheck.py --top $(XCHECK_TOP) --slice $(XCHECK_SLICE) \
+	    --out $(CHECKS_OUT)/xcheck_bad --skip-reset; then \
+	  echo "xcheck.py passed without a reset"; exit 1; \
+	else echo "xcheck.py failed without a reset, as it must"; fi
