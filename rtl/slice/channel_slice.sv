@@ -5,7 +5,7 @@
 module channel_slice
   import slice_pkg::*;
 #(
-  parameter int TAGS = 64
+  parameter int TAGS = 48
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
@@ -56,6 +56,17 @@ module channel_slice
   assign scan_out = 2'b00;
 
   // ==========================================================================
+  // Reset register
+  // ==========================================================================
+  // The pin sees one flop, so the reset tree of the slice starts here with
+  // a whole cycle. The top delays its own logic by an equal stage.
+  logic reset_n;
+
+  always_ff @(posedge core_clk) begin
+    reset_n <= core_rst_n;
+  end
+
+  // ==========================================================================
   // Fence and window registers
   // ==========================================================================
   logic       fence_sampled_a;
@@ -63,7 +74,7 @@ module channel_slice
   logic [7:0] window_sampled;
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!reset_n) begin
       fence_sampled_a <= 1'b1;
       fence_sampled_b <= 1'b1;
     end else begin
@@ -79,26 +90,36 @@ module channel_slice
   // ==========================================================================
   // Ingress
   // ==========================================================================
-  logic         take_a;
-  logic         take_b;
-  logic         head_valid_a;
-  logic         head_valid_b;
-  logic [175:0] head_flit_a;
-  logic [175:0] head_flit_b;
-  logic         head_crc_good_a;
-  logic         head_crc_good_b;
-  logic [5:0]   head_tag_a;
-  logic [5:0]   head_tag_b;
-  logic [15:0]  head_signature_a;
-  logic [15:0]  head_signature_b;
-  logic         discard_a;
-  logic         discard_b;
-  logic         port_held_a;
-  logic         port_held_b;
+  logic            take_a;
+  logic            take_b;
+  logic            head_valid_a;
+  logic            head_valid_b;
+  logic [175:0]    head_flit_a;
+  logic [175:0]    head_flit_b;
+  logic            head_crc_good_a;
+  logic            head_crc_good_b;
+  logic [5:0]      head_tag_a;
+  logic [5:0]      head_tag_b;
+  logic            head_in_range_a;
+  logic            head_in_range_b;
+  logic            next_new_a;
+  logic            next_new_b;
+  logic [5:0]      next_tag_a;
+  logic [5:0]      next_tag_b;
+  logic [15:0]     next_signature_a;
+  logic [15:0]     next_signature_b;
+  logic [15:0]     head_signature_a;
+  logic [15:0]     head_signature_b;
+  logic            discard_a;
+  logic            discard_b;
+  logic            port_held_a;
+  logic            port_held_b;
 
-  slice_ingress u_ingress_a (
+  slice_ingress #(
+    .TAGS (TAGS)
+  ) u_ingress_a (
     .clk            (core_clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (reset_n),
     .scan_enable    (scan_enable),
     .valid          (plane_a_valid),
     .flit           (plane_a_flit),
@@ -109,14 +130,20 @@ module channel_slice
     .head_flit      (head_flit_a),
     .head_crc_good  (head_crc_good_a),
     .head_tag       (head_tag_a),
+    .head_in_range  (head_in_range_a),
+    .next_new       (next_new_a),
+    .next_tag       (next_tag_a),
+    .next_signature (next_signature_a),
     .head_signature (head_signature_a),
     .discard        (discard_a),
     .port_held      (port_held_a)
   );
 
-  slice_ingress u_ingress_b (
+  slice_ingress #(
+    .TAGS (TAGS)
+  ) u_ingress_b (
     .clk            (core_clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (reset_n),
     .scan_enable    (scan_enable),
     .valid          (plane_b_valid),
     .flit           (plane_b_flit),
@@ -127,6 +154,10 @@ module channel_slice
     .head_flit      (head_flit_b),
     .head_crc_good  (head_crc_good_b),
     .head_tag       (head_tag_b),
+    .head_in_range  (head_in_range_b),
+    .next_new       (next_new_b),
+    .next_tag       (next_tag_b),
+    .next_signature (next_signature_b),
     .head_signature (head_signature_b),
     .discard        (discard_b),
     .port_held      (port_held_b)
@@ -164,7 +195,7 @@ module channel_slice
     .TAGS (TAGS)
   ) u_scoreboard (
     .clk              (core_clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (reset_n),
     .fence_a          (fence_sampled_a),
     .fence_b          (fence_sampled_b),
     .fence_next_a     (fence_a),
@@ -173,12 +204,20 @@ module channel_slice
     .divergence_found (s3_divergence),
     .head_valid_a     (head_valid_a),
     .head_tag_a       (head_tag_a),
+    .head_in_range_a  (head_in_range_a),
     .head_signature_a (head_signature_a),
     .head_crc_good_a  (head_crc_good_a),
     .head_valid_b     (head_valid_b),
     .head_tag_b       (head_tag_b),
+    .head_in_range_b  (head_in_range_b),
     .head_signature_b (head_signature_b),
     .head_crc_good_b  (head_crc_good_b),
+    .next_new_a       (next_new_a),
+    .next_tag_a       (next_tag_a),
+    .next_signature_a (next_signature_a),
+    .next_new_b       (next_new_b),
+    .next_tag_b       (next_tag_b),
+    .next_signature_b (next_signature_b),
     .port_held_a      (port_held_a),
     .port_held_b      (port_held_b),
     .egress_room      (egress_room),
@@ -249,7 +288,7 @@ module channel_slice
 
   slice_vote u_vote (
     .clk            (core_clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (reset_n),
     .issue          (issue),
     .issue_kind     (issue_kind),
     .issue_plane    (issue_plane),
@@ -275,7 +314,7 @@ module channel_slice
   // ==========================================================================
   slice_egress u_egress (
     .clk            (core_clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (reset_n),
     .scan_enable    (scan_enable),
     .issue          (issue),
     .push           (push),
@@ -294,7 +333,7 @@ module channel_slice
 
   mismatch_log u_log (
     .clk         (core_clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (reset_n),
     .scan_enable (scan_enable),
     .load        (log_load),
     .copy_a      (log_copy_a),
@@ -313,7 +352,7 @@ module channel_slice
   // and at S3, so those two names can fire twice in one cycle.
   event_merge u_fenced_a (
     .clk    (core_clk),
-    .rst_n  (core_rst_n),
+    .rst_n  (reset_n),
     .first  (discard_a),
     .second (s1_fenced_a),
     .pulse  (event_fenced_a)
@@ -321,7 +360,7 @@ module channel_slice
 
   event_merge u_fenced_b (
     .clk    (core_clk),
-    .rst_n  (core_rst_n),
+    .rst_n  (reset_n),
     .first  (discard_b),
     .second (s1_fenced_b),
     .pulse  (event_fenced_b)
@@ -329,7 +368,7 @@ module channel_slice
 
   event_merge u_crc_a (
     .clk    (core_clk),
-    .rst_n  (core_rst_n),
+    .rst_n  (reset_n),
     .first  (s1_crc_a),
     .second (s3_store_crc_a),
     .pulse  (event_crc_a)
@@ -337,14 +376,14 @@ module channel_slice
 
   event_merge u_crc_b (
     .clk    (core_clk),
-    .rst_n  (core_rst_n),
+    .rst_n  (reset_n),
     .first  (s1_crc_b),
     .second (s3_store_crc_b),
     .pulse  (event_crc_b)
   );
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!reset_n) begin
       event_late_a      <= 1'b0;
       event_late_b      <= 1'b0;
       event_stale_a     <= 1'b0;

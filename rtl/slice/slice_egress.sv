@@ -25,17 +25,21 @@ module slice_egress (
   // ==========================================================================
   // Credits
   // ==========================================================================
+  // room is a register of its own, since every S1 rule waits on it.
   logic [2:0] credits;
+  logic [2:0] credits_next;
   logic       transfer;
 
-  assign transfer = voted_valid & voted_ready;
-  assign room     = (credits != 3'd0);
+  assign transfer     = voted_valid & voted_ready;
+  assign credits_next = credits - 3'(issue) + 3'(transfer) + 3'(release_credit);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credits <= 3'(CREDITS);
+      room    <= 1'b1;
     end else begin
-      credits <= credits - 3'(issue) + 3'(transfer) + 3'(release_credit);
+      credits <= credits_next;
+      room    <= (credits_next != 3'd0);
     end
   end
 

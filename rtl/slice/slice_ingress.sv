@@ -2,22 +2,28 @@
 // slice_ingress.sv : plane skid with CRC check, fence gate and ready
 // ============================================================================
 
-module slice_ingress (
-  input  logic         clk,
-  input  logic         rst_n,
-  input  logic         scan_enable,
-  input  logic         valid,
-  input  logic [175:0] flit,
-  input  logic         fence,
-  input  logic         take,
-  output logic         ready,
-  output logic         head_valid,
-  output logic [175:0] head_flit,
-  output logic         head_crc_good,
-  output logic [5:0]   head_tag,
-  output logic [15:0]  head_signature,
-  output logic         discard,
-  output logic         port_held
+module slice_ingress #(
+  parameter int TAGS = 48
+) (
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            scan_enable,
+  input  logic            valid,
+  input  logic [175:0]    flit,
+  input  logic            fence,
+  input  logic            take,
+  output logic            ready,
+  output logic            head_valid,
+  output logic [175:0]    head_flit,
+  output logic            head_crc_good,
+  output logic [5:0]      head_tag,
+  output logic            head_in_range,
+  output logic [15:0]     head_signature,
+  output logic            next_new,
+  output logic [5:0]      next_tag,
+  output logic [15:0]     next_signature,
+  output logic            discard,
+  output logic            port_held
 );
 
   localparam int DEPTH = 4;
@@ -47,17 +53,18 @@ module slice_ingress (
   logic [2:0] occupancy_next;
 
   assign occupancy_next = occupancy + 3'(write) - 3'(take);
-  assign head_valid     = (occupancy != 3'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= 2'd0;
       read_pointer  <= 2'd0;
       occupancy     <= 3'd0;
+      head_valid    <= 1'b0;
     end else begin
       write_pointer <= write_pointer + 2'(write);
       read_pointer  <= read_pointer + 2'(take);
       occupancy     <= occupancy_next;
+      head_valid    <= (occupancy_next != 3'd0);
     end
   end
 
@@ -91,22 +98,30 @@ module slice_ingress (
   // ==========================================================================
   // The fields that S1 decides on are kept in a register of their own, so
   // they come straight from flops and not through the 177-bit head
-  // multiplexer. take only steers the last multiplexer.
+  // multiplexer. The copy that the register loads next is given to S1 ahead
+  // of the take, for the lookups that S1 registers with it. take only steers
+  // the load enable.
   logic [22:0] arrival_fields;
   logic [22:0] following_fields;
-  logic [22:0] kept_fields;
-  logic [22:0] head_fields;
+  logic [23:0] next_fields;
+  logic [23:0] head_fields;
 
   assign arrival_fields   = {arrival_crc_good, flit[159:144], flit[133:128]};
-  assign following_fields = (occupancy == 3'd1) ? arrival_fields
+  assign following_fields = (occupancy <= 3'd1) ? arrival_fields
                           : {entry[read_pointer + 2'd1][176], entry[read_pointer + 2'd1][159:144], entry[read_pointer + 2'd1][133:128]};
-  assign kept_fields      = (occupancy == 3'd0) ? arrival_fields : head_fields;
+  assign next_fields      = {following_fields[22], (32'(following_fields[5:0]) < TAGS), following_fields[21:0]};
+  assign next_new         = take | (occupancy == 3'd0);
+  assign next_tag         = next_fields[5:0];
+  assign next_signature   = next_fields[21:6];
 
   always_ff @(posedge clk) begin
-    head_fields <= take ? following_fields : kept_fields;
+    if (next_new) begin
+      head_fields <= next_fields;
+    end
   end
 
-  assign head_crc_good  = head_fields[22];
+  assign head_crc_good  = head_fields[23];
+  assign head_in_range  = head_fields[22];
   assign head_signature = head_fields[21:6];
   assign head_tag       = head_fields[5:0];
 

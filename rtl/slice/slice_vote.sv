@@ -36,6 +36,9 @@ module slice_vote
   logic [5:0]   s1_tag;
   logic [175:0] s1_head_a;
   logic [175:0] s1_head_b;
+  logic         s1_partner_head;
+  logic         s1_partner_store_b;
+  logic         s1_first_b;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -53,6 +56,13 @@ module slice_vote
     s1_head_b <= head_flit_b;
   end
 
+  // Copy selects of S2, decoded before the S1 register
+  always_ff @(posedge clk) begin
+    s1_partner_head    <= (issue_kind == TOKEN_VOTE_HEADS);
+    s1_partner_store_b <= (issue_kind == TOKEN_LONE_STORE) ? (issue_plane == PLANE_B) : (issue_plane == PLANE_A);
+    s1_first_b         <= (issue_plane == PLANE_B) && (issue_kind != TOKEN_VOTE_HEADS);
+  end
+
   // ==========================================================================
   // S2: partner CRC and first half of the compare
   // ==========================================================================
@@ -60,19 +70,17 @@ module slice_vote
   // plane's store for a timer send, or from plane B's head for a same-cycle
   // pair. Both heads are registered unselected to keep the S1 cone short.
   logic [175:0] first_copy;
-  logic         read_store_b;
   logic [175:0] partner;
   logic [31:0]  partner_crc;
   logic [31:0]  partner_crc_error;
   logic [21:0]  difference_partial;
 
-  assign first_copy     = (s1_plane == PLANE_B && s1_kind != TOKEN_VOTE_HEADS) ? s1_head_b : s1_head_a;
-  assign read_store_b = (s1_kind == TOKEN_LONE_STORE) ? (s1_plane == PLANE_B) : (s1_plane == PLANE_A);
+  assign first_copy = s1_first_b ? s1_head_b : s1_head_a;
 
   always_comb begin
-    if (s1_kind == TOKEN_VOTE_HEADS) begin
+    if (s1_partner_head) begin
       partner = s1_head_b;
-    end else if (read_store_b) begin
+    end else if (s1_partner_store_b) begin
       partner = store_flit_b;
     end else begin
       partner = store_flit_a;

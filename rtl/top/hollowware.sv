@@ -48,9 +48,11 @@ module hollowware (
   // Resets
   // ==========================================================================
 
-  // The slices take the synchronizer output itself: any further stage would
-  // move the reset past the third clock edge.
+  // Each slice registers the synchronized reset at its pin. The top's own
+  // core logic takes it through an equal register, so that the whole core
+  // domain enters and leaves reset on the same edge.
   logic core_reset_n;
+  logic top_reset_n;
   logic reg_reset_n;
 
   reset_sync u_core_reset_sync (
@@ -58,6 +60,10 @@ module hollowware (
     .rst_n_in  (core_rst_n),
     .rst_n_out (core_reset_n)
   );
+
+  always_ff @(posedge core_clk) begin
+    top_reset_n <= core_reset_n;
+  end
 
   reset_sync u_reg_reset_sync (
     .clk       (reg_clk),
@@ -82,7 +88,7 @@ module hollowware (
   for (genvar c = 0; c < 4; c++) begin : g_edge
     west_stage u_west_a (
       .clk         (core_clk),
-      .reset_n     (core_reset_n),
+      .reset_n     (top_reset_n),
       .link_valid  (plane_a_valid[c]),
       .link_flit   (plane_a_flit[176*c +: 176]),
       .link_ready  (plane_a_ready[c]),
@@ -93,7 +99,7 @@ module hollowware (
 
     west_stage u_west_b (
       .clk         (core_clk),
-      .reset_n     (core_reset_n),
+      .reset_n     (top_reset_n),
       .link_valid  (plane_b_valid[c]),
       .link_flit   (plane_b_flit[176*c +: 176]),
       .link_ready  (plane_b_ready[c]),
@@ -104,7 +110,7 @@ module hollowware (
 
     east_buffer u_east (
       .clk         (core_clk),
-      .reset_n     (core_reset_n),
+      .reset_n     (top_reset_n),
       .scan_enable (scan_enable),
       .slice_valid (slice_voted_valid[c]),
       .slice_flit  (slice_voted_flit[c]),
@@ -309,7 +315,7 @@ module hollowware (
 
   event_counters u_event_counters (
     .clk               (core_clk),
-    .reset_n           (core_reset_n),
+    .reset_n           (top_reset_n),
     .clear             (command_clear_counters),
     .event_late_a      (event_late_a),
     .event_late_b      (event_late_b),
@@ -342,7 +348,7 @@ module hollowware (
 
   fence_control u_fence_control (
     .clk                  (core_clk),
-    .reset_n              (core_reset_n),
+    .reset_n              (top_reset_n),
     .event_divergence     (event_divergence),
     .event_owed_full_a    (event_owed_full_a),
     .event_owed_full_b    (event_owed_full_b),
@@ -379,7 +385,7 @@ module hollowware (
 
   log_collector u_log_collector (
     .clk            (core_clk),
-    .reset_n        (core_reset_n),
+    .reset_n        (top_reset_n),
     .scan_enable    (scan_enable),
     .log_valid      (log_valid),
     .log_data       (log_data),
@@ -428,7 +434,7 @@ module hollowware (
 
   control_registers u_control_registers (
     .clk                    (core_clk),
-    .reset_n                (core_reset_n),
+    .reset_n                (top_reset_n),
     .request                (request),
     .request_write          (request_write),
     .request_address        (request_address),
