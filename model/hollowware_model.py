@@ -12,7 +12,7 @@ import zlib
 # Sizes and register map
 # ============================================================================
 
-TAGS         = 64
+TAGS         = 48
 SKID_DEPTH   = 4
 OWED_DEPTH   = 4
 CREDIT_MAX   = 3
@@ -243,6 +243,20 @@ def self_test():
     outputs = block.run(sends, 40)
     assert outputs[3] == [], outputs
     assert block.read(REG_DIVERGENCE) == 1 and block.read(REG_FENCED_B) == 3
+
+    # Tags 48 to 63: dropped and counted by R4, a credit only for a bad CRC
+    block = released(4)
+    outside = make_flit(0xD0, 0x0032)
+    last = make_flit(0xD1, 0x002F)
+    lone = make_flit(0xD2, 0x0030)
+    outputs = block.run([(0, 0, PLANE_A, outside), (0, 0, PLANE_B, outside),
+                         (6, 0, PLANE_A, last), (12, 0, PLANE_A, lone)], 40)
+    assert outputs[0] == [last], outputs
+    assert [block.read(address) for address in (REG_CRC_A, REG_CRC_B, REG_LATE_B)] == [2, 1, 1]
+    outputs = block.run([(0, 0, PLANE_A, outside), (0, 0, PLANE_B, flip_bit(outside, 3)),
+                         (6, 0, PLANE_A, make_flit(0xD3, 0x0004))], 40)
+    assert len(outputs[0]) == 1
+    assert [block.read(address) for address in (REG_CRC_A, REG_CRC_B, REG_LATE_B)] == [3, 2, 1]
     return True
 
 
@@ -372,6 +386,9 @@ class Slice:
             if not crc_good(flit):
                 plans[plane] = {"kind": "crc"}
                 continue
+            if tag_of(flit) >= TAGS:
+                plans[plane] = {"kind": "range"}
+                continue
             index = None
             for position, (tag, sig) in enumerate(self.owed[plane]):
                 if tag == tag_of(flit):
@@ -424,7 +441,10 @@ class Slice:
                 if self.is_due(tag):
                     due_tag = tag
                     break
-            if due_tag is not None and not self.fence_due[due_tag] and not fence[1 - self.holder[due_tag]]:
+            # The timer waits while the egress has no room, so the cycle in
+            # which a fence or register write acts cannot change the outcome
+            if (due_tag is not None and egress_room and not self.fence_due[due_tag]
+                    and not fence[1 - self.holder[due_tag]]):
                 if top.in_fence_uncertainty(cycle):
                     raise AmbiguousCase("window expiry inside a fence's uncertain range")
                 if top.in_access:
@@ -464,6 +484,9 @@ class Slice:
             if kind == "crc":
                 events[("crc", plane)] += 1
                 self.credit_change[plane] += 1
+                continue
+            if kind == "range":
+                events[("crc", plane)] += 1
                 continue
             if kind == "stale_owed":
                 del self.owed[plane][plan["index"]]

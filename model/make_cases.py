@@ -11,7 +11,7 @@ import sys
 
 from hollowware_model import (
     AmbiguousCase, Block, make_flit, flip_bit, tag_of, signature,
-    PLANE_A, PLANE_B, CYCLES_PER_ACCESS, COUNTER_ADDRESSES,
+    PLANE_A, PLANE_B, TAGS, CYCLES_PER_ACCESS, COUNTER_ADDRESSES,
     REG_ID, REG_STATUS, REG_CONTROL, REG_WINDOW, REG_LATE_THRESHOLD,
     REG_CRC_THRESHOLD, REG_LATE_A, REG_LATE_B, REG_CRC_A, REG_CRC_B,
     REG_STALE_A, REG_STALE_B, REG_LOST_A, REG_LOST_B, REG_DIVERGENCE,
@@ -325,7 +325,7 @@ def rules(script):
         s.pair(k, 0, s.flit(k))
         s.pair(k, 1, s.flit(k), lag_b=3)
         s.pair(k, 2, s.flit(k), lag_b=-5)
-        s.pair(2 * k, 3, s.flit(60 + k), lag_b=1)
+        s.pair(2 * k, 3, s.flit(40 + k), lag_b=1)
     s.run(60)
     s.counters()
 
@@ -428,11 +428,11 @@ def rules(script):
     s.case("R13_owed_overflow")
     s.setup(window=4)
     for k in range(5):
-        s.send(3 * k, 0, A, s.flit(50 + k))
+        s.send(3 * k, 0, A, s.flit(30 + k))
     s.run(50)
     s.counters()
     s.write(REG_CONTROL, CONTROL_CLEAR_FAULTS | CONTROL_RELEASE_B)
-    s.pair(0, 0, s.flit(50), lag_b=1)
+    s.pair(0, 0, s.flit(30), lag_b=1)
     s.run(30)
     s.counters()
 
@@ -500,6 +500,190 @@ def thresholds(script):
     s.pair(0, 1, s.flit(3), lag_b=1)
     s.run(30)
     s.counters()
+
+
+# ============================================================================
+# Tags 48 to 63 under rule R4
+# ============================================================================
+
+def tag_range(script):
+    s = script
+
+    s.case("R4_range_pair_no_credit")
+    s.setup(window=4)
+    outside = s.flit(50)
+    s.pair(0, 0, outside)
+    lone = s.flit(5)
+    s.send(10, 0, A, lone)
+    s.send(30, 0, B, lone)
+    s.pair(40, 0, s.flit(50), lag_b=3)
+    s.run(70)
+    s.counters()
+
+    s.case("R4_range_plane_fenced")
+    s.setup(window=4)
+    s.write(REG_CONTROL, CONTROL_FENCE_A)
+    outside = s.flit(50)
+    s.pair(0, 1, outside)
+    s.send(6, 1, A, s.bad(s.flit(52)))
+    s.send(6, 1, B, s.flit(47))
+    s.send(12, 1, B, s.flit(61))
+    s.run(40)
+    s.counters()
+    s.write(REG_CONTROL, CONTROL_RELEASE_A)
+    s.send(0, 1, A, s.flit(9))
+    s.run(30)
+    s.counters()
+
+    s.case("R4_range_bad_crc_credit")
+    s.setup(window=4)
+    outside = s.flit(50)
+    s.send(0, 2, A, outside)
+    s.send(0, 2, B, s.bad(outside))
+    s.send(10, 2, A, s.flit(6))
+    s.send(20, 2, A, s.flit(7))
+    s.send(30, 2, B, s.flit(8))
+    s.run(60)
+    s.counters()
+
+    s.case("R4_range_boundary")
+    s.setup(window=4)
+    edge = s.flit(47)
+    s.pair(0, 3, edge, lag_b=1)
+    s.pair(4, 3, s.flit(48), lag_b=1)
+    s.pair(8, 3, s.flit(63))
+    s.send(12, 3, A, s.flit(48))
+    s.send(16, 3, B, s.flit(48))
+    lone = s.flit(47)
+    s.send(20, 3, A, lone)
+    s.send(40, 3, B, lone)
+    s.run(70)
+    s.counters()
+
+    s.case("R4_range_crc_threshold")
+    s.setup(window=4, crc_threshold=2)
+    s.send(0, 0, B, s.flit(55))
+    s.send(20, 0, B, s.flit(62))
+    s.run(40)
+    s.counters()
+    s.send(0, 0, A, s.flit(3))
+    s.run(30)
+    s.counters()
+
+
+# ============================================================================
+# Lone sends, credits and due reasons (R11, R13, R14)
+# ============================================================================
+
+def lone_sends(script):
+    s = script
+
+    s.case("R13_credit_both_planes")
+    s.setup(window=4)
+    first = s.flit(1)
+    s.send(0, 0, B, first)
+    s.send(1, 0, A, s.bad(first))
+    s.pair(30, 0, s.flit(1), lag_b=1)
+    second_copy = s.flit(2)
+    s.send(50, 0, A, second_copy)
+    s.send(51, 0, B, s.bad(second_copy))
+    s.pair(80, 0, s.flit(2), lag_b=-1)
+    s.run(110)
+    s.counters()
+
+    s.case("R14_own_credit_A")
+    s.setup(window=4)
+    s.send(0, 1, B, s.flit(9))
+    s.run(30)
+    s.send(0, 1, A, s.bad(s.flit(11)))
+    s.send(3, 1, A, s.flit(9))
+    s.run(40)
+    s.counters()
+
+    s.case("R14_suspect_fenced_A")
+    s.setup(window=4)
+    owed = s.flit(6)
+    s.send(0, 2, A, owed)
+    s.run(30)
+    s.write(REG_WINDOW, 255)
+    s.send(0, 2, B, s.variant(owed))
+    s.run(30)
+    s.write(REG_CONTROL, CONTROL_FENCE_A)
+    s.write(REG_CONTROL, CONTROL_RELEASE_A)
+    s.counters()
+
+    s.case("R13_window_0_lone")
+    s.setup(window=0)
+    alone_a = s.flit(3)
+    alone_b = s.flit(4)
+    owed = s.flit(5)
+    s.send(0, 3, A, alone_a)
+    s.send(10, 3, B, alone_a)
+    s.send(20, 3, B, alone_b)
+    s.send(30, 3, A, alone_b)
+    s.send(40, 3, A, owed)
+    s.send(50, 3, B, s.bad(s.flit(7)))
+    s.send(55, 3, B, s.variant(owed))
+    s.run(90)
+    s.counters()
+
+    # A lookup in the cycle after a lone send sees its record parked behind
+    # zero to three older records
+    s.case("R6_owed_parked_lookup")
+    s.setup(window=4)
+    for missing in (B, A):
+        present = 1 - missing
+        for depth in range(4):
+            older = [s.flit(10 + k) for k in range(depth)]
+            late = s.flit(3)
+            for k, flit in enumerate(older):
+                s.send(k, 0, present, flit)
+            s.send(depth, 0, present, late)
+            s.send(depth + 5, 0, missing, late)
+            for k, flit in enumerate(older):
+                s.send(20 + k, 0, missing, flit)
+            fresh = s.flit(3)
+            s.send(40, 0, missing, fresh)
+            s.send(41, 0, present, fresh)
+            s.run(70)
+        late = s.flit(5)
+        neighbour = s.flit(6)
+        s.send(0, 0, present, late)
+        s.send(1, 0, present, neighbour)
+        s.send(5, 0, missing, neighbour)
+        s.send(10, 0, missing, late)
+        s.run(40)
+    s.counters()
+
+    # The timer frees a tag while the partner plane's heads carry that tag:
+    # a CRC-bad copy in the cycle of the lone send, a differing copy next
+    s.case("R12_timer_frees_head_tag")
+    s.setup(window=4)
+    for present in (A, B):
+        held = s.flit(7)
+        s.send(0, 1, present, held)
+        s.send(4, 1, 1 - present, s.bad(held))
+        s.send(5, 1, 1 - present, s.variant(held))
+        s.run(40)
+    s.counters()
+
+    # Two copies due by their window wait behind a full egress while the
+    # partner plane is fenced and released
+    for holder, fence, release in ((A, CONTROL_FENCE_B, CONTROL_RELEASE_B),
+                                   (B, CONTROL_FENCE_A, CONTROL_RELEASE_A)):
+        s.case("R11_window_due_kept_%s" % "AB"[holder])
+        s.setup()
+        s.hold(0x1)
+        s.send(0, 0, holder, s.flit(1))
+        s.send(1, 0, holder, s.flit(2))
+        for k in range(7):
+            s.pair(2 + k, 0, s.flit(20 + k))
+        s.run(40)
+        s.write(REG_CONTROL, fence)
+        s.write(REG_CONTROL, release)
+        s.hold(0)
+        s.run(40)
+        s.counters()
 
 
 # ============================================================================
@@ -598,7 +782,7 @@ def review(script):
     s.setup()
     for k in range(60):
         for channel in range(4):
-            s.pair(k, channel, s.flit(k))
+            s.pair(k, channel, s.flit(k % TAGS))
     s.stall(15, 1, 0x1)
     s.stall(20, 1, 0xF)
     s.stall(30, 2, 0x6)
@@ -623,7 +807,7 @@ def review(script):
     s.setup(window=16)
     for k in range(80):
         for channel in range(4):
-            s.pair(60 + k, channel, s.flit(k % 64), lag_b=4)
+            s.pair(60 + k, channel, s.flit(k % TAGS), lag_b=4)
     s.stall(100, 30)
     s.run(220)
     s.counters()
@@ -694,11 +878,11 @@ def review(script):
     s.setup()
     for k in range(120):
         for channel in range(4):
-            s.pair(k, channel, s.flit(k % 64), lag_b=channel - 1)
+            s.pair(k, channel, s.flit(k % TAGS), lag_b=channel - 1)
     s.run(150, flags=RUN_READY_HIGH)
     for k in range(120):
         for channel in range(4):
-            s.pair(k, channel, s.flit(k % 64), lag_b=1 - channel)
+            s.pair(k, channel, s.flit(k % TAGS), lag_b=1 - channel)
     for start in range(5, 110, 13):
         s.stall(start, 1 + (start % 7), 1 << (start % 4))
     s.stall(60, 25, 0xF)
@@ -913,7 +1097,7 @@ def tag_sweep(script, width, round_number, late_signature):
     assert width % 5 in (1, 2, 3)
     sends = []
     for channel in range(4):
-        for tag in range(64):
+        for tag in range(TAGS):
             first = A if (tag // 2 + channel + round_number // 2) % 2 == 0 else B
             late = (tag + channel + round_number) % 2
             flit = s.flit(tag)
@@ -923,7 +1107,7 @@ def tag_sweep(script, width, round_number, late_signature):
             sends.append((5 * tag + width + late, channel, 1 - first, flit))
     for cycle, channel, plane, flit in sorted(sends, key=lambda item: item[0]):
         s.send(cycle, channel, plane, flit)
-    s.run(5 * 64 + width + 40)
+    s.run(5 * TAGS + width + 40)
 
 
 def owed_four(script, missing, tags, order, lost=None):
@@ -946,8 +1130,91 @@ def owed_four(script, missing, tags, order, lost=None):
     s.run(60)
 
 
+def fence_due_sweep(script, holder, tags, fillers):
+    """Copies of the given tags held by one plane in every slice, the filler
+    pairs filling the egress behind a voted_ready hold, then the partner
+    plane fenced and released before any held copy leaves"""
+    s = script
+    fence, release = ((CONTROL_FENCE_B, CONTROL_RELEASE_B) if holder == A
+                      else (CONTROL_FENCE_A, CONTROL_RELEASE_A))
+    for channel in range(4):
+        for k, tag in enumerate(tags):
+            s.send(k, channel, holder, s.flit(tag))
+    s.run(len(tags) + 20)
+    s.hold(0xF)
+    for channel in range(4):
+        for k, tag in enumerate(fillers):
+            s.pair(k, channel, s.flit(tag))
+    s.run(30)
+    s.write(REG_CONTROL, fence)
+    s.write(REG_CONTROL, release)
+    s.hold(0)
+    s.run(len(tags) + 30)
+
+
+def signature_sweep(script, width, round_number):
+    """Every tag of every slice leaves alone once, first on plane A or B as
+    the round gives, and its partner follows three cycles after the lone
+    send. Other copies pass S1 while each copy is held, so the owed record
+    must carry the held copy's own signature for the partner to be stale."""
+    s = script
+    sends = []
+    for channel in range(4):
+        for tag in range(TAGS):
+            first = A if (tag + channel + round_number) % 2 == 0 else B
+            flit = s.flit(tag)
+            sends.append((3 * tag, channel, first, flit))
+            sends.append((3 * tag + width + 3, channel, 1 - first, flit))
+    for cycle, channel, plane, flit in sorted(sends, key=lambda item: item[0]):
+        s.send(cycle, channel, plane, flit)
+    s.run(3 * TAGS + width + 40)
+
+
+def due_wait_sweep(script, width, waiting, tags):
+    """Copies of the given four tags wait on one plane, due by their window,
+    while partners of due copies of twenty other tags win the slot each
+    cycle (R12). They then leave alone in tag order and their own partners
+    follow as stale copies."""
+    s = script
+    others = [(tags[-1] + 1 + k) % TAGS for k in range(20)]
+    sends = []
+    for channel in range(4):
+        for k, tag in enumerate(tags):
+            flit = s.flit(tag)
+            sends.append((k, channel, waiting, flit))
+            sends.append((width + 40 + k, channel, 1 - waiting, flit))
+        for k, tag in enumerate(others):
+            flit = s.flit(tag)
+            sends.append((k, channel, 1 - waiting, flit))
+            sends.append((k + width, channel, waiting, flit))
+    for cycle, channel, plane, flit in sorted(sends, key=lambda item: item[0]):
+        s.send(cycle, channel, plane, flit)
+    s.run(width + 80)
+
+
 def slices(script):
     s = script
+
+    s.case("R12_due_waits_every_tag")
+    s.setup(window=6)
+    for waiting in (B, A):
+        for first in range(0, TAGS, 4):
+            due_wait_sweep(s, 6, waiting, list(range(first, first + 4)))
+    s.counters()
+
+    s.case("R11_fence_due_every_tag")
+    s.setup(window=255)
+    for holder in (A, B):
+        fence_due_sweep(s, holder, range(0, 40), range(40, 47))
+        fence_due_sweep(s, holder, range(7, 48), range(0, 7))
+    s.counters()
+
+    s.case("R9_signature_every_tag")
+    s.setup(window=12)
+    signature_sweep(s, 12, 0)
+    s.write(REG_WINDOW, 25)
+    signature_sweep(s, 25, 1)
+    s.counters()
 
     s.case("tags_every_slice")
     s.setup()
@@ -972,6 +1239,12 @@ def slices(script):
         owed_four(s, missing, (30, 31, 32, 33), (1, 3, 0, 2), lost=1)
         s.counters()
 
+    for name, missing in (("owed_four_oldest_AB", (A, B, A, B)), ("owed_four_oldest_BA", (B, A, B, A))):
+        s.case(name)
+        s.setup(window=4)
+        owed_four(s, missing, (30, 31, 32, 30), (0,), lost=0)
+        s.counters()
+
     s.case("R14_lost_window_0")
     s.setup(window=4)
     owed = [s.flit(tag) for tag in (3, 4)]
@@ -990,7 +1263,7 @@ def slices(script):
         s.case("divergence_second_%s" % "AB"[second_plane])
         s.setup()
         for channel in range(4):
-            copy_first = s.flit(50 + channel)
+            copy_first = s.flit(44 + channel)
             s.send(channel, channel, 1 - second_plane, copy_first)
             s.send(channel + 3, channel, second_plane, s.variant(copy_first))
         s.run(50)
@@ -1105,11 +1378,11 @@ def registers(script):
 BUILDERS = {
     "regport":  (1000, [registers]),
     "review":   (1001, [review]),
-    "rules":    (1002, [rules, thresholds]),
+    "rules":    (1002, [rules, thresholds, tag_range, lone_sends]),
     "second":   (1003, [second]),
     "window":   (1004, [window]),
     "models":   (1005, [models]),
-    "slices":   (1006, [slices, rules, thresholds, window, second, models]),
+    "slices":   (1006, [slices, rules, thresholds, tag_range, lone_sends, window, second, models]),
 }
 
 # Scripts whose single-channel runs are given to all four channels

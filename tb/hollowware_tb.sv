@@ -11,7 +11,7 @@ module hollowware_tb;
   // ==========================================================================
 
   localparam int CHANNELS     = 4;
-  localparam int TAGS         = 64;
+  localparam int TAGS         = 48;
   localparam int FLIT_BITS    = 176;
   localparam int SCRIPT_DEPTH = 32768;
 
@@ -193,15 +193,15 @@ module hollowware_tb;
   // ==========================================================================
 
   longint     cycle = 0;
-  logic [2:0] core_reset_samples = '1;
+  logic [3:0] core_reset_samples = '1;
   logic [2:0] reg_reset_samples  = '1;
   longint     core_reset_acted_cycle = -1;
   bit         reg_reset_acted        = 1'b0;
 
   always @(posedge core_clk) begin
     cycle++;
-    core_reset_samples = {core_reset_samples[1:0], core_rst_n};
-    if (core_reset_samples[2:1] == 2'b10)
+    core_reset_samples = {core_reset_samples[2:0], core_rst_n};
+    if (core_reset_samples[3:2] == 2'b10)
       core_reset_acted_cycle = cycle;
   end
 
@@ -211,8 +211,9 @@ module hollowware_tb;
       reg_reset_acted = 1'b1;
   end
 
+  // The core domain follows its pin by four rising edges, the register side by three
   function automatic bit core_in_reset();
-    return core_reset_samples[2] == 1'b0;
+    return core_reset_samples[3] == 1'b0;
   endfunction
 
   task automatic pulse_core_reset();
@@ -220,7 +221,7 @@ module hollowware_tb;
     core_rst_n = 1'b0;
     repeat (8) @(negedge core_clk);
     core_rst_n = 1'b1;
-    repeat (3) @(posedge core_clk);
+    repeat (4) @(posedge core_clk);
   endtask
 
   task automatic pulse_reg_reset();
@@ -892,7 +893,7 @@ module hollowware_tb;
             pulse_both_resets();
         end
         begin
-          wait (core_reset_samples[2] == 1'b0);
+          wait (core_reset_samples[3] == 1'b0);
           @(negedge core_clk);
           clear_pending_expectations();
           fenced_window_transfers[0] = 0;
@@ -1053,7 +1054,7 @@ module hollowware_tb;
       begin
         repeat (8) @(negedge core_clk);
         core_rst_n = 1'b1;
-        repeat (3) @(posedge core_clk);
+        repeat (4) @(posedge core_clk);
       end
       begin
         repeat (4) @(negedge reg_clk);
