@@ -186,8 +186,12 @@ plane inputs from its west register about 12 um away, which takes roughly
 keeps 754 ps for the CRC-32 at the skid entry, whose eight XOR levels, 32-bit
 reduction and fan-out buffers take about 480 ps with derate. The slice's
 outputs to the east stage are budgeted alike. The other slice ports face top
-registers in the south band or the channels and get 30% of the period
-outside.
+registers in the south band or the channels, up to about 250 um away. Their
+inputs get 40% of the period outside and their outputs 60%, since every such
+output leaves a slice register and every such input ends at one. The core
+reset is registered at the slice pin (interface specification, section 11),
+so its fan-out of about 3,000 flops lies inside the slice and outside the
+top-to-slice path.
 
 7.3 Skid depth
 --------------
@@ -234,6 +238,22 @@ the voted payload over the steady window at the period that it is given.
 
 The statement of work estimates about 25,000 cells and six SRAMs per slice
 and about 14,000 cells and two SRAMs at the top. The tag count per channel
-(``TAGS``, 48 to 64) moves the size most. The first synthesis count and the
-chosen ``TAGS`` are recorded in the runs table (``runs/``) and in this
-section once measured.
+(``TAGS``, 48 to 64) moves the size most, because every tag has its own
+holder, deadline, due and suspect state and a leg in each 48- or 64-way
+select of the scoreboard and the timer. The synthesized counts (Yosys, before
+scan flops, buffering and taps) are listed below.
+
+=========================================  ======  =============  ============
+Netlist                                    TAGS    Slice cells    Top cells
+=========================================  ======  =============  ============
+First synthesis (run P3)                   64      32,102         13,990
+Same RTL (run P7 record)                   48      29,439         \-
+RTL after the S1 restructure (run P8)      48      28,289         14,001
+=========================================  ======  =============  ============
+
+``TAGS`` is set to 48, the value nearest 25,000 cells. The slice is still
+about 13% over the estimate at that bound, since the pipeline alone holds
+about 5,300 flops where the estimate assumed 3,400. The corrected planned
+size is 28,300 cells a slice (31,500 placed with scan flops, buffers and
+taps) and 14,000 cells at the top. Tags 48 to 63 can still arrive in the
+six-bit field and are dropped under rule R4 of the interface specification.

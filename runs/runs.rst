@@ -100,6 +100,36 @@ after detailed placement. Area is the placed standard-cell and macro area.
      - not run
      - 54,877
      - 20,616
+   * - P7
+     - slice, 48 tags, first lookahead
+     - detailed placement
+     - -197.1
+     - -202
+     - not run
+     - not run
+     - not run
+     - 5,972
+     - 32,861
+   * - P8 slice
+     - slice, commit 3529832
+     - detailed placement
+     - -35.9
+     - -0.19
+     - not run
+     - 0
+     - not run
+     - 5,897
+     - 31,532
+   * - P8 top
+     - top, commit 3529832
+     - detailed placement
+     - -29.5
+     - -0.06
+     - not run
+     - 0
+     - not run
+     - 51,393
+     - 20,329
 
 2. Records
 ==========
