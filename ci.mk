@@ -36,4 +36,5 @@ ci-early: ci-flow
 # ----------------------------------------------------------------------------
 .PHONY: model
 model:
+	command -v rumur >/dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
 	model/murphi/run.sh $(BUILD)/murphi
