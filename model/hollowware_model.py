@@ -244,6 +244,17 @@ def self_test():
     assert outputs[3] == [], outputs
     assert block.read(REG_DIVERGENCE) == 1 and block.read(REG_FENCED_B) == 3
 
+    # Held copy read back with a bad CRC: the partner leaves alone (R8)
+    block = released(40)
+    held = make_flit(0xE0, 0x0008)
+    block.run([(0, 1, PLANE_A, held)], 20)
+    block.slices[1].store_fault(8, 40)
+    outputs = block.run([(0, 1, PLANE_B, held)], 30)
+    assert outputs[1] == [held], outputs
+    assert [block.read(address) for address in (REG_CRC_A, REG_CRC_B, REG_LATE_A,
+                                                REG_DIVERGENCE)] == [1, 0, 0, 0]
+    assert block.read(REG_STATUS) == 0
+
     # Tags 48 to 63: dropped and counted by R4, a credit only for a bad CRC
     block = released(4)
     outside = make_flit(0xD0, 0x0032)
@@ -378,7 +389,8 @@ class Slice:
             flit = heads[plane]
             if flit is None:
                 continue
-            activity = True
+            # A head that waits for egress room takes no action in the cycle
+            activity = activity or egress_room
             partner = 1 - plane
             if fence[plane]:
                 plans[plane] = {"kind": "fenced"}
@@ -509,7 +521,10 @@ class Slice:
             elif rule == "second":
                 held = self.store[tag]
                 self.holder[tag] = None
-                if held == flit:
+                if not crc_good(held):
+                    outputs.append(flit)
+                    events[("crc", 1 - plane)] += 1
+                elif held == flit:
                     outputs.append(flit)
                 elif plane == PLANE_A:
                     divergences.append((flit, held, tag, cycle + S1_TO_S3))
@@ -571,6 +586,8 @@ class Slice:
             holder = self.holder[tag]
             if holder is not None and not self.due[tag] and advancing[1 - holder]:
                 if self.time_base[1 - holder] >= self.deadline[tag]:
+                    if top.in_access and not egress_room and not self.fence_due[tag]:
+                        raise AmbiguousCase("window ends during a register access behind a full egress")
                     self.due[tag] = True
         for plane in (PLANE_A, PLANE_B):
             if advancing[plane]:
@@ -611,6 +628,11 @@ class Slice:
         else:
             top.request_fence(cycle, (partner == PLANE_A, partner == PLANE_B), "owed")
 
+    def store_fault(self, tag, bit):
+        """A stored word that reads back with one bit flipped"""
+        assert self.holder[tag] is not None, "store fault on a free tag"
+        self.store[tag] = flip_bit(self.store[tag], bit)
+
     def clear_plane(self, plane):
         self.owed[plane] = []
         self.credit[plane] = 0
@@ -622,8 +644,9 @@ class Slice:
 
 class Block:
 
-    def __init__(self):
+    def __init__(self, egress_depth=EGRESS_DEPTH):
         self.slices = [Slice(channel) for channel in range(4)]
+        self.egress_depth = egress_depth
         self.reset()
 
     def reset(self):
@@ -703,7 +726,7 @@ class Block:
         activity_seen = False
         for unit in self.slices:
             before_threshold = dict(self.counters)
-            room = len(unit.egress) < EGRESS_DEPTH
+            room = len(unit.egress) < self.egress_depth
             decided, events, activity = unit.step(cycle, fence, self.window, self, room)
             for flit in decided:
                 unit.egress.append((cycle + EGRESS_LATENCY, flit))
@@ -772,19 +795,30 @@ class Block:
         for _ in range(cycles):
             for channel, produced in enumerate(self.step(stalls)):
                 outputs[channel].extend(produced)
-        if any(unit.queue[0] or unit.queue[1] for unit in self.slices):
+        if any((unit.queue[0] or unit.queue[1]) and not self.frozen(unit) for unit in self.slices):
             raise AmbiguousCase("run ended with copies still queued")
         if self.last_activity > self.cycle - 16:
             raise AmbiguousCase("run ends %d cycles after the last copy"
                                 % (self.cycle - 1 - self.last_activity))
         return outputs
 
+    def frozen(self, unit):
+        """The slice's egress is full behind a voted_ready hold, so S1 takes
+        nothing, and every plane with copies queued at the port has a full
+        skid, so its ready stays low"""
+        if not (self.hold >> unit.channel & 1 and len(unit.egress) >= self.egress_depth):
+            return False
+        if unit.incoming[0] or unit.incoming[1]:
+            return False
+        return all(len(unit.skid[plane]) == SKID_DEPTH or not unit.queue[plane]
+                   for plane in (PLANE_A, PLANE_B))
+
     def idle(self, cycles):
         outputs = [[] for _ in range(4)]
         self.in_access = True
         for _ in range(cycles):
-            if any(unit.skid[0] or unit.skid[1] or unit.incoming[0] or unit.incoming[1]
-                   for unit in self.slices):
+            if any((unit.skid[0] or unit.skid[1] or unit.incoming[0] or unit.incoming[1])
+                   and not self.frozen(unit) for unit in self.slices):
                 raise AmbiguousCase("copies in flight during a register access")
             for channel, produced in enumerate(self.step()):
                 outputs[channel].extend(produced)

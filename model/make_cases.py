@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import contextlib
 import copy
 import os
 import random
@@ -49,7 +50,8 @@ RESET_CORE = 1
 RESET_REG  = 2
 RESET_BOTH = 3
 
-RUN_READY_HIGH = 1
+RUN_READY_HIGH  = 1
+RUN_KEEP_QUEUED = 2
 
 # Bits of log words 11 and 12 that hold no timestamp
 LOG_WORD_MASKS = {11: 0x000000FF, 12: 0xFFFFFF00}
@@ -112,7 +114,8 @@ class Script:
         self.sends = []
         self.stalls = []
         self.cases = 0
-        self.shadow = None
+        self.shadows = []
+        self.shadows_held = False
         self.held_outputs = None
         self.shadow_outputs = None
 
@@ -141,7 +144,7 @@ class Script:
 
     def case(self, name):
         assert len(name) <= 24, name
-        assert self.shadow is None, "hold left open"
+        assert not self.shadows, "hold left open"
         text = int.from_bytes(name.encode().rjust(24, b"\0"), "big")
         self.lines.append(record(OP_CASE, a=self.cases, payload=text & ((1 << 176) - 1),
                                  c=text >> 176))
@@ -185,40 +188,66 @@ class Script:
     # voted_ready held low across runs and register accesses
     # ------------------------------------------------------------------------
     #
-    # From the first hold to the next counter check a shadow block without
-    # the hold runs the same script; both must give the same outcome.
+    # From the first hold to the next counter check, shadow blocks run the
+    # same script and must give the same outcome. By default one shadow runs
+    # without the hold. A case that needs a full egress holds its shadows
+    # too and gives them other egress depths, since the depth is the model's
+    # own choice.
 
     def blocks(self):
-        return [self.block] if self.shadow is None else [self.block, self.shadow]
+        return [self.block] + self.shadows
 
     def collect(self, block, outputs):
         if block is self.block:
             self.emit_outputs(outputs)
-            if self.shadow is not None:
+            if self.shadows:
                 for channel in range(4):
                     self.held_outputs[channel].extend(outputs[channel])
         else:
+            flits = self.shadow_outputs[self.shadows.index(block)]
             for channel in range(4):
-                self.shadow_outputs[channel].extend(outputs[channel])
+                flits[channel].extend(outputs[channel])
 
-    def hold(self, channels):
+    def hold(self, channels, depths=None):
         if channels and self.spread_case:
             channels = 0xF
-        if channels and self.shadow is None:
-            self.shadow = copy.deepcopy(self.block)
-            self.shadow.hold = 0
+        if channels and not self.shadows:
+            if depths:
+                self.shadows = [copy.deepcopy(self.block) for _ in depths]
+                for shadow, depth in zip(self.shadows, depths):
+                    shadow.egress_depth = depth
+            else:
+                self.shadows = [copy.deepcopy(self.block)]
+                self.shadows[0].hold = 0
+            self.shadows_held = bool(depths)
             self.held_outputs = [[] for _ in range(4)]
-            self.shadow_outputs = [[] for _ in range(4)]
+            self.shadow_outputs = [[[] for _ in range(4)] for _ in self.shadows]
         self.block.hold = channels
+        if self.shadows and self.shadows_held:
+            for shadow in self.shadows:
+                shadow.hold = channels
         self.lines.append(record(OP_HOLD, c=channels))
 
     def compare_shadow(self):
-        if self.shadow is None or self.block.hold:
+        if not self.shadows or self.block.hold:
             return
-        if (self.held_outputs != self.shadow_outputs
-                or self.shadow.counters != self.block.counters):
-            raise AmbiguousCase("holding voted_ready changes the outcome")
-        self.shadow = None
+        for shadow, outputs in zip(self.shadows, self.shadow_outputs):
+            if self.held_outputs != outputs or shadow.counters != self.block.counters:
+                if self.shadows_held:
+                    raise AmbiguousCase("the egress depth changes the outcome")
+                raise AmbiguousCase("holding voted_ready changes the outcome")
+        self.shadows = []
+
+    @contextlib.contextmanager
+    def outputs_ahead(self):
+        """The flits that the enclosed operations expect are given to the
+        testbench before the first of them, for outputs whose split over the
+        operations depends on the egress depth"""
+        start = len(self.lines)
+        yield
+        tail = self.lines[start:]
+        voted = [line for line in tail if int(line[:2], 16) == OP_VOTED]
+        self.lines[start:] = voted + [line for line in tail if int(line[:2], 16) != OP_VOTED]
 
     def send(self, cycle, channel, plane, flit):
         self.sends.append((cycle, channel, plane, flit))
@@ -254,9 +283,11 @@ class Script:
         if self.stalls:
             reference = copy.deepcopy(self.block)
             expected = reference.run(self.sends, cycles)
-        if self.shadow is not None:
-            self.collect(self.shadow, self.shadow.run(self.sends, cycles))
+        for shadow in self.shadows:
+            self.collect(shadow, shadow.run(self.sends, cycles))
         outputs = self.block.run(self.sends, cycles, self.stalls)
+        queued = any(unit.queue[0] or unit.queue[1] for unit in self.block.slices)
+        assert queued == bool(flags & RUN_KEEP_QUEUED), "queued copies and RUN_KEEP_QUEUED disagree"
         if self.stalls and (outputs != expected or reference.counters != self.block.counters):
             raise AmbiguousCase("back-pressure changes the outcome")
         self.collect(self.block, outputs)
@@ -665,6 +696,48 @@ def lone_sends(script):
         s.send(4, 1, 1 - present, s.bad(held))
         s.send(5, 1, 1 - present, s.variant(held))
         s.run(40)
+    s.counters()
+
+    # A second copy reaches S1 in or near the cycle in which the timer sends
+    # another tag of the same holder, so it waits one cycle and must still
+    # vote against the held copy
+    s.case("R12_vote_waits_for_timer")
+    s.setup(window=6)
+    for holder in (A, B):
+        for arrival in range(4, 10):
+            lone = s.flit(12)
+            voted = s.flit(13)
+            s.send(0, 2, holder, lone)
+            s.send(2, 2, holder, voted)
+            s.send(arrival, 2, 1 - holder, voted)
+            s.send(30, 2, 1 - holder, lone)
+            s.run(50)
+    s.counters()
+
+    # A repeated plane A copy waits behind a full egress while plane A is
+    # fenced and released. The fence discards the held copy, so the repeat
+    # becomes a first copy and no stale copy is counted. Plane B's copies
+    # of the other tags vote or, once their plane A copies are discarded,
+    # are held and leave when plane A is fenced again, in tag order either
+    # way.
+    s.case("R9_release_full_egress")
+    s.setup(window=255)
+    held = [s.flit(tag) for tag in range(41)]
+    for tag, flit in enumerate(held):
+        s.send(tag, 3, A, flit)
+    s.run(60)
+    with s.outputs_ahead():
+        s.hold(0x8, depths=(5, 6, 7, 9, 12, 20, 30, 38))
+        for tag in range(1, 41):
+            s.send(tag - 1, 3, B, held[tag])
+        s.send(50, 3, A, s.variant(held[0]))
+        s.run(70, flags=RUN_KEEP_QUEUED)
+        s.write(REG_CONTROL, CONTROL_FENCE_A)
+        s.write(REG_CONTROL, CONTROL_RELEASE_A)
+        s.hold(0)
+        s.run(80)
+        s.write(REG_CONTROL, CONTROL_FENCE_A)
+        s.write(REG_CONTROL, CONTROL_RELEASE_A)
     s.counters()
 
     # Two copies due by their window wait behind a full egress while the

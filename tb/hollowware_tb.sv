@@ -767,7 +767,8 @@ module hollowware_tb;
           stall_start.delete();
           stall_length.delete();
           stall_channels.delete();
-          if (queued_copies() > 0)
+          // Copies may stay queued at the port behind a full egress only
+          if (queued_copies() > 0 && !c[1])
             fail($sformatf("%0d copies still waiting for plane ready", queued_copies()));
         end
 
