@@ -197,3 +197,17 @@ each needs two independent faults of the planes.
   late copy of another tag on plane A lets plane B's copy of that tag leave
   alone on the credit, and the late plane A copy then leaves as a second
   response, or, after tag reuse, as the response to the next transaction.
+
+Three mutants of the testbench's draws are not caught, and no stimulus at
+the ports can catch them:
+
+* ``timer_free_a`` removed from ``other_kept_b`` in the scoreboard: it only
+  matters when head B waits while the timer sends plane A's copy of head B's
+  own tag. Rule R12 makes that head the partner, so the timer waits instead.
+* The reset of ``window_reading`` in the log collector: its next value is
+  zero in every cycle of a core reset, and a core reset lasts at least
+  8 cycles, so it is low when the reset ends in either case.
+* ``store_crc_b`` in the vote: only a stored copy that reads back with a bad
+  CRC reaches it, and only CRC-good copies are written. The outcome (R8,
+  third case) is checked in the reference model's self-test with an injected
+  store fault, not in the testbench, which does not reach inside the design.
