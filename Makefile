@@ -8,6 +8,7 @@ PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
 YOSYS       ?= yosys
 OPENROAD    ?= openroad
 PYTHON      ?= python3
+PYTHON_EXE  ?= python3
 
 SLICE       := channel_slice
 TOP         := hollowware
@@ -20,7 +21,9 @@ OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
 
 .PHONY: all slice top ci-flow clean-slice clean-top \
         synth-slice floorplan-slice global-place-slice repair-slice place-slice abstract-slice report-slice \
+        cts-slice global-route-slice route-slice final-slice gds-slice views-slice handoff-slice \
         synth-top floorplan-top global-place-top repair-top place-top report-top \
+        cts-top global-route-top route-top final-top gds-top views-top handoff-top \
         check-floorplan-slice check-floorplan-top test-floorplan-check
 
 all: slice top
@@ -56,14 +59,78 @@ $(BUILD)/$(1)/3_3_detail_place.odb: $(BUILD)/$(1)/3_2_repair_design.odb flow/det
 	LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) $(OPENROAD_RUN) -log $(BUILD)/$(1)/logs/3_4_congestion.log flow/congestion.tcl
 endef
 
+# Clock tree, routing, final database, GDS and views. The final reports run
+# one session per mode and corner, and the slow corner's sessions write the
+# SDC of their mode. Argument 2 is the layout of the blocks inside the level.
+CLOCK_CORNERS := slow typical fast
+FINAL_REPORTS := func_slow func_typical func_fast shift_slow shift_typical shift_fast
+VIEW_CORNERS  := slow typical fast
+ABSTRACT_SOURCE ?= final
+
+define backend_rules
+$(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/3_3_detail_place.odb flow/cts.tcl
+	LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) $(OPENROAD_RUN) -log $(BUILD)/$(1)/logs/4_cts.log flow/cts.tcl
+
+$(BUILD)/$(1)/reports/clock.txt: $(BUILD)/$(1)/4_cts.odb scripts/clock_report.tcl
+	for corner in $(CLOCK_CORNERS); do \
+	  LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) STAGE=4_cts CLOCK_CORNER=$$$$corner CLOCK_CORNERS="$(CLOCK_CORNERS)" \
+	    $(OPENROAD_RUN) -log $(BUILD)/$(1)/logs/4_clock_$$$$corner.log scripts/clock_report.tcl || exit 1; \
+	done
+
+$(BUILD)/$(1)/5_1_global_route.odb: $(BUILD)/$(1)/4_cts.odb flow/global_route.tcl
+	LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) $(OPENROAD_RUN) -log $(BUILD)/$(1)/logs/5_1_global_route.log flow/global_route.tcl
+
+$(BUILD)/$(1)/5_2_detail_route.odb: $(BUILD)/$(1)/5_1_global_route.odb flow/detail_route.tcl
+	LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) $(OPENROAD_RUN) -log $(BUILD)/$(1)/logs/5_2_detail_route.log flow/detail_route.tcl
+
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/5_2_detail_route.odb flow/final.tcl
+	LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) $(OPENROAD_RUN) -log $(BUILD)/$(1)/logs/6_final.log flow/final.tcl
+
+$(BUILD)/$(1)/reports/final_%.summary.txt: $(BUILD)/$(1)/final.odb flow/final.tcl
+	LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) FINAL_MODE=$$(word 1,$$(subst _, ,$$*)) FINAL_CORNER=$$(word 2,$$(subst _, ,$$*)) \
+	  $(OPENROAD_RUN) -log $(BUILD)/$(1)/logs/6_report_$$*.log flow/final.tcl
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb scripts/write_gds.py $(2)
+	$(PYTHON_EXE) scripts/write_gds.py --level-dir $(BUILD)/$(1) --platform $(PLATFORM_DIR) \
+	  > $(BUILD)/$(1)/logs/6_gds.log 2>&1 || { tail -n 20 $(BUILD)/$(1)/logs/6_gds.log; exit 1; }
+	tail -n 1 $(BUILD)/$(1)/logs/6_gds.log
+
+# One corner per session: with several loaded, every model takes the slow
+# clock-to-output.
+$(BUILD)/$(1)/abstract/$(1).lef: $(BUILD)/$(1)/$(ABSTRACT_SOURCE).odb flow/abstract.tcl
+	LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) VIEW=lef SOURCE=$(ABSTRACT_SOURCE) \
+	  $(OPENROAD_RUN) -log $(BUILD)/$(1)/logs/abstract_lef.log flow/abstract.tcl
+
+$(BUILD)/$(1)/abstract/$(1).%.lib: $(BUILD)/$(1)/$(ABSTRACT_SOURCE).odb flow/abstract.tcl constraints/$(1).func.sdc
+	LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) VIEW=$$* SOURCE=$(ABSTRACT_SOURCE) \
+	  $(OPENROAD_RUN) -log $(BUILD)/$(1)/logs/abstract_$$*.log flow/abstract.tcl
+endef
+
 SLICE_RTL := $(wildcard rtl/lib/*.sv rtl/slice/*.sv)
 TOP_RTL   := $(SLICE_RTL) $(wildcard rtl/top/*.sv)
 SLICE_VIEWS := $(BUILD)/$(SLICE)/abstract/$(SLICE).lef \
-               $(BUILD)/$(SLICE)/abstract/$(SLICE).slow.lib \
-               $(BUILD)/$(SLICE)/abstract/$(SLICE).fast.lib
+               $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(SLICE)/abstract/$(SLICE).$(corner).lib)
 
 $(eval $(call stage_rules,$(SLICE),$(SLICE_RTL),flow/$(TOP)/settings.tcl))
 $(eval $(call stage_rules,$(TOP),$(TOP_RTL),$(SLICE_VIEWS)))
+$(eval $(call backend_rules,$(SLICE),))
+$(eval $(call backend_rules,$(TOP),$(BUILD)/$(SLICE)/final.gds))
+
+# Level targets: $(1) level, $(2) suffix
+define level_targets
+cts-$(2):          $(BUILD)/$(1)/4_cts.odb $(BUILD)/$(1)/reports/clock.txt
+global-route-$(2): $(BUILD)/$(1)/5_1_global_route.odb
+route-$(2):        $(BUILD)/$(1)/5_2_detail_route.odb
+final-$(2):        $(BUILD)/$(1)/final.odb $(foreach report,$(FINAL_REPORTS),$(BUILD)/$(1)/reports/final_$(report).summary.txt)
+gds-$(2):          $(BUILD)/$(1)/final.gds
+views-$(2):        $(BUILD)/$(1)/abstract/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/abstract/$(1).$(corner).lib)
+handoff-$(2):      final-$(2) gds-$(2) views-$(2)
+	@cd $(BUILD)/$(1) && ls -l final.gds final.v final.*.spef final.func.sdc final.shift.sdc \
+	  abstract/$(1).lef $(foreach corner,$(VIEW_CORNERS),abstract/$(1).$(corner).lib)
+endef
+
+$(eval $(call level_targets,$(SLICE),slice))
+$(eval $(call level_targets,$(TOP),top))
 
 # ----------------------------------------------------------------------------
 # channel_slice
@@ -76,18 +143,6 @@ place-slice:        $(BUILD)/$(SLICE)/3_3_detail_place.odb
 abstract-slice:     $(SLICE_VIEWS)
 report-slice:       $(BUILD)/$(SLICE)/reports/func.summary.txt
 slice:              place-slice report-slice abstract-slice check-floorplan-slice
-
-# The top's views of the slice: an abstract LEF and one Liberty model per
-# corner, each written in a session of its own so that the fast model does
-# not take the slow clock-to-output.
-ABSTRACT_SOURCE ?= 3_3_detail_place
-$(BUILD)/$(SLICE)/abstract/$(SLICE).lef: $(BUILD)/$(SLICE)/$(ABSTRACT_SOURCE).odb flow/abstract.tcl
-	LEVEL=$(SLICE) LEVEL_DIR=$(BUILD)/$(SLICE) VIEW=lef SOURCE=$(ABSTRACT_SOURCE) \
-	  $(OPENROAD_RUN) -log $(BUILD)/$(SLICE)/logs/abstract_lef.log flow/abstract.tcl
-
-$(BUILD)/$(SLICE)/abstract/$(SLICE).%.lib: $(BUILD)/$(SLICE)/$(ABSTRACT_SOURCE).odb flow/abstract.tcl constraints/$(SLICE).func.sdc
-	LEVEL=$(SLICE) LEVEL_DIR=$(BUILD)/$(SLICE) VIEW=$* SOURCE=$(ABSTRACT_SOURCE) \
-	  $(OPENROAD_RUN) -log $(BUILD)/$(SLICE)/logs/abstract_$*.log flow/abstract.tcl
 
 check-floorplan-slice: $(BUILD)/$(SLICE)/3_3_detail_place.odb
 	$(PYTHON) scripts/check_floorplan.py --level $(SLICE) --def $(BUILD)/$(SLICE)/3_3_detail_place.def
@@ -135,3 +190,37 @@ test-floorplan-check:
 	  echo "check_floorplan.py failed its bad case, as it must"; \
 	fi
 include ci.mk
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+# Chains are stitched inside global placement. The shift simulation reads the
+# placed netlist of each level and the chain order that stitching reported.
+SCAN_SOURCE ?= 3_3_detail_place
+SCAN_SHIFT   = $(PYTHON) scripts/scan_shift.py --build $(BUILD) --source $(SCAN_SOURCE) --threads $(THREADS)
+
+.PHONY: scan-sim-slice scan-sim-top test-scan-check
+
+$(BUILD)/$(SLICE)/3_1_global_place.odb $(BUILD)/$(TOP)/3_1_global_place.odb: flow/scan_stitch.tcl
+
+scan-sim-slice: $(BUILD)/$(SLICE)/$(SCAN_SOURCE).odb
+	$(SCAN_SHIFT) --level $(SLICE)
+
+scan-sim-top: $(BUILD)/$(TOP)/$(SCAN_SOURCE).odb $(BUILD)/$(SLICE)/$(SCAN_SOURCE).odb
+	$(SCAN_SHIFT) --level $(TOP)
+
+# Each bad case alters a copy of the slice netlist and must fail the shift:
+# exit status 1 with a failing chain. Status 2 means the check could not run.
+test-scan-check: $(BUILD)/$(SLICE)/$(SCAN_SOURCE).odb
+	@for case in tests/cases/scan/*.txt; do \
+	  name=$$(basename $$case .txt); \
+	  $(SCAN_SHIFT) --level $(SLICE) --mutate $$case --work $(BUILD)/$(SLICE)/scan_$$name \
+	    > $(BUILD)/scan_check_$$name.txt 2>&1; status=$$?; \
+	  grep -E "mismatch" $(BUILD)/scan_check_$$name.txt | head -n 4; \
+	  grep -E "^(SCAN|bad case|scan_shift)" $(BUILD)/scan_check_$$name.txt; \
+	  if [ $$status -ne 1 ] || ! grep -q "^SCAN FAIL" $(BUILD)/scan_check_$$name.txt; then \
+	    echo "scan_shift.py did not fail its bad case $$name (exit $$status)"; exit 1; \
+	  fi; \
+	  echo "scan_shift.py failed its bad case $$name, as it must"; \
+	done
+include checks.mk

@@ -12,6 +12,13 @@ set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold  8  [get_clocks core_clk]
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# ----------------------------------------------------------------------------
 # Test controls
 # ----------------------------------------------------------------------------
 # Functional mode holds scan off. A session that sets flow_scan_free leaves

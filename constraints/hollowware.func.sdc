@@ -14,6 +14,13 @@ set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# ----------------------------------------------------------------------------
 # Test controls
 # ----------------------------------------------------------------------------
 # Functional mode holds scan off. A session that sets flow_scan_free leaves

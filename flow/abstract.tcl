@@ -21,9 +21,16 @@ if {$view eq "lef"} {
 # Liberty
 # ----------------------------------------------------------------------------
 # One corner per session: with several loaded, every model takes the slow
-# clock-to-output. The clock's driving cell stays out of the model.
+# clock-to-output. The clock's driving cell stays out of the model. A view
+# from the final database takes that corner's extracted parasitics.
 open_checkpoint $source $view
-set ::timing_model 1
+set ::timing_model     1
+set ::clock_tree_built [expr {$source eq "final" || [string index $source 0] >= 4}]
 read_constraints func
-estimate_parasitics -placement
+set spef $level_dir/$source.$view.spef
+if {[file exists $spef]} {
+  read_spef -corner $view $spef
+} else {
+  estimate_parasitics -placement
+}
 write_timing_model -library_name ${design_name}_$view -cell_name $design_name $out/$design_name.$view.lib

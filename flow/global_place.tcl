@@ -21,6 +21,7 @@ source flow/$level/pins.tcl
 
 global_placement -timing_driven -density $place_density \
   -pad_left 1 -pad_right 1
+source flow/scan_stitch.tcl
 global_connect
 estimate_parasitics -placement
 check_supplies floorplan

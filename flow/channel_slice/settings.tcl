@@ -52,7 +52,51 @@ set place_corners      {slow}
 set routing_adjustment 0.25
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+set repair_corners     {slow fast}
+set scan_controls      {scan_enable scan_mode}
+set clock_wire_layer   M5
+set cts_root_buffer    BUFx12_ASAP7_75t_L
+set cts_buffers        {BUFx12_ASAP7_75t_L}
+set macro_clock_pins   {rclk wclk clk}
+set block_clock_pins   {}
+# Setup repair stops at the worst endpoint while the RTL misses the period.
+set setup_repair_tns   0
+set hold_margin        10
+set hold_buffer_limit  20
+set max_utilization    70
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set min_clock_layer    M4
+set route_adjustments  {M2 0.30 M3 0.25 M4 0.25 M5 0.20 M6 0.20}
+set route_iterations   30
+
+# ----------------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------------
+# No decap after routing: its M1 obstructions are not checked against the
+# router's M1 pin access.
+set filler_cells       {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set final_corners      {slow typical fast}
+# The fake memories ship no layout.
+set gds_allow_empty    {fake.*}
+
+# ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------
 set sdc_func           constraints/channel_slice.func.sdc
 set sdc_shift          constraints/channel_slice.shift.sdc
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set scan_chain_count   2
+set scan_in_port       scan_in
+set scan_out_port      scan_out
+set scan_enable_port   scan_enable
+set scan_domains       {core_clk {0 1}}
+set scan_block_chains  {}
+set scan_first_stages  {}

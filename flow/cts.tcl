@@ -1,0 +1,198 @@
+# ============================================================================
+# cts.tcl : clock tree and post-tree timing repair
+# ============================================================================
+
+source flow/common.tcl
+source flow/checks.tcl
+open_checkpoint 3_3_detail_place $repair_corners
+set ::flow_scan_free 1
+read_constraints func
+set_dont_use $dont_use_cells
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Scan control nets
+# ----------------------------------------------------------------------------
+# The scan controls are constant in functional mode, so the placed repair
+# left their nets unbuffered. They are repaired here with the controls free.
+repair_design -slew_margin 10 -cap_margin 10
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins off the net
+# ----------------------------------------------------------------------------
+# The tree builder would give the SRAMs a macro tree of their own, clocked far
+# from the registers. Their clock pins are taken off here and joined to the
+# nearest leaf of the register tree once it is built.
+set block [ord::get_db_block]
+set held_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $level_macros} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ni $macro_clock_pins} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    lappend held_pins $iterm [$net getName]
+    $iterm disconnect
+  }
+}
+utl::info FLW 60 "[expr {[llength $held_pins] / 2}] SRAM clock pins held off the tree"
+
+# A hardened block brings its own insertion delay, so its clock pin goes back
+# onto the clock's source net, ahead of the tree that the level's registers
+# get.
+set block_masters [dict keys $level_blocks]
+set held_blocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $block_masters} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ni $block_clock_pins} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    lappend held_blocks $iterm [$net getName]
+    $iterm disconnect
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Tree
+# ----------------------------------------------------------------------------
+set_wire_rc -clock -layer $clock_wire_layer
+clock_tree_synthesis \
+  -root_buf  $cts_root_buffer \
+  -buf_list  $cts_buffers \
+  -sink_clustering_enable \
+  -apply_ndr none
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins onto the register tree
+# ----------------------------------------------------------------------------
+# Each pin goes to the register leaf net, below its original net, whose
+# driver lies nearest to the pin.
+proc tree_leaves {net buffers} {
+  set leaves {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {$master in $buffers} {
+        set output [$inst getFirstOutput]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      } elseif {[string match {[DS]DF*} $master]} {
+        set leaf 1
+      }
+    }
+    if {$leaf} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc driver_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getLocation]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    return [list [$box xMin] [$box yMin]]
+  }
+  return {0 0}
+}
+
+set tree_buffers [concat $cts_root_buffer $cts_buffers]
+foreach {iterm net_name} $held_pins {
+  set root [$block findNet $net_name]
+  set box   [$iterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best {}
+  set best_distance {}
+  foreach leaf [tree_leaves $root $tree_buffers] {
+    lassign [driver_location $leaf] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 63 "no register leaf below $net_name for [[$iterm getInst] getName]"
+  }
+  $iterm connect $best
+}
+utl::info FLW 61 "[expr {[llength $held_pins] / 2}] SRAM clock pins joined to register leaves"
+
+foreach {iterm net_name} $held_blocks {
+  $iterm connect [$block findNet $net_name]
+}
+if {[llength $held_blocks]} {
+  utl::info FLW 64 "[expr {[llength $held_blocks] / 2}] block clock pins joined to their source nets"
+}
+
+# ----------------------------------------------------------------------------
+# Constraints with the tree
+# ----------------------------------------------------------------------------
+# Port budgets now count from the registers' mean arrival, so the SDC is read
+# again with the tree marked as built.
+set ::clock_tree_built 1
+read_constraints func
+repair_clock_nets
+estimate_parasitics -placement
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+# Setup and hold are repaired with scan held off, as in functional mode. A
+# second hold pass with the scan controls free covers the shift paths. Their
+# setup slack at the functional period means nothing, so it may not block
+# that pass.
+set_case_analysis 0 [get_ports $scan_controls]
+repair_timing -setup -setup_margin 0 -repair_tns $setup_repair_tns \
+  -max_utilization $max_utilization
+repair_timing -hold -hold_margin $hold_margin \
+  -max_buffer_percent $hold_buffer_limit -max_utilization $max_utilization
+unset_case_analysis [get_ports $scan_controls]
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations \
+  -max_buffer_percent $hold_buffer_limit -max_utilization $max_utilization
+set_case_analysis 0 [get_ports $scan_controls]
+detailed_placement
+optimize_mirroring
+global_connect
+check_placement -verbose
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+set reports $level_dir/reports
+set handle [open $reports/cts.corners.txt w]
+puts $handle [format "%-8s %10s %12s %10s %12s" corner setup_wns setup_tns hold_wns hold_tns]
+foreach corner $repair_corners {
+  set line [format "%-8s %10.1f %12.1f %10.1f %12.1f" $corner \
+    [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
+    [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
+  puts $handle $line
+  utl::info FLW 62 "cts $line"
+}
+close $handle
+foreach corner $repair_corners {
+  report_checks -path_delay min -scenes $corner -group_path_count 10 -endpoint_path_count 1 \
+    -format full_clock_expanded -digits 1 > $reports/cts.hold.$corner.txt
+}
+report_clock_skew -setup > $reports/cts.skew.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts.electrical.txt
+
+check_supplies
+report_stage cts
+save_checkpoint 4_cts
