@@ -1,0 +1,486 @@
+#!/usr/bin/env python3
+# ============================================================================
+# scan_shift.py : scan shift simulation of a placed netlist
+# ============================================================================
+
+import argparse
+import os
+import random
+import re
+import subprocess
+import sys
+import time
+
+CELL_DIR = "/opt/orfs/flow/platforms/asap7/verilog/stdcell"
+CELL_FILES = [
+    "asap7sc7p5t_AO_RVT_TT_201020.v",
+    "asap7sc7p5t_INVBUF_RVT_TT_201020.v",
+    "asap7sc7p5t_OA_RVT_TT_201020.v",
+    "asap7sc7p5t_SEQ_RVT_TT_220101.v",
+    "asap7sc7p5t_SIMPLE_RVT_TT_201020.v",
+    "empty.v",
+]
+MACRO_MODELS = ["tb/macro/fakeram7_64x256.v", "tb/macro/fakeregfile_64x64.v"]
+SLICE = "channel_slice"
+PERIOD_NS = 10
+SHIFT_CELLS = re.compile(r"^(SDF|DFF|DHL|DLL|ICG|BUF|HB|INV|TIE|TAPCELL|FILLER|DECAP)")
+CLOCK_TO_Q_NS = 0.05
+
+
+class SetupError(Exception):
+    pass
+
+
+# ----------------------------------------------------------------------------
+# Chain report
+# ----------------------------------------------------------------------------
+OWN_ROW = re.compile(r"^(\d+)\s+(\S+)\s+(\d+)\s+([\d.]+)\s+(\S+)\s+(\S+)\s+(\S+) / (\S+)$")
+BLOCK_ROW = re.compile(r"^(\d+)\s+block\s+-\s+-\s+(\S+)\s+(\S+)\s+(\S+) chain (\d+)$")
+HEADER = re.compile(r"^chain\s+domain\s+length\s+wire_um\s+scan_in\s+scan_out\s+first / last$")
+
+
+def read_chains(path):
+    """Chains of one level: {chain: {domain, length, flops}} and {chain: (instance, chain)}."""
+    if not os.path.isfile(path):
+        raise SetupError(f"{path}: no chain report")
+    own, blocks = {}, {}
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    section = None
+    for number, line in enumerate(lines, 1):
+        if number == 1 and line.startswith("#"):
+            continue
+        if number == 2:
+            if not HEADER.match(line):
+                raise SetupError(f"{path}:{number}: unexpected header")
+            continue
+        if not line.strip():
+            section = None
+            continue
+        match = re.match(r"^chain (\d+)$", line)
+        if match:
+            section = int(match.group(1))
+            if section not in own or own[section]["flops"]:
+                raise SetupError(f"{path}:{number}: flop list of an unknown or repeated chain")
+            continue
+        if section is not None:
+            if " " in line:
+                raise SetupError(f"{path}:{number}: unparsed line")
+            own[section]["flops"].append(line)
+            continue
+        match = OWN_ROW.match(line)
+        if match:
+            chain = int(match.group(1))
+            own[chain] = {"domain": match.group(2), "length": int(match.group(3)),
+                          "first": match.group(7), "last": match.group(8), "flops": []}
+            continue
+        match = BLOCK_ROW.match(line)
+        if match:
+            blocks[int(match.group(1))] = (match.group(4), int(match.group(5)))
+            continue
+        raise SetupError(f"{path}:{number}: unparsed line")
+    for chain, entry in own.items():
+        flops = entry["flops"]
+        if len(flops) != entry["length"] or not flops:
+            raise SetupError(f"{path}: chain {chain} lists {len(flops)} flops, not {entry['length']}")
+        if flops[0] != entry["first"] or flops[-1] != entry["last"]:
+            raise SetupError(f"{path}: chain {chain} first or last flop disagrees with its list")
+    count = len(own) + len(blocks)
+    if sorted(list(own) + list(blocks)) != list(range(count)):
+        raise SetupError(f"{path}: chains are not numbered 0 to {count - 1}")
+    return own, blocks
+
+
+def verilog_name(name):
+    """An OpenDB instance name as a Verilog identifier."""
+    plain = name.replace("\\", "")
+    if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_]*", plain):
+        return plain
+    return "\\" + plain + " "
+
+
+# ----------------------------------------------------------------------------
+# Netlists and models
+# ----------------------------------------------------------------------------
+def write_netlist(odb, netlist, work, threads):
+    if os.path.isfile(netlist) and os.path.getmtime(netlist) > os.path.getmtime(odb):
+        return
+    script = os.path.join(work, os.path.basename(netlist) + ".tcl")
+    with open(script, "w") as handle:
+        handle.write(f"read_db {odb}\nwrite_verilog {netlist}\n")
+    result = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", "-threads", str(threads), script],
+                            capture_output=True, text=True)
+    if result.returncode or not os.path.isfile(netlist):
+        raise SetupError(f"write_verilog of {odb} failed:\n{result.stdout[-2000:]}{result.stderr[-2000:]}")
+
+
+def shell(body):
+    """The module's ports without its function."""
+    header = re.match(r"module [^;]*;", body).group(0)
+    ports = re.findall(r"^\s*(?:input|output)\b[^;]*;", body, re.M)
+    return "\n".join([header] + ports + ["endmodule"])
+
+
+def cell_models(netlists, path, full_logic):
+    """The platform's cell models, renamed for every threshold flavour in use.
+
+    The models have zero delay. Flop and latch outputs get a small delay so
+    that a flop behind a clock gate samples its neighbour's old state.
+    Without full_logic, only the cells that a shift can pass through keep
+    their function; the rest leave their outputs floating, which turns any
+    chain that runs through them to X.
+    """
+    flavours = set()
+    used = set()
+    for netlist in netlists:
+        with open(netlist) as handle:
+            for match in re.finditer(r"^\s*(\w+_ASAP7_75t_(\w+))\s", handle.read(), re.M):
+                used.add(match.group(1))
+                flavours.add(match.group(2))
+    modules, primitives = {}, {}
+    for name in CELL_FILES:
+        with open(os.path.join(CELL_DIR, name)) as handle:
+            text = handle.read()
+        for match in re.finditer(r"^primitive (\w+).*?^endprimitive", text, re.M | re.S):
+            primitives.setdefault(match.group(1), match.group(0))
+        for match in re.finditer(r"^module (\w+)_ASAP7_75t_R\b.*?^endmodule", text, re.M | re.S):
+            body = match.group(0)
+            body = re.sub(r"^(\s*)buf \((Q|QN|GCLK), ", rf"\1buf #({CLOCK_TO_Q_NS}) (\2, ", body, flags=re.M)
+            if not full_logic and not SHIFT_CELLS.match(match.group(1)):
+                body = shell(body)
+            modules.setdefault(match.group(1), body)
+    missing = sorted(cell for cell in used
+                     if re.sub(r"_ASAP7_75t_\w+$", "", cell) not in modules)
+    if missing:
+        raise SetupError(f"no cell model for {len(missing)} cells, first {missing[0]}")
+    with open(path, "w") as handle:
+        handle.write(f"// Generated by scripts/scan_shift.py from the models in {CELL_DIR}\n")
+        handle.write("`timescale 1ns/10ps\n")
+        for body in primitives.values():
+            handle.write(body + "\n\n")
+        for flavour in sorted(flavours):
+            for base, body in modules.items():
+                handle.write(body.replace(f"{base}_ASAP7_75t_R", f"{base}_ASAP7_75t_{flavour}", 1) + "\n\n")
+
+
+def module_ports(netlist, module):
+    with open(netlist) as handle:
+        text = handle.read()
+    match = re.search(rf"^module {re.escape(module)}\b(.*?)^endmodule", text, re.M | re.S)
+    if not match:
+        raise SetupError(f"{netlist}: no module {module}")
+    ports = {}
+    for direction, msb, lsb, names in re.findall(
+            r"^\s*(input|output|inout)\s*(?:\[(\d+):(\d+)\])?\s*([^;]+);", match.group(1), re.M):
+        width = abs(int(msb) - int(lsb)) + 1 if msb else 1
+        for name in names.split(","):
+            ports[name.strip()] = (direction, width)
+    return ports
+
+
+# ----------------------------------------------------------------------------
+# Bad cases
+# ----------------------------------------------------------------------------
+# swap A B   exchanges the names of two flops, so the chain no longer runs in
+#            the reported order
+# cut A      ties the scan input of flop A to its own output
+def mutate(netlist, case, path):
+    with open(netlist) as handle:
+        text = handle.read()
+    with open(case) as handle:
+        lines = [line.split("#")[0].split() for line in handle]
+    edits = 0
+    for words in lines:
+        if not words:
+            continue
+        if words[0] == "swap" and len(words) == 3:
+            first, second = (verilog_name(word) for word in words[1:])
+            for name in (first, second):
+                if text.count(f" {name} (") != 1:
+                    raise SetupError(f"{case}: {name.strip()} is not one instance of the netlist")
+            text = text.replace(f" {first} (", " @swap@ (").replace(f" {second} (", f" {first} (")
+            text = text.replace(" @swap@ (", f" {second} (")
+        elif words[0] == "cut" and len(words) == 2:
+            name = verilog_name(words[1])
+            match = re.search(rf" {re.escape(name)} \((.*?)\);", text, re.S)
+            if not match:
+                raise SetupError(f"{case}: {name.strip()} is not an instance of the netlist")
+            pins = match.group(1)
+            output = re.search(r"\.QN\(([^()]*?)\)", pins)
+            if not output or ".SI(" not in pins:
+                raise SetupError(f"{case}: {name.strip()} is not a scan flop")
+            pins = re.sub(r"\.SI\([^()]*?\)", f".SI({output.group(1)})", pins)
+            text = text[:match.start(1)] + pins + text[match.end(1):]
+        else:
+            raise SetupError(f"{case}: unparsed line {' '.join(words)}")
+        edits += 1
+    if not edits:
+        raise SetupError(f"{case}: no edit")
+    with open(path, "w") as handle:
+        handle.write(text)
+
+
+# ----------------------------------------------------------------------------
+# Patterns
+# ----------------------------------------------------------------------------
+# Three passes of the longest chain: a walking one in each byte, then two
+# random passes. Every scan_out is checked against the bit applied exactly
+# its chain length earlier, inverted once a flop. From the end of the first
+# pass every flop's state is compared in chain order before every edge, so a
+# chain that runs out of the reported order fails as well as a broken one.
+def plan(chains, seed):
+    longest = max(len(flops) for flops in chains.values())
+    cycles = 3 * longest
+    generator = random.Random(seed)
+    streams = {}
+    for chain in sorted(chains):
+        walking = [int((edge % 64) // 8 == edge % 8) for edge in range(longest)]
+        streams[chain] = walking + [generator.randint(0, 1) for _ in range(cycles - longest)]
+    return longest, cycles, streams
+
+
+def expected_outputs(chains, streams, cycles):
+    """Value and mask of every scan_out before each clock edge."""
+    values, masks = [], []
+    for edge in range(cycles):
+        value = mask = 0
+        for chain, flops in chains.items():
+            length = len(flops)
+            if edge >= length:
+                value |= (streams[chain][edge - length] ^ (length & 1)) << chain
+                mask |= 1 << chain
+        values.append(value)
+        masks.append(mask)
+    return values, masks
+
+
+# ----------------------------------------------------------------------------
+# Testbench
+# ----------------------------------------------------------------------------
+# The testbench keeps a model of each chain: flop k takes the inverse of
+# flop k - 1 at every edge, flop 0 the inverse of scan_in.
+def testbench(path, module, ports, clocks, chains, paths, longest, cycles, work):
+    count = len(chains)
+    lines = ["// Generated by scripts/scan_shift.py", "`timescale 1ns/10ps", "",
+             "module scan_shift_tb;", ""]
+    connections = []
+    for name, (direction, width) in sorted(ports.items()):
+        if direction == "output":
+            lines.append(f"  wire [{width - 1}:0] {name};")
+        elif name in clocks:
+            lines.append(f"  reg {name} = 1'b0;")
+        elif name in ("scan_enable", "scan_mode"):
+            lines.append(f"  reg {name} = 1'b1;")
+        elif name == "scan_in":
+            lines.append(f"  reg [{width - 1}:0] {name} = {width}'d0;")
+        else:
+            lines.append(f"  wire [{width - 1}:0] {name} = {width}'d0;")
+        connections.append(f"    .{name}({name})")
+    lines += ["", f"  {module} dut (", ",\n".join(connections), "  );", ""]
+    lines += [f"  reg [{count - 1}:0] stream [0:{cycles - 1}];",
+              f"  reg [{count - 1}:0] out_value [0:{cycles - 1}];",
+              f"  reg [{count - 1}:0] out_mask [0:{cycles - 1}];",
+              f"  integer out_errors [0:{count - 1}];",
+              f"  integer state_errors [0:{count - 1}];",
+              f"  integer state_checks [0:{count - 1}];",
+              "  integer edge_count, k, c;", ""]
+    for chain in sorted(chains):
+        length = len(chains[chain])
+        lines += [f"  reg [{length - 1}:0] state{chain};",
+                  f"  reg [{length - 1}:0] model{chain};",
+                  f"  reg [{length - 1}:0] known{chain} = {length}'d0;"]
+    # States are sampled in a task: a continuous assign of the whole chain
+    # would be evaluated again at every flop's edge.
+    lines += ["", "  task check_states;", "    begin"]
+    for chain in sorted(chains):
+        length = len(chains[chain])
+        refs = ", ".join(f"dut.{paths[chain][k]}.QN" for k in reversed(range(length)))
+        lines += [f"      state{chain} = {{{refs}}};",
+                  f"      if (&known{chain}) begin",
+                  f"        state_checks[{chain}] = state_checks[{chain}] + 1;",
+                  f"        if ((state{chain} ^ model{chain}) !== {length}'d0) begin",
+                  f"          state_errors[{chain}] = state_errors[{chain}] + 1;",
+                  f"          if (state_errors[{chain}] <= 3)",
+                  f"            for (k = 0; k < {length}; k = k + 1)",
+                  f"              if (state{chain}[k] !== model{chain}[k])",
+                  f"                $display(\"state mismatch chain {chain} edge %0d flop %0d: %b, expected %b\",",
+                  f"                         edge_count, k, state{chain}[k], model{chain}[k]);",
+                  "        end",
+                  "      end"]
+    lines += ["    end", "  endtask", "", "  task advance_models;", "    begin"]
+    for chain in sorted(chains):
+        length = len(chains[chain])
+        if length == 1:
+            lines += [f"      model{chain} = ~scan_in[{chain}];", f"      known{chain} = 1'b1;"]
+        else:
+            lines += [f"      model{chain} = ~{{model{chain}[{length - 2}:0], scan_in[{chain}]}};",
+                      f"      known{chain} = {{known{chain}[{length - 2}:0], 1'b1}};"]
+    lines += ["    end", "  endtask", "", "  initial begin",
+              f"    $readmemb(\"{work}/stream.mem\", stream);",
+              f"    $readmemb(\"{work}/out_value.mem\", out_value);",
+              f"    $readmemb(\"{work}/out_mask.mem\", out_mask);",
+              f"    for (c = 0; c < {count}; c = c + 1) begin",
+              "      out_errors[c] = 0;", "      state_errors[c] = 0;", "      state_checks[c] = 0;", "    end",
+              f"    for (edge_count = 0; edge_count < {cycles}; edge_count = edge_count + 1) begin",
+              "      if (edge_count % 1000 == 0) begin",
+              "        $display(\"edge %0d\", edge_count);",
+              "        $fflush;",
+              "      end",
+              "      scan_in = stream[edge_count];",
+              f"      #({PERIOD_NS // 2 - 1});",
+              f"      for (c = 0; c < {count}; c = c + 1)",
+              "        if (out_mask[edge_count][c] && scan_out[c] !== out_value[edge_count][c]) begin",
+              "          if (out_errors[c] < 5)",
+              "            $display(\"scan_out mismatch chain %0d after %0d edges: %b, expected %b\",",
+              "                     c, edge_count, scan_out[c], out_value[edge_count][c]);",
+              "          out_errors[c] = out_errors[c] + 1;",
+              "        end",
+              "      check_states;",
+              "      #1;"]
+    lines += [f"      {clock} = 1'b1;" for clock in clocks]
+    lines += ["      advance_models;", f"      #({PERIOD_NS // 2});"]
+    lines += [f"      {clock} = 1'b0;" for clock in clocks]
+    lines += ["    end",
+              f"    for (c = 0; c < {count}; c = c + 1)",
+              "      $display(\"chain %0d out_errors %0d state_errors %0d state_checks %0d\",",
+              "               c, out_errors[c], state_errors[c], state_checks[c]);",
+              "    $display(\"shift done\");", "    $finish;", "  end", "", "endmodule", ""]
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines))
+
+
+def write_memories(work, chains, streams, values, masks, cycles):
+    count = len(chains)
+    with open(os.path.join(work, "stream.mem"), "w") as handle:
+        for edge in range(cycles):
+            word = sum(streams[chain][edge] << chain for chain in chains)
+            handle.write(format(word, f"0{count}b") + "\n")
+    for name, words in (("out_value", values), ("out_mask", masks)):
+        with open(os.path.join(work, name + ".mem"), "w") as handle:
+            handle.writelines(format(word, f"0{count}b") + "\n" for word in words)
+
+
+# ----------------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------------
+def main():
+    parser = argparse.ArgumentParser(description="Scan shift simulation through every chain")
+    parser.add_argument("--level", required=True, choices=[SLICE, "hollowware"])
+    parser.add_argument("--build", default="build")
+    parser.add_argument("--source", default="3_3_detail_place")
+    parser.add_argument("--work")
+    parser.add_argument("--mutate", help="bad case applied to a copy of the level's netlist")
+    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--timeout", type=int, default=3600)
+    parser.add_argument("--full-logic", action="store_true",
+                        help="simulate every cell, not only those a shift passes through")
+    args = parser.parse_args()
+
+    level_dir = os.path.join(args.build, args.level)
+    work = os.path.abspath(args.work or os.path.join(level_dir, "scan_sim"))
+    os.makedirs(work, exist_ok=True)
+    started = time.time()
+
+    # Chains in order, each as hierarchical flop paths from the level's top
+    own, blocks = read_chains(os.path.join(level_dir, "reports", "scan_chains.txt"))
+    chains = {chain: entry["flops"] for chain, entry in own.items()}
+    paths = {chain: [verilog_name(flop) for flop in flops] for chain, flops in chains.items()}
+    domains = {entry["domain"] for entry in own.values()}
+    netlists = [os.path.join(work, args.level + ".v")]
+    write_netlist(os.path.join(level_dir, args.source + ".odb"), netlists[0], work, args.threads)
+    if blocks:
+        slice_dir = os.path.join(args.build, SLICE)
+        slice_own, slice_blocks = read_chains(os.path.join(slice_dir, "reports", "scan_chains.txt"))
+        if slice_blocks:
+            raise SetupError("the slice's report names block chains")
+        slice_netlist = os.path.join(work, SLICE + ".v")
+        write_netlist(os.path.join(slice_dir, args.source + ".odb"), slice_netlist, work, args.threads)
+        netlists.append(slice_netlist)
+        for chain, (instance, local) in blocks.items():
+            if local not in slice_own:
+                raise SetupError(f"chain {chain}: {instance} has no chain {local}")
+            chains[chain] = slice_own[local]["flops"]
+            paths[chain] = [f"{instance}.{verilog_name(flop)}" for flop in chains[chain]]
+            domains.add(slice_own[local]["domain"])
+
+    design = netlists[0]
+    if args.mutate:
+        design = os.path.join(work, args.level + ".mutated.v")
+        mutate(netlists[0], args.mutate, design)
+        print(f"bad case {args.mutate} applied to {design}")
+
+    ports = module_ports(netlists[0], args.level)
+    for name in ("scan_enable", "scan_mode", "scan_in", "scan_out"):
+        if name not in ports:
+            raise SetupError(f"{args.level} has no port {name}")
+    if ports["scan_in"][1] != len(chains) or ports["scan_out"][1] != len(chains):
+        raise SetupError(f"{len(chains)} chains against {ports['scan_in'][1]} scan inputs")
+    clocks = sorted(domains)
+    for clock in clocks:
+        if ports.get(clock, ("",))[0] != "input":
+            raise SetupError(f"clock domain {clock} is not an input port of {args.level}")
+
+    # Testbench and memories
+    longest, cycles, streams = plan(chains, args.seed)
+    values, masks = expected_outputs(chains, streams, cycles)
+    write_memories(work, chains, streams, values, masks, cycles)
+    models = os.path.join(work, "cells.v")
+    cell_models(netlists, models, args.full_logic)
+    bench = os.path.join(work, "scan_shift_tb.v")
+    testbench(bench, args.level, ports, clocks, chains, paths, longest, cycles, work)
+
+    # Simulation
+    binary = os.path.join(work, "scan_shift.vvp")
+    sources = [bench, design] + netlists[1:] + [models] + MACRO_MODELS
+    compile_log = os.path.join(work, "compile.log")
+    with open(compile_log, "w") as handle:
+        result = subprocess.run(["iverilog", "-g2012", "-o", binary, "-s", "scan_shift_tb"] + sources,
+                                stdout=handle, stderr=subprocess.STDOUT)
+    if result.returncode:
+        raise SetupError(f"iverilog failed, see {compile_log}")
+    compiled = time.time()
+    simulation_log = os.path.join(work, "simulation.log")
+    with open(simulation_log, "w") as handle:
+        try:
+            subprocess.run(["vvp", "-n", binary], stdout=handle, stderr=subprocess.STDOUT, timeout=args.timeout)
+        except subprocess.TimeoutExpired:
+            raise SetupError(f"simulation timed out after {args.timeout} s")
+    with open(simulation_log) as handle:
+        output = handle.read()
+    finished = time.time()
+
+    # Results by chain
+    counts = {}
+    for line in output.splitlines():
+        match = re.match(r"^chain (\d+) out_errors (\d+) state_errors (\d+) state_checks (\d+)$", line)
+        if match:
+            counts[int(match.group(1))] = tuple(int(group) for group in match.groups()[1:])
+        elif "mismatch" in line:
+            match = re.search(r"chain (\d+) edge \d+ flop (\d+)", line)
+            if match:
+                line += f" ({chains[int(match.group(1))][int(match.group(2))]})"
+            print(line)
+    if "shift done" not in output or sorted(counts) != sorted(chains):
+        raise SetupError(f"simulation ended early, see {work}/simulation.log")
+    failed = 0
+    for chain in sorted(chains):
+        out_errors, state_errors, state_checks = counts[chain]
+        length = len(chains[chain])
+        if state_checks != cycles - length:
+            raise SetupError(f"chain {chain}: {state_checks} state checks, not {cycles - length}")
+        verdict = "PASS" if out_errors == 0 and state_errors == 0 else "FAIL"
+        failed += verdict == "FAIL"
+        print(f"SCAN {verdict} chain {chain} length {length} scan_out errors {out_errors} "
+              f"state errors {state_errors} in {state_checks} edges")
+    print(f"{len(chains)} chains, {cycles} shift cycles at {PERIOD_NS} ns; "
+          f"setup and compile {compiled - started:.0f} s, simulation {finished - compiled:.0f} s")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except SetupError as error:
+        print(f"scan_shift.py: {error}", file=sys.stderr)
+        sys.exit(2)
