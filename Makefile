@@ -35,26 +35,36 @@ all: slice top
 # checkpoint, its scripts, the level's settings or the constraints change.
 FLOW_COMMON = flow/platform.tcl flow/common.tcl flow/checks.tcl
 
+# Stages follow the content of their sources, not their dates: each source
+# has a checksum file under build/sums that is rewritten only when the
+# checksum changes, and the stages depend on those files.
+sum = $(patsubst %,$(BUILD)/sums/%.sum,$(1))
+
+$(BUILD)/sums/%.sum: %
+	@mkdir -p $(@D)
+	@sha1sum $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 define stage_rules
-$(BUILD)/$(1)/1_synth.v: flow/synth.tcl flow/abc_delay.script flow/platform.tcl flow/$(1)/settings.tcl $(2)
+$(BUILD)/$(1)/1_synth.v: $(call sum,flow/synth.tcl) $(call sum,flow/abc_delay.script) $(call sum,flow/platform.tcl) $(call sum,flow/$(1)/settings.tcl) $(call sum,$(2))
 	@mkdir -p $(BUILD)/$(1)/logs
 	cd $(CURDIR) && $(YOSYS_ENV) LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) \
 	  $(YOSYS) -c flow/synth.tcl -l $(BUILD)/$(1)/logs/1_synth.log > /dev/null
 
-$(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/1_synth.v flow/floorplan.tcl flow/scan_swap.tcl \
-    flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl flow/$(1)/settings.tcl $(FLOW_COMMON) constraints/$(1).func.sdc $(3)
+$(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/1_synth.v $(call sum,flow/floorplan.tcl) $(call sum,flow/scan_swap.tcl) \
+    $(call sum,flow/$(1)/floorplan.tcl) $(call sum,flow/$(1)/pdn.tcl) $(call sum,flow/$(1)/settings.tcl) $(call sum,$(FLOW_COMMON)) $(call sum,constraints/$(1).func.sdc) $(3)
 	LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) $(OPENROAD_RUN) -log $(BUILD)/$(1)/logs/2_floorplan.log flow/floorplan.tcl
 
-$(BUILD)/$(1)/3_1_global_place.odb: $(BUILD)/$(1)/2_floorplan.odb flow/global_place.tcl flow/$(1)/pins.tcl
+$(BUILD)/$(1)/3_1_global_place.odb: $(BUILD)/$(1)/2_floorplan.odb $(call sum,flow/global_place.tcl) $(call sum,flow/$(1)/pins.tcl)
 	LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) $(OPENROAD_RUN) -log $(BUILD)/$(1)/logs/3_1_global_place.log flow/global_place.tcl
 
-$(BUILD)/$(1)/3_2_repair_design.odb: $(BUILD)/$(1)/3_1_global_place.odb flow/repair_design.tcl
+$(BUILD)/$(1)/3_2_repair_design.odb: $(BUILD)/$(1)/3_1_global_place.odb $(call sum,flow/repair_design.tcl)
 	LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) $(OPENROAD_RUN) -log $(BUILD)/$(1)/logs/3_2_repair_design.log flow/repair_design.tcl
 
-$(BUILD)/$(1)/reports/func.summary.txt: $(BUILD)/$(1)/3_3_detail_place.odb flow/report_place.tcl flow/path_summary.tcl
+$(BUILD)/$(1)/reports/func.summary.txt: $(BUILD)/$(1)/3_3_detail_place.odb $(call sum,flow/report_place.tcl) $(call sum,flow/path_summary.tcl)
 	LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) $(OPENROAD_RUN) -log $(BUILD)/$(1)/logs/3_5_report.log flow/report_place.tcl
 
-$(BUILD)/$(1)/3_3_detail_place.odb: $(BUILD)/$(1)/3_2_repair_design.odb flow/detail_place.tcl flow/crossings.tcl flow/congestion.tcl
+$(BUILD)/$(1)/3_3_detail_place.odb: $(BUILD)/$(1)/3_2_repair_design.odb $(call sum,flow/detail_place.tcl) $(call sum,flow/crossings.tcl) $(call sum,flow/congestion.tcl)
 	LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) $(OPENROAD_RUN) -log $(BUILD)/$(1)/logs/3_3_detail_place.log flow/detail_place.tcl
 	LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) $(OPENROAD_RUN) -log $(BUILD)/$(1)/logs/3_4_congestion.log flow/congestion.tcl
 endef
@@ -68,40 +78,40 @@ VIEW_CORNERS  := slow typical fast
 ABSTRACT_SOURCE ?= final
 
 define backend_rules
-$(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/3_3_detail_place.odb flow/cts.tcl
+$(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/3_3_detail_place.odb $(call sum,flow/cts.tcl)
 	LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) $(OPENROAD_RUN) -log $(BUILD)/$(1)/logs/4_cts.log flow/cts.tcl
 
-$(BUILD)/$(1)/reports/clock.txt: $(BUILD)/$(1)/4_cts.odb scripts/clock_report.tcl
+$(BUILD)/$(1)/reports/clock.txt: $(BUILD)/$(1)/4_cts.odb $(call sum,scripts/clock_report.tcl)
 	for corner in $(CLOCK_CORNERS); do \
 	  LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) STAGE=4_cts CLOCK_CORNER=$$$$corner CLOCK_CORNERS="$(CLOCK_CORNERS)" \
 	    $(OPENROAD_RUN) -log $(BUILD)/$(1)/logs/4_clock_$$$$corner.log scripts/clock_report.tcl || exit 1; \
 	done
 
-$(BUILD)/$(1)/5_1_global_route.odb: $(BUILD)/$(1)/4_cts.odb flow/global_route.tcl
+$(BUILD)/$(1)/5_1_global_route.odb: $(BUILD)/$(1)/4_cts.odb $(call sum,flow/global_route.tcl)
 	LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) $(OPENROAD_RUN) -log $(BUILD)/$(1)/logs/5_1_global_route.log flow/global_route.tcl
 
-$(BUILD)/$(1)/5_2_detail_route.odb: $(BUILD)/$(1)/5_1_global_route.odb flow/detail_route.tcl
+$(BUILD)/$(1)/5_2_detail_route.odb: $(BUILD)/$(1)/5_1_global_route.odb $(call sum,flow/detail_route.tcl)
 	LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) $(OPENROAD_RUN) -log $(BUILD)/$(1)/logs/5_2_detail_route.log flow/detail_route.tcl
 
-$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/5_2_detail_route.odb flow/final.tcl
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/5_2_detail_route.odb $(call sum,flow/final.tcl)
 	LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) $(OPENROAD_RUN) -log $(BUILD)/$(1)/logs/6_final.log flow/final.tcl
 
-$(BUILD)/$(1)/reports/final_%.summary.txt: $(BUILD)/$(1)/final.odb flow/final.tcl
+$(BUILD)/$(1)/reports/final_%.summary.txt: $(BUILD)/$(1)/final.odb $(call sum,flow/final.tcl)
 	LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) FINAL_MODE=$$(word 1,$$(subst _, ,$$*)) FINAL_CORNER=$$(word 2,$$(subst _, ,$$*)) \
 	  $(OPENROAD_RUN) -log $(BUILD)/$(1)/logs/6_report_$$*.log flow/final.tcl
 
-$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb scripts/write_gds.py $(2)
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb $(call sum,scripts/write_gds.py) $(2)
 	$(PYTHON_EXE) scripts/write_gds.py --level-dir $(BUILD)/$(1) --platform $(PLATFORM_DIR) \
 	  > $(BUILD)/$(1)/logs/6_gds.log 2>&1 || { tail -n 20 $(BUILD)/$(1)/logs/6_gds.log; exit 1; }
 	tail -n 1 $(BUILD)/$(1)/logs/6_gds.log
 
 # One corner per session: with several loaded, every model takes the slow
 # clock-to-output.
-$(BUILD)/$(1)/abstract/$(1).lef: $(BUILD)/$(1)/$(ABSTRACT_SOURCE).odb flow/abstract.tcl
+$(BUILD)/$(1)/abstract/$(1).lef: $(BUILD)/$(1)/$(ABSTRACT_SOURCE).odb $(call sum,flow/abstract.tcl)
 	LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) VIEW=lef SOURCE=$(ABSTRACT_SOURCE) \
 	  $(OPENROAD_RUN) -log $(BUILD)/$(1)/logs/abstract_lef.log flow/abstract.tcl
 
-$(BUILD)/$(1)/abstract/$(1).%.lib: $(BUILD)/$(1)/$(ABSTRACT_SOURCE).odb flow/abstract.tcl constraints/$(1).func.sdc
+$(BUILD)/$(1)/abstract/$(1).%.lib: $(BUILD)/$(1)/$(ABSTRACT_SOURCE).odb $(call sum,flow/abstract.tcl) $(call sum,constraints/$(1).func.sdc)
 	LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) VIEW=$$* SOURCE=$(ABSTRACT_SOURCE) \
 	  $(OPENROAD_RUN) -log $(BUILD)/$(1)/logs/abstract_$$*.log flow/abstract.tcl
 endef
@@ -111,7 +121,7 @@ TOP_RTL   := $(SLICE_RTL) $(wildcard rtl/top/*.sv)
 SLICE_VIEWS := $(BUILD)/$(SLICE)/abstract/$(SLICE).lef \
                $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(SLICE)/abstract/$(SLICE).$(corner).lib)
 
-$(eval $(call stage_rules,$(SLICE),$(SLICE_RTL),flow/$(TOP)/settings.tcl))
+$(eval $(call stage_rules,$(SLICE),$(SLICE_RTL),$(call sum,flow/$(TOP)/settings.tcl)))
 $(eval $(call stage_rules,$(TOP),$(TOP_RTL),$(SLICE_VIEWS)))
 $(eval $(call backend_rules,$(SLICE),))
 $(eval $(call backend_rules,$(TOP),$(BUILD)/$(SLICE)/final.gds))
@@ -201,7 +211,7 @@ SCAN_SHIFT   = $(PYTHON) scripts/scan_shift.py --build $(BUILD) --source $(SCAN_
 
 .PHONY: scan-sim-slice scan-sim-top test-scan-check
 
-$(BUILD)/$(SLICE)/3_1_global_place.odb $(BUILD)/$(TOP)/3_1_global_place.odb: flow/scan_stitch.tcl
+$(BUILD)/$(SLICE)/3_1_global_place.odb $(BUILD)/$(TOP)/3_1_global_place.odb: $(call sum,flow/scan_stitch.tcl)
 
 scan-sim-slice: $(BUILD)/$(SLICE)/$(SCAN_SOURCE).odb
 	$(SCAN_SHIFT) --level $(SLICE)
