@@ -84,3 +84,11 @@ reason = "scan flops are swapped in after the floorplan and stitched after place
 [[macro]]
 name  = "fakeram7_64x256"
 model = ["tb/macro/fakeram7_64x256.v"]
+
+# scan_mode is a test-mode strap for the chip's test controller. Inside the
+# slice every clock gate and scan flop follows scan_enable, so no cell reads
+# it.
+[[allow]]
+what   = "unread_input"
+names  = ["scan_mode"]
+reason = "a test-mode strap that no slice cell needs: clock gates and scan flops follow scan_enable"

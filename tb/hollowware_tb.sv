@@ -232,6 +232,26 @@ module hollowware_tb;
     repeat (3) @(posedge reg_clk);
   endtask
 
+  // Power-up reset, both domains, at the minimum length
+  // Two processes of their own, not a fork in the main sequence: Verilator's
+  // coverage build splits a long initial block and loses a fork's join state.
+  bit power_up_core_done = 1'b0;
+  bit power_up_reg_done  = 1'b0;
+
+  initial begin
+    repeat (8) @(negedge core_clk);
+    core_rst_n = 1'b1;
+    repeat (4) @(posedge core_clk);
+    power_up_core_done = 1'b1;
+  end
+
+  initial begin
+    repeat (4) @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    repeat (3) @(posedge reg_clk);
+    power_up_reg_done = 1'b1;
+  end
+
   task automatic pulse_both_resets();
     fork
       pulse_core_reset();
@@ -1050,19 +1070,7 @@ module hollowware_tb;
         176'h88CE9420_1205_0123456789ABCDEF_FEDCBA9876543210)
       fail("bench CRC-32 disagrees with the worked example");
 
-    // Power-up reset, both domains, at the minimum length
-    fork
-      begin
-        repeat (8) @(negedge core_clk);
-        core_rst_n = 1'b1;
-        repeat (4) @(posedge core_clk);
-      end
-      begin
-        repeat (4) @(negedge reg_clk);
-        reg_rst_n = 1'b1;
-        repeat (3) @(posedge reg_clk);
-      end
-    join
+    wait (power_up_core_done && power_up_reg_done);
     wait_cycles(4);
 
     $display("test %s, seed %0d, core period %.3f ns", test_name, seed, period_ns);
