@@ -197,12 +197,15 @@ module hollowware_tb;
   logic [2:0] reg_reset_samples  = '1;
   longint     core_reset_acted_cycle = -1;
   bit         reg_reset_acted        = 1'b0;
+  bit         core_reset_seen        = 1'b0;
 
   always @(posedge core_clk) begin
     cycle++;
     core_reset_samples = {core_reset_samples[2:0], core_rst_n};
     if (core_reset_samples[3:2] == 2'b10)
       core_reset_acted_cycle = cycle;
+    if (core_reset_samples[3] == 1'b0)
+      core_reset_seen = 1'b1;
   end
 
   always @(posedge reg_clk) begin
@@ -214,6 +217,11 @@ module hollowware_tb;
   // The core domain follows its pin by four rising edges, the register side by three
   function automatic bit core_in_reset();
     return core_reset_samples[3] == 1'b0;
+  endfunction
+
+  // Outputs are undefined until the first core reset has acted
+  function automatic bit core_outputs_judged();
+    return core_reset_seen && !core_in_reset();
   endfunction
 
   task automatic pulse_core_reset();
@@ -534,7 +542,7 @@ module hollowware_tb;
         int q;
         q     = p * 4 + c;
         ready = (p == 0) ? plane_a_ready[c] : plane_b_ready[c];
-        if (!ready && !core_in_reset())
+        if (!ready && core_outputs_judged())
           ready_low_cycles[p]++;
         if (check_ready_high && !ready)
           fail($sformatf("plane %s ready low on channel %0d at full rate", p == 0 ? "A" : "B", c));
@@ -573,13 +581,13 @@ module hollowware_tb;
                        && !($urandom_range(99) < random_stall_percent);
       if (!voted_ready[c])
         stalled_cycles++;
-      if (previous_valid[c] && !previous_ready[c] && !core_in_reset() && core_rst_n) begin
+      if (previous_valid[c] && !previous_ready[c] && core_outputs_judged() && core_rst_n) begin
         if (!voted_valid[c])
           fail($sformatf("channel %0d: voted_valid fell while ready was low", c));
         else if (voted_flit[176 * c +: 176] !== previous_flit[176 * c +: 176])
           fail($sformatf("channel %0d: voted_flit changed while ready was low", c));
       end
-      if (voted_valid[c] && voted_ready[c] && !core_in_reset())
+      if (voted_valid[c] && voted_ready[c] && core_outputs_judged())
         check_voted(c, voted_flit[176 * c +: 176]);
     end
     previous_valid = voted_valid;
