@@ -128,15 +128,42 @@ placement and routing with the slices unchanged.
 5.2 Slice
 ---------
 
-Each slice is a band about 199 um wide and 41 um tall (estimate, recomputed
-from the first synthesis in section 9). Plane A and B inputs enter on the
+Each slice is a band 228.3 um wide and 49.95 um tall (section 5.3). Plane A
+and B inputs enter on the
 west edge on M4 and M6, in front of the skids. The voted outputs leave on the
 east edge. The six SRAMs (8.36 um by 28 um, all pins on the left edge) form
 two groups of three, one store per plane, mirrored so that every pin edge
 faces a channel of cell rows at least 8 um wide, with the vote logic between
 the groups.
 
-5.3 Routing across the macro columns
+5.3 Outline
+-----------
+
+The outline follows from the frozen netlist (section 10) as shown below. The
+slice's cells after the scan swap take 4,323 um2 and its six SRAMs 1,404 um2,
+so a slice core at 53% utilization takes 10,806 um2. The block is 1.2 times
+as tall as it is wide, and its height holds the four slices, three channels
+of 6 um, the north band of 6 um, the north strip of 8% of the height and a
+south band of 56 um. The floorplan script searches the slice's row count for
+the south band that comes nearest 56 um, which gives the figures below.
+
+====================================  ======================  ================
+Item                                  Derivation              Value
+====================================  ======================  ================
+Slice core                            10,806 um2, 177 rows    226.10 x 47.79 um
+Slice outline                         core + 1.08 um margins  228.26 x 49.95 um
+Block width                           slice + 2 x 12 um
+                                      columns + margins       254.39 um
+Block height                          1.2 x width             305.37 um
+Slices and channels                   4 x 49.95 + 3 x 6 um    217.8 um
+North strip (revision B)              8% of the height        24.4 um, from 280.9 um
+South band                            what remains            55.9 um
+====================================  ======================  ================
+
+The channels of 6 um stay within the 12 um limit, and the strip holds no
+slice, macro or pin other than the north pins.
+
+5.4 Routing across the macro columns
 ------------------------------------
 
 A single row of six SRAMs with 8 um gaps would be 90 um wide and would carry
