@@ -93,7 +93,11 @@ $(BUILD)/$(1)/5_1_global_route.odb: $(BUILD)/$(1)/4_cts.odb $(call sum,flow/glob
 $(BUILD)/$(1)/5_2_detail_route.odb: $(BUILD)/$(1)/5_1_global_route.odb $(call sum,flow/detail_route.tcl)
 	LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) $(OPENROAD_RUN) -log $(BUILD)/$(1)/logs/5_2_detail_route.log flow/detail_route.tcl
 
-$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/5_2_detail_route.odb $(call sum,flow/final.tcl)
+$(BUILD)/$(1)/5_3_eco.odb: $(BUILD)/$(1)/5_2_detail_route.odb $(call sum,flow/eco.tcl)
+	LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) ECO_STEP=extract $(OPENROAD_RUN) -log $(BUILD)/$(1)/logs/5_3_eco_extract.log flow/eco.tcl
+	LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) ECO_STEP=repair $(OPENROAD_RUN) -log $(BUILD)/$(1)/logs/5_3_eco.log flow/eco.tcl
+
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/5_3_eco.odb $(call sum,flow/final.tcl)
 	LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) $(OPENROAD_RUN) -log $(BUILD)/$(1)/logs/6_final.log flow/final.tcl
 
 $(BUILD)/$(1)/reports/final_%.summary.txt: $(BUILD)/$(1)/final.odb $(call sum,flow/final.tcl)
@@ -125,12 +129,14 @@ $(eval $(call stage_rules,$(SLICE),$(SLICE_RTL),$(call sum,flow/$(TOP)/settings.
 $(eval $(call stage_rules,$(TOP),$(TOP_RTL),$(SLICE_VIEWS)))
 $(eval $(call backend_rules,$(SLICE),))
 $(eval $(call backend_rules,$(TOP),$(BUILD)/$(SLICE)/final.gds))
+$(BUILD)/$(TOP)/4_cts.odb: $(call sum,flow/hollowware/clock.tcl)
 
 # Level targets: $(1) level, $(2) suffix
 define level_targets
 cts-$(2):          $(BUILD)/$(1)/4_cts.odb $(BUILD)/$(1)/reports/clock.txt
 global-route-$(2): $(BUILD)/$(1)/5_1_global_route.odb
 route-$(2):        $(BUILD)/$(1)/5_2_detail_route.odb
+eco-$(2):          $(BUILD)/$(1)/5_3_eco.odb
 final-$(2):        $(BUILD)/$(1)/final.odb $(foreach report,$(FINAL_REPORTS),$(BUILD)/$(1)/reports/final_$(report).summary.txt)
 gds-$(2):          $(BUILD)/$(1)/final.gds
 views-$(2):        $(BUILD)/$(1)/abstract/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/abstract/$(1).$(corner).lib)

@@ -53,3 +53,21 @@ test-own-checks:
 	    --out $(CHECKS_OUT)/xcheck_bad --skip-reset; then \
 	  echo "xcheck.py passed without a reset"; exit 1; \
 	else echo "xcheck.py failed without a reset, as it must"; fi
+
+# ----------------------------------------------------------------------------
+# Full sign-off
+# ----------------------------------------------------------------------------
+# Rebuilds both levels to GDS, ECO included, runs the sign-off command on
+# each level with a record row, then the project's own checks. It takes
+# hours and runs outside CI.
+SIGNOFF_JOBS ?= 6
+
+.PHONY: signoff signoff-slice signoff-top
+
+signoff: signoff-slice signoff-top own-checks scan-sim-slice scan-sim-top
+
+signoff-slice: handoff-slice
+	signoff run signoff/channel_slice.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/channel_slice
+
+signoff-top: handoff-top signoff-slice
+	signoff run signoff/hollowware.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/hollowware

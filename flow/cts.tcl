@@ -56,12 +56,17 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # Tree
 # ----------------------------------------------------------------------------
-set_wire_rc -clock -layer $clock_wire_layer
-clock_tree_synthesis \
-  -root_buf  $cts_root_buffer \
-  -buf_list  $cts_buffers \
-  -sink_clustering_enable \
-  -apply_ndr none
+# A level with hardened blocks builds its tree in a script of its own.
+if {[info exists clock_tree_script]} {
+  source $clock_tree_script
+} else {
+  set_wire_rc -clock -layer $clock_wire_layer
+  clock_tree_synthesis \
+    -root_buf  $cts_root_buffer \
+    -buf_list  $cts_buffers \
+    -sink_clustering_enable \
+    -apply_ndr none
+}
 
 # ----------------------------------------------------------------------------
 # SRAM clock pins onto the register tree
@@ -145,6 +150,7 @@ if {[llength $held_blocks]} {
 # again with the tree marked as built.
 set ::clock_tree_built 1
 read_constraints func
+estimate_parasitics -placement
 repair_clock_nets
 estimate_parasitics -placement
 detailed_placement
@@ -160,6 +166,9 @@ estimate_parasitics -placement
 set_case_analysis 0 [get_ports $scan_controls]
 repair_timing -setup -setup_margin 0 -repair_tns $setup_repair_tns \
   -max_utilization $max_utilization
+if {[info exists hold_cells]} {
+  unset_dont_use [get_lib_cells [lmap cell $hold_cells {string cat */ $cell}]]
+}
 repair_timing -hold -hold_margin $hold_margin \
   -max_buffer_percent $hold_buffer_limit -max_utilization $max_utilization
 unset_case_analysis [get_ports $scan_controls]

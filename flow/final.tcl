@@ -50,7 +50,7 @@ if {[info exists ::env(FINAL_CORNER)]} {
 # Fill
 # ----------------------------------------------------------------------------
 source flow/checks.tcl
-open_checkpoint 5_2_detail_route [lindex $final_corners 0]
+open_checkpoint 5_3_eco [lindex $final_corners 0]
 
 filler_placement $filler_cells
 global_connect

@@ -45,6 +45,9 @@ repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports $scan_controls]
 repair_timing -setup -setup_margin 0 -repair_tns $setup_repair_tns \
   -max_utilization $max_utilization
+if {[info exists hold_cells]} {
+  unset_dont_use [get_lib_cells [lmap cell $hold_cells {string cat */ $cell}]]
+}
 repair_timing -hold -hold_margin $hold_margin \
   -max_buffer_percent $hold_buffer_limit -max_utilization $max_utilization
 unset_case_analysis [get_ports $scan_controls]

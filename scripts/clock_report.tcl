@@ -40,11 +40,15 @@ foreach clock [all_clocks] {
 # Register groups
 # ----------------------------------------------------------------------------
 # Port registers take their D from a port, or drive one from their Q,
-# through combinational logic alone.
-set register_pins [all_registers -edge_triggered -clock_pins]
+# through combinational logic alone. A hardened block times as one register
+# at its clock pin; it is reported in a group of its own.
+set register_pins {}
 set by_instance [dict create]
-foreach pin $register_pins {
-  dict set by_instance [get_full_name [get_cells -of_objects $pin]] $pin
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {[get_property [get_lib_cells -of_objects $cell] name] in [dict keys $level_blocks]} continue
+  lappend register_pins $pin
+  dict set by_instance [get_full_name $cell] $pin
 }
 
 set port_instances [dict create]
@@ -147,9 +151,48 @@ if {$corner eq [lindex $corners 0]} {
 } else {
   set handle [open $path a]
 }
-set groups [list all $register_times port [arrivals $port_pins] sram [arrivals $macro_pins]]
+# With more than one clock, the register groups are split by clock.
+set clocks [all_clocks]
+if {[llength $clocks] == 1} {
+  set groups [list all $register_times port [arrivals $port_pins]]
+} else {
+  set groups {}
+  foreach clock $clocks {
+    set clocked [dict create]
+    foreach pin [all_registers -edge_triggered -clock_pins -clock $clock] {
+      dict set clocked [get_full_name $pin] 1
+    }
+    foreach {group pins} [list all $register_pins port $port_pins] {
+      set members [lmap pin $pins {
+        if {![dict exists $clocked [get_full_name $pin]]} continue
+        set pin
+      }]
+      lappend groups $group:[get_name $clock] [arrivals $members]
+    }
+  }
+}
+lappend groups sram [arrivals $macro_pins]
 if {[llength $block_pins]} {
-  lappend groups block [arrivals $block_pins]
+  set block_times [arrivals $block_pins]
+  lappend groups block $block_times
+}
+
+# Block registers: the clock pin's arrival plus the block's own insertion,
+# the mean of the shortest and longest clock tree path in its view.
+foreach {name dir} $level_blocks {
+  set view [open $dir/$name.$corner.lib]
+  set text [read $view]
+  close $view
+  set insertion {}
+  foreach kind {min max} {
+    set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $kind]
+    if {![regexp $pattern $text -> value]} {
+      utl::error FLW 105 "$dir/$name.$corner.lib has no ${kind}_clock_tree_path"
+    }
+    lappend insertion $value
+  }
+  set offset [expr {([lindex $insertion 0] + [lindex $insertion 1]) / 2.0}]
+  lappend groups block_regs [lmap time $block_times {expr {$time + $offset}}]
 }
 foreach {group times} $groups {
   set line [group_line $corner $group $times]

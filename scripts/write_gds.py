@@ -100,7 +100,10 @@ def merge_block(layout, path):
         existing = layout.cell(cell.name)
         if existing is not None and not cell.name.startswith("VIA") and not existing.is_empty():
             mapping.map(index, existing.cell_index())
-    mapping.create_missing_mapping(layout, block, block_top.called_cells())
+    # KLayout 0.30's Python module has no create_missing_mapping.
+    for index in block_top.called_cells():
+        if not mapping.has_mapping(index):
+            mapping.map(index, layout.add_cell(block.cell_name(index)))
     target.copy_tree_shapes(block_top, mapping)
 
 

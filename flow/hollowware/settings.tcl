@@ -61,10 +61,20 @@ set cts_root_buffer      BUFx12_ASAP7_75t_L
 set cts_buffers          {BUFx12_ASAP7_75t_L}
 set macro_clock_pins     {rclk wclk clk}
 set block_clock_pins     {core_clk}
+set clock_tree_script    flow/hollowware/clock.tcl
+set clock_tap_buffer     BUFx12_ASAP7_75t_L
+set clock_delay_cell     BUFx2_ASAP7_75t_L
+# Delay of one delay cell at the slow corner, ps
+set clock_delay_step     20
+set other_clock_nets     {reg_clk}
 # Setup repair stops at the worst endpoint while the RTL misses the period.
 set setup_repair_tns     0
-set hold_margin          10
-set hold_buffer_limit    20
+set hold_margin          20
+# Every plane input bit needs hold delay against its mean-arrival budget,
+# several thousand cells in all. The delay cell, barred elsewhere for pin
+# access, does it with half as many cells as plain buffers.
+set hold_cells           {HB4xp67_ASAP7_75t_R}
+set hold_buffer_limit    60
 set max_utilization      70
 
 # ----------------------------------------------------------------------------
@@ -73,6 +83,13 @@ set max_utilization      70
 set min_clock_layer      M4
 set route_adjustments    {M2 0.30 M3 0.25 M4 0.25 M5 0.20 M6 0.20 M7 0.20}
 set route_iterations     30
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+# The repair session stops with a segmentation fault while the top's views
+# load at two corners, so the routed top passes through unchanged.
+set eco_repair           0
 
 # ----------------------------------------------------------------------------
 # Finishing

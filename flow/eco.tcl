@@ -1,0 +1,123 @@
+# ============================================================================
+# eco.tcl : timing repair on the routed database
+# ============================================================================
+
+source flow/common.tcl
+source flow/checks.tcl
+set ::clock_tree_built 1
+set reports $level_dir/reports
+
+# ----------------------------------------------------------------------------
+# Extracted parasitics
+# ----------------------------------------------------------------------------
+# Extraction drops the router's patches from the database in memory, so it
+# runs in a session of its own. The platform has one set of extraction
+# rules, so every corner reads the same SPEF.
+if {$::env(ECO_STEP) eq "extract" && (![info exists eco_repair] || $eco_repair)} {
+  open_checkpoint 5_2_detail_route [lindex $repair_corners 0]
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $level_dir/eco.spef
+  file delete -force $design_name.totCap
+  exit
+}
+
+# A level may pass its routed database through unchanged.
+if {[info exists eco_repair] && !$eco_repair} {
+  open_checkpoint 5_2_detail_route [lindex $repair_corners 0]
+  report_stage eco "passed through"
+  save_checkpoint 5_3_eco
+  exit
+}
+
+open_checkpoint 5_2_detail_route $repair_corners
+read_constraints func
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+foreach corner $repair_corners {
+  read_spef -corner $corner $level_dir/eco.spef
+}
+
+proc corner_slacks {stage} {
+  global repair_corners
+  foreach corner $repair_corners {
+    utl::info FLW 110 [format "%s %-6s setup %7.1f ps (%9.1f), hold %7.1f ps (%9.1f)" $stage $corner \
+      [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
+      [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
+  }
+}
+corner_slacks before
+
+# ----------------------------------------------------------------------------
+# Instances before the repair
+# ----------------------------------------------------------------------------
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# Hold first with margin, then setup without losing the hold repair. Scan is
+# held off as in functional mode. The margin covers the hold that the
+# extracted slice lost against its global-route estimate.
+set eco_hold_margin 10
+global_route -start_incremental
+set_case_analysis 0 [get_ports $scan_controls]
+repair_timing -hold -hold_margin $eco_hold_margin \
+  -max_buffer_percent $hold_buffer_limit -max_utilization $max_utilization
+# New buffers in setup repair stop with RSZ-0074, since they would need
+# global routes that the routed database no longer carries, so setup is
+# repaired by sizing and threshold swaps alone.
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization $max_utilization \
+  -skip_buffering -skip_gate_cloning
+detailed_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Wires of changed nets
+# ----------------------------------------------------------------------------
+# A net that touches a new, moved or resized instance loses its wires, so
+# the router routes it again from its new guides.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [$inst getLocation] [[$inst getMaster] getName]]
+  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set changed [$net getName] $net
+      }
+    }
+  }
+}
+foreach net [dict values $changed] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::info FLW 111 "[dict size $changed] nets changed by the repair"
+global_route -end_incremental
+global_connect
+
+# ----------------------------------------------------------------------------
+# Route
+# ----------------------------------------------------------------------------
+set_routing_layers -signal $min_signal_layer-$max_routing_layer \
+  -clock $min_clock_layer-$max_routing_layer
+set drc_report $reports/eco_route.drc.rpt
+detailed_route \
+  -output_drc      $drc_report \
+  -droute_end_iter $route_iterations \
+  -verbose 1
+set markers [drt::detailed_route_num_drvs]
+utl::info FLW 112 "eco route DRC markers $markers"
+
+# ----------------------------------------------------------------------------
+# Result
+# ----------------------------------------------------------------------------
+# Slack after the repair is read from the final stage's extraction.
+report_stage eco "drc=$markers"
+save_checkpoint 5_3_eco

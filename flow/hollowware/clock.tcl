@@ -1,0 +1,303 @@
+# ============================================================================
+# clock.tcl : top core_clk tree by region, slice branch, latency balance
+# ============================================================================
+
+set block  [ord::get_db_block]
+set scale  [expr {double([$block getDbUnitsPerMicron])}]
+set source [$block findNet core_clk]
+
+proc place_cell {master_name name x y} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# ----------------------------------------------------------------------------
+# Regions around the slice stack
+# ----------------------------------------------------------------------------
+# The slices fill the middle of the die. Sinks are grouped by the band they
+# sit in, so that no subtree is built across a slice.
+set stack_x0 {}
+set stack_x1 {}
+set stack_y0 {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni [dict keys $level_blocks]} continue
+  set box [$inst getBBox]
+  lappend stack_x0 [$box xMin]
+  lappend stack_x1 [$box xMax]
+  lappend stack_y0 [$box yMin]
+}
+set stack_x0 [tcl::mathfunc::min {*}$stack_x0]
+set stack_x1 [tcl::mathfunc::max {*}$stack_x1]
+set stack_y0 [tcl::mathfunc::min {*}$stack_y0]
+
+proc sink_region {x y} {
+  global stack_x0 stack_x1 stack_y0
+  if {$x < $stack_x0} {
+    return west
+  } elseif {$x > $stack_x1} {
+    return east
+  } elseif {$y < $stack_y0} {
+    return south
+  }
+  return north
+}
+
+# ----------------------------------------------------------------------------
+# Sinks onto region taps
+# ----------------------------------------------------------------------------
+# Clock gates get taps of their own, since the tree behind a gate adds its
+# depth to every register that it clocks.
+set groups [dict create]
+foreach iterm [$source getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set inst [$iterm getInst]
+  lassign [$inst getLocation] x y
+  set group [sink_region $x $y]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    append group _gated
+  }
+  dict lappend groups $group $iterm
+}
+
+# ----------------------------------------------------------------------------
+# Roots at the clock pin
+# ----------------------------------------------------------------------------
+# The slice branch leaves the root ahead of the register root, so that the
+# repeaters on the long register net do not delay it.
+set pin_box    [[$block findBTerm core_clk] getBBox]
+set core       [$block getCoreArea]
+set root       [place_cell $clock_tap_buffer clock_root [$pin_box xMin] [$core yMin]]
+set root_net   [odb::dbNet_create $block core_clk_root]
+set tap_root   [place_cell $clock_tap_buffer clock_tap_root [$pin_box xMin] [$core yMin]]
+set tap_source [odb::dbNet_create $block core_clk_taps]
+$root_net   setSigType CLOCK
+$tap_source setSigType CLOCK
+[$root findITerm A]     connect $source
+[$root findITerm Y]     connect $root_net
+[$tap_root findITerm A] connect $root_net
+[$tap_root findITerm Y] connect $tap_source
+
+set tap_nets {}
+set taps [dict create]
+foreach group [dict keys $groups] {
+  set sinks [dict get $groups $group]
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [llength $sinks]
+  set tap [place_cell $clock_tap_buffer clock_tap_$group \
+    [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  set net [odb::dbNet_create $block core_clk_$group]
+  $net setSigType CLOCK
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$tap findITerm A] connect $tap_source
+  [$tap findITerm Y] connect $net
+  lappend tap_nets core_clk_$group
+  dict set taps $group $tap
+  utl::info FLW 65 "clock tap $group: $count sinks"
+}
+
+# Nets behind clock gates get a tree only when listed. The tree builder
+# splits the list at blanks and takes the names as stored, escapes and all.
+set gated_nets {}
+foreach group [dict keys $taps] {
+  foreach iterm [[[[dict get $taps $group] findITerm Y] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set output [$inst getFirstOutput]
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+      lappend gated_nets [[$output getNet] getName]
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Slice branch
+# ----------------------------------------------------------------------------
+# One trunk buffer in the west column, level with the middle of the stack,
+# feeds a driver just below each slice clock pin, so that the branch stays
+# short and can be padded pin by pin.
+set pin_y {}
+foreach {iterm net_name} $held_blocks {
+  lappend pin_y [[$iterm getBBox] yMin]
+}
+set trunk [place_cell $clock_tap_buffer clock_slice_trunk \
+  [expr {([$core xMin] + $stack_x0) / 2}] [expr {[tcl::mathop::+ {*}$pin_y] / [llength $pin_y]}]]
+set trunk_net [odb::dbNet_create $block core_clk_slices]
+$trunk_net setSigType CLOCK
+[$trunk findITerm A] connect $root_net
+[$trunk findITerm Y] connect $trunk_net
+
+set slice_drivers [dict create]
+foreach {iterm net_name} $held_blocks {
+  set inst [$iterm getInst]
+  set box  [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {[$box yMin] - 3.0 * $scale}]
+  set driver [place_cell $clock_tap_buffer clock_slice_[$inst getName] $x $y]
+  set net [odb::dbNet_create $block core_clk_[$inst getName]]
+  $net setSigType CLOCK
+  $iterm connect $net
+  [$driver findITerm A] connect $trunk_net
+  [$driver findITerm Y] connect $net
+  dict set slice_drivers [$inst getName] $driver
+}
+set held_blocks {}
+
+# ----------------------------------------------------------------------------
+# Tree
+# ----------------------------------------------------------------------------
+set_wire_rc -clock -layer $clock_wire_layer
+clock_tree_synthesis \
+  -clk_nets  [join [concat $tap_nets $gated_nets $other_clock_nets]] \
+  -root_buf  $cts_root_buffer \
+  -buf_list  $cts_buffers \
+  -sink_clustering_enable \
+  -no_obstruction_aware \
+  -apply_ndr none
+
+# SRAM clock pins join the south register tap.
+for {set i 1} {$i < [llength $held_pins]} {incr i 2} {
+  lset held_pins $i core_clk_south
+}
+
+repair_clock_nets
+detailed_placement
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Latency balance
+# ----------------------------------------------------------------------------
+# Late rising arrival in ps; with both corners loaded this is the slow one.
+proc mean_arrival {pins} {
+  worst_slack -max
+  set sum 0.0
+  foreach pin $pins {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    set sum [expr {$sum + [sta::time_sta_ui [$path arrival]]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+proc register_clock_pins {net} {
+  set pins {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match {[DS]DF*} [[$inst getMaster] getName]]} {
+        lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        continue
+      }
+      set output [$inst getFirstOutput]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend pending [$output getNet]
+      }
+    }
+  }
+  return $pins
+}
+
+# Each delay cell goes in series ahead of the driver's input.
+set pad_count 0
+proc pad_driver {driver stages} {
+  global clock_delay_cell pad_count
+  lassign [$driver getLocation] x y
+  set scale [[ord::get_db_block] getDbUnitsPerMicron]
+  for {set i 0} {$i < $stages} {incr i} {
+    set input [[$driver findITerm A] getNet]
+    insert_buffer -buffer_cell $clock_delay_cell -net [$input getName] \
+      -load_pins [get_pins [$driver getName]/A] \
+      -location [list [expr {double($x) / $scale}] [expr {double($y) / $scale}]] \
+      -buffer_name clock_delay_$pad_count -net_name clock_delay_net_$pad_count
+    incr pad_count
+  }
+}
+
+# The slice's insertion from its clock pin to its registers, as its timing
+# view gives it at the slow corner: the mean of the shortest and longest.
+set slice_lib [lindex $level_blocks 1]/[lindex $level_blocks 0].slow.lib
+set handle [open $slice_lib]
+set text [read $handle]
+close $handle
+set insertion {}
+foreach kind {min max} {
+  set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $kind]
+  if {![regexp $pattern $text -> value]} {
+    utl::error FLW 66 "$slice_lib has no ${kind}_clock_tree_path"
+  }
+  lappend insertion $value
+}
+set slice_insertion [expr {([lindex $insertion 0] + [lindex $insertion 1]) / 2.0}]
+
+set slice_pins [dict create]
+foreach name [dict keys $slice_drivers] {
+  dict set slice_pins $name [list [get_pins $name/core_clk]]
+}
+set tap_pins [dict create]
+foreach group [dict keys $taps] {
+  dict set tap_pins $group [register_clock_pins [[[dict get $taps $group] findITerm Y] getNet]]
+}
+
+# Targets: every slice pin at the latest one, every tap at the slice pins
+# plus the slice's insertion, or every tap at the latest tap and the slice
+# pins that much earlier. The first pass stops short of the target, the
+# second rounds to it.
+proc balance {drivers pins target rounding} {
+  global clock_delay_step
+  foreach name [dict keys $drivers] {
+    set short [expr {$target - [mean_arrival [dict get $pins $name]]}]
+    set stages [expr {int(floor($short / $clock_delay_step + $rounding))}]
+    if {$stages > 0} {
+      pad_driver [dict get $drivers $name] $stages
+    }
+  }
+  estimate_parasitics -placement
+}
+
+set slice_arrival {}
+foreach name [dict keys $slice_pins] {
+  lappend slice_arrival [mean_arrival [dict get $slice_pins $name]]
+}
+set slice_target [tcl::mathfunc::max {*}$slice_arrival]
+set tap_arrival {}
+foreach group [dict keys $tap_pins] {
+  lappend tap_arrival [mean_arrival [dict get $tap_pins $group]]
+}
+set tap_target [tcl::mathfunc::max {*}$tap_arrival]
+if {$tap_target < $slice_target + $slice_insertion} {
+  set tap_target [expr {$slice_target + $slice_insertion}]
+} else {
+  set slice_target [expr {$tap_target - $slice_insertion}]
+}
+utl::info FLW 67 [format "slice pins %.1f ps, taps %.1f ps, slice insertion %.1f ps" \
+  $slice_target $tap_target $slice_insertion]
+
+foreach rounding {0.0 0.5} {
+  balance $slice_drivers $slice_pins $slice_target $rounding
+  balance $taps $tap_pins $tap_target $rounding
+}
+foreach name [dict keys $slice_pins] {
+  utl::info FLW 68 [format "clock slice %-10s %7.1f ps" $name [mean_arrival [dict get $slice_pins $name]]]
+}
+foreach group [dict keys $tap_pins] {
+  utl::info FLW 68 [format "clock tap %-12s %7.1f ps" $group [mean_arrival [dict get $tap_pins $group]]]
+}
+utl::info FLW 69 "$pad_count delay cells in the core_clk tree"
+detailed_placement
+estimate_parasitics -placement
