@@ -12,7 +12,8 @@ Hollowware-LSC runs
 Each run that decided something is listed below, failed ones too. Timing is
 at the slow corner (SS, 0.63 V, 100 C) in functional mode, with scan flops,
 clock gates, 5% derates (10% on the SRAMs) and 30 ps setup uncertainty, on
-placement estimates of the wires. Overflow is from a trial global route
+placement estimates of the wires up to run P8 and on extracted parasitics
+from run P9 on. Hold is given where it was timed. Overflow is from a trial global route
 after detailed placement. Area is the placed standard-cell and macro area.
 
 .. list-table::
@@ -130,6 +131,36 @@ after detailed placement. Area is the placed standard-cell and macro area.
      - not run
      - 51,393
      - 20,329
+   * - P9
+     - slice, commit c95d442
+     - final, GDS
+     - -50.0
+     - -4.15
+     - -4.1 (FF)
+     - 0
+     - 0 (router)
+     - 6,614
+     - 39,047
+   * - P10
+     - slice, ECO stage
+     - final, GDS
+     - -32.6
+     - -0.70
+     - +4.9 (FF)
+     - 0
+     - 0 (router)
+     - 6,639
+     - 39,380
+   * - P12
+     - top, clock tree by region
+     - final, GDS
+     - -465.7
+     - -31.6
+     - +13.8 (FF)
+     - 0
+     - 42 (router)
+     - 52,688
+     - 30,783
 
 2. Records
 ==========

@@ -47,8 +47,26 @@ reason = "each reset enters through its own two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["reg_req"]
-reason = "the register request crosses to core_clk through a two-flop synchronizer"
+from   = ["request", "acknowledge"]
+reason = "the four-phase handshake: request to core_clk and acknowledge back to reg_clk, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["request_write", "request_address", "request_data"]
+to     = ["u_control_registers.write_q", "u_control_registers.address_q", "u_control_registers.data_q"]
+reason = "held stable from the rise of request until acknowledge is seen, and taken once the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["read_data"]
+to     = ["reg_rdata"]
+reason = "held from the core side's answer until the synchronized acknowledge has fallen, and taken on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "other"
+from   = ["reg_rdata[29]"]
+to     = ["scan_out"]
+reason = "the last flop of the reg_clk scan chain drives scan_out[9], which only the shift mode uses"
 
 # Scan ports in functional mode, where scan_enable is held at 0; their
 # budget is the constraints' half period.
@@ -59,3 +77,9 @@ input_ns  = [0.0, 0.471]
 output_ns = [0.0, 0.471]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4.0
+
+# The register map holds no write data above bit 15.
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register of the map takes write data above bit 15; the bus keeps the port's 32-bit width"
