@@ -1,0 +1,29 @@
+name,figure,value
+channel_slice,bench_cycles,3278
+channel_slice,bench_payload_gbps,542.95
+channel_slice,cell_area_um2,5174.06
+channel_slice,core_area_um2,10805.2
+channel_slice,die_area_um2,11401.5
+channel_slice,excepted_endpoints,0
+channel_slice,exceptions,4
+channel_slice,hold_slack_ns,8.5e-05
+channel_slice,period_ns,0.943
+channel_slice,power_mw,61.2352
+channel_slice,setup_slack_ns,-0.032622
+channel_slice,synth_cells,28283
+channel_slice,timed_endpoints,22740
+channel_slice,wire_length_um,277268
+hollowware,bench_cycles,3278
+hollowware,bench_payload_gbps,542.95
+hollowware,cell_area_um2,3813.95
+hollowware,core_area_um2,76479.9
+hollowware,die_area_um2,77684.3
+hollowware,excepted_endpoints,252
+hollowware,exceptions,16
+hollowware,hold_slack_ns,0.017171
+hollowware,max_delays_ns,10.943
+hollowware,period_ns,0.943
+hollowware,setup_slack_ns,-4.62525
+hollowware,synth_cells,13995
+hollowware,timed_endpoints,23864
+hollowware,wire_length_um,222622
