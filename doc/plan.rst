@@ -284,3 +284,13 @@ about 5,300 flops where the estimate assumed 3,400. The corrected planned
 size is 28,300 cells a slice (31,500 placed with scan flops, buffers and
 taps) and 14,000 cells at the top. Tags 48 to 63 can still arrive in the
 six-bit field and are dropped under rule R4 of the interface specification.
+
+10. RTL freeze
+==============
+
+The RTL is frozen at commit 3529832, with the testbench and reference model
+as later amended. The frozen netlists synthesize to 28,283 cells a slice and
+13,995 cells at the top (sign-off runs S2 and T1), and give the outline of
+section 5.3. A later RTL change needs a reason from a report, a review
+finding or a failing test, and is recorded in the runs. Coverage is checked
+in CI from the freeze on.

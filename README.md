@@ -10,32 +10,57 @@ hardened once and placed four times, and the top (`hollowware`).
 
 ![Placed top: four slices stacked north to south, log SRAMs in the south band](doc/images/hollowware_placed.png)
 
-The design is **not signed off**. It has been taken through placement at both
-levels; clock trees, routing, GDS and the full `signoff run` are still to come.
+The design is **not signed off**. Both levels are routed and have a GDS, and
+`signoff run` has judged both (runs S2 and T1). Every failure stands in
+`signoff/pending` with its figure. The RTL is frozen at commit 3529832.
 
 ## Targets and results
 
-The figures below come from the runs named in the last column (records in
-`runs/`) at commit bb2367a (run P6), except where the run names another commit.
+The figures come from the runs named in the last column (records in `runs/`,
+sign-off figures in `runs/signoff.csv`) at commit 101e965. Runs S2 (slice)
+and T1 (top) are `signoff run` on the databases of runs P10 and P12.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, slice | 943 ps, WNS >= 0 | placed WNS -198.5 ps | P6 (repeats P3) |
-| Core clock at SS, 5% OCV, top | 943 ps, WNS >= 0 | placed WNS -154.9 ps (estimate on the slice's model) | P6 |
-| Payload | 542.5 Gb/s or more | 542.95 Gb/s | bench workload, `signoff run --only bench` |
+| Core clock at SS, slice | 943 ps, setup slack >= 0 | -32.6 ps (93 endpoints) | S2 |
+| Core clock at SS, top | 943 ps, setup slack >= 0 | -179.6 ps inside, -428 ps at `fence_a` | T1 |
+| Hold at SS and FF | no violation | slice +0.1 ps, top +17.2 ps | S2, T1 |
+| Port registers' skew | within 47 ps of the mean | slice passes; top 54.9 ps (SS) to 60.7 ps (FF) | S2, T1 |
+| Payload | 542.5 Gb/s or more | 542.95 Gb/s | bench workload |
 | Latency, west pin to east pin | at most 9 cycles | 7 cycles | bench and pipeline |
-| Cells per slice | about 25,000 | 32,102 synthesized (TAGS = 64) | P6 |
-| Cells at the top | about 14,000 | 13,990 synthesized | P6 |
-| Slice utilization at start | 53% | 53.7% at floorplan | P6 |
-| Outline aspect | 1.2 | 261.5 um x 313.7 um, 1.200 | P6 |
-| Channels between slices | at most 12 um | 6 um | P6 |
-| Routing layers | slice M1-M6, top M1-M7 | set in the flow; not routed yet | - |
-| Mutants caught (all / control) | 26 of 30 / 14 of 20 | passes at both levels (three survivors listed below) | CI, `make ci` |
-| Coverage (lines, branches) | 90% | passes at both levels | CI |
-| SLVT share | at most 35% | not measured yet | - |
-| Static IR drop | 3% (1% slice, 2% top) | not measured yet | - |
-| Hold at SS and FF | no violation | not run yet | - |
-| DRC, LVS | clean | not run yet | - |
+| Cells per slice | about 25,000 | 28,283 synthesized (TAGS = 48) | S2 |
+| Cells at the top | about 14,000 | 13,995 synthesized | T1 |
+| Slice utilization | 53% at start | 53.7% at floorplan, 61.4% routed | P10 |
+| Outline | aspect 1.2, channels at most 12 um | 254.39 x 305.37 um, 6 um channels | P8, plan section 5.3 |
+| Routing layers | slice M1-M6, top M1-M7 | as specified; slice clean, top 42 router markers | S2, T1 |
+| SLVT share | at most 35% | 0% at both levels | `make vt-share` |
+| Static IR drop | 1% slice, 2% top | slice 1.60%; top not measured (see below) | S2 |
+| Mutants caught (all / control) | 26 of 30 / 14 of 20 | slice 30 / 20, top 29 / 18 | S2, T1 |
+| Coverage (lines, branches) | 90% | passes | CI |
+| Control outputs known after reset | four-state simulation | passes on the final netlists | `make xcheck` |
+
+## Tools
+
+The project needs the tools installed on the `chip` machine: Yosys (with
+`read_slang`), OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout's
+Python module, Python 3 and the ASAP7 platform of OpenROAD-flow-scripts in
+`/opt/orfs/flow/platforms/asap7`. Sign-off is the machine's `signoff` command;
+only its `SIGNOFF PASS` counts as signed off. `make model` installs the
+Debian package `rumur` when it is missing.
+
+## Use
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command: model self-test, function checks of both levels (lock, design, bench, coverage, mutants), the slice flow to global placement with the floorplan check, and `signoff --early` at both levels |
+| `make handoff-slice`, `make handoff-top` | each level to its GDS, netlist, SPEF, SDC, LEF and Liberty models (ECO stage included) |
+| `make signoff` | both levels from a clean checkout, `signoff run --record` on each, and the project's own checks; hours, outside CI |
+| `make own-checks` | four-state reset simulation, SLVT share and flat timing on the final netlists |
+| `make scan-sim-slice`, `make scan-sim-top` | shift simulation through every scan chain |
+| `make model` | the Murphi models (outside CI) |
+
+Outputs go to `build/`, which is rebuilt from the committed files. Stages
+rerun when the content of their sources changes.
 
 ## Repository
 
@@ -51,39 +76,32 @@ The figures below come from the runs named in the last column (records in
 | `doc/` | interface specification, implementation specification, protocol models, design review |
 | `runs/` | run table and run records |
 
-## Tools
-
-The project needs the tools installed on the `chip` machine: Yosys (with
-`read_slang`), OpenROAD, Verilator, Icarus Verilog, KLayout's Python module,
-Python 3 and the ASAP7 platform of OpenROAD-flow-scripts in
-`/opt/orfs/flow/platforms/asap7`. Sign-off is the machine's `signoff` command;
-only its `SIGNOFF PASS` counts as signed off. `make model` needs the Debian
-package `rumur`.
-
-## Use
-
-| Command | What it does |
-|---|---|
-| `make ci` | the test command: model self-test, function checks of both levels (lock, design, bench, coverage, mutants), the slice flow to global placement with the floorplan check, and `signoff --early` at both levels |
-| `make slice` | slice synthesis, floorplan, placement, reports, views for the top, floorplan check |
-| `make top` | the same for the top, after the slice |
-| `make model` | the Murphi models (outside CI) |
-
-Outputs go to `build/`, which is rebuilt from the committed files.
-
 ## Status
 
 Closed: specification, reference model, protocol models, RTL of both levels
-at full size, the testbench (eleven runs, all passing), constraints by mode,
-the flow through detailed placement at both levels.
+at full size (frozen), the testbench (12 runs, all passing, mutants and
+coverage in CI), constraints by mode, the flow from synthesis to GDS with
+scan chains stitched by location, clock trees, an ECO stage and hand-off
+views, and complete sign-off runs of both levels.
 
-Open, with their figures in `signoff/pending` and `runs/`:
+Open, with their figures in `signoff/pending`:
 
-* Slice timing at placement is -198.5 ps against the goal of -47 ps (runs P3, P5, P6). Top timing is -154.9 ps on the slice's model, from the slice reset pin (run P6), and its trial global route overflows (1,292).
-* Surviving mutants still to be answered by better tests: the due-by-fence mark (`window_timer.sv`), the first-copy signature write and the lone-suspect select (`slice_scoreboard.sv`) at the top's draw, and the credit check at the slice's draw.
-* `TAGS` stays at 64. At 48, the lower bound, synthesis gives 29,439 cells,
-  still above the planned 25,000, and tags 48 to 63 would need a rule of
-  their own. The corrected planned size is about 32,000 cells a slice.
-* Clock trees, routing, GDS, hand-off views, scan stitching and the full
-  sign-off runs at both levels, and the own checks (scan shift, four-state
-  reset simulation, flat timing, SLVT share, summed IR drop).
+* Setup at SS: slice -32.6 ps; top -179.6 ps on the log and event nets across
+  the die and -428 ps on the `fence_a` output; the shift mode's reg_clk chain
+  is timed against core_clk latency at the scan ports.
+* The top's port registers are 55 to 61 ps from their mean against 47 ps.
+* The top has 42 router markers and 10 shorts at the east pins of two
+  slices, and DRC markers of M2 to M6 that stock blocks do not have.
+* Slice static drop 1.60% against its 1% share; clock slew 81.9 ps at TT on
+  16 pins behind clock gates; no buffers at the ports. A slice run with port
+  buffers and denser macro straps (run P11) is not yet adopted.
+* At the top, the locked limits give the register files a macro power, but
+  they sit inside the slices, so the top's power and drop checks cannot run
+  and the summed drop over the levels is not measured.
+* The top's ECO stage passes the routed database through, because the
+  repair session stops with a segmentation fault there.
+* Three testbench mutants cannot be caught from the ports; the design review
+  gives the reason for each.
+* The scan shift simulation passed on the placed netlists (slice 2 of 2
+  chains, top 10 of 10 with the reduced cell model); it was not repeated on
+  the final netlists, and the top's run with every cell modelled timed out.
