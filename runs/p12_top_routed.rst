@@ -64,3 +64,23 @@ top nets at the east pins of ``u_slice0`` and ``u_slice3`` (x about
 The ECO stage passes the top's routed database through, because its repair
 session stops with a segmentation fault while the views load. The top was
 timed with views of the slice before its ECO (run P9); the LEF is the same.
+
+4. Own checks
+=============
+
+``make own-checks`` on the final netlists of runs P10 and P12:
+
+.. code-block:: text
+
+   corner   mode     setup_wns_ps  setup_tns_ps   hold_wns_ps
+   slow     func           -418.1      -45906.6           0.0
+   fast     func           -241.2        -241.2           0.0
+   slow     shift         -4632.3       -8840.7           0.0
+   fast     shift         -4413.7       -8548.3           0.0
+   XCHECK 163 cycles checked, 0 with an unknown control output
+   channel_slice: 37297 cells, SLVT 0, LVT 9822, RVT 27475, SLVT share 0.0% (limit 35%)
+   hollowware: 25439 cells, SLVT 0, LVT 6260, RVT 19179, SLVT share 0.0% (limit 35%)
+
+Flat timing agrees with sign-off run T1 on the top's worst output path and
+meets hold everywhere. The four-state reset simulation and the SLVT share
+pass.

@@ -38,6 +38,7 @@ and T1 (top) are `signoff run` on the databases of runs P10 and P12.
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | slice 30 / 20, top 29 / 18 | S2, T1 |
 | Coverage (lines, branches) | 90% | passes | CI |
 | Control outputs known after reset | four-state simulation | passes on the final netlists | `make xcheck` |
+| Flat timing across both levels | slack >= 0 | setup -418.1 ps (SS), hold met | `make flat-timing`, P12 |
 
 ## Tools
 
