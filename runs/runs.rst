@@ -151,6 +151,16 @@ after detailed placement. Area is the placed standard-cell and macro area.
      - 0 (router)
      - 6,639
      - 39,380
+   * - P11
+     - slice, port buffers, macro straps (not adopted)
+     - detailed route; ECO stopped
+     - -51.8
+     - -3.32
+     - not run
+     - 0
+     - 0 (router)
+     - 6,640
+     - 39,235
    * - P12
      - top, clock tree by region
      - final, GDS
