@@ -103,6 +103,7 @@ Open, with their figures in `signoff/pending`:
   repair session stops with a segmentation fault there.
 * Three testbench mutants cannot be caught from the ports; the design review
   gives the reason for each.
-* The scan shift simulation passed on the placed netlists (slice 2 of 2
-  chains, top 10 of 10 with the reduced cell model); it was not repeated on
-  the final netlists, and the top's run with every cell modelled timed out.
+* The scan shift simulation passes on the slice's final netlist (2 of 2
+  chains) and passed on the top's placed netlist (10 of 10 with the reduced
+  cell model); it was not repeated on the top's final netlist, and the top's
+  run with every cell modelled timed out.
