@@ -27,11 +27,13 @@ if {$view eq "lef"} {
 open_checkpoint $source $view
 set ::timing_model     1
 set ::clock_tree_built [expr {$source eq "final" || [string index $source 0] >= 4}]
-read_constraints func
+# Parasitics before the SDC, whose reference register is chosen when it is
+# read.
 set spef $level_dir/$source.$view.spef
 if {[file exists $spef]} {
   read_spef -corner $view $spef
 } else {
   estimate_parasitics -placement
 }
+read_constraints func
 write_timing_model -library_name ${level}_$view -cell_name $design_name $out/$level.$view.lib

@@ -33,7 +33,6 @@ if {$::env(ECO_STEP) eq "extract"} {
 }
 
 open_checkpoint $eco_source $repair_corners
-read_constraints func
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
@@ -58,6 +57,12 @@ estimate_parasitics -placement
 foreach corner $repair_corners {
   read_spef -corner $corner $level_dir/eco.spef
 }
+# The constraints come after the parasitics. The port budgets name the
+# register nearest the mean clock arrival (at_mean_arrival), and that
+# register is chosen once, when the SDC is read: chosen on the estimates, it
+# was 9 ps late at FF on the extracted slice, so hold at the plane inputs
+# read +6.7 ps where sign-off read -2.5 ps (run S5 on P19).
+read_constraints func
 
 proc corner_slacks {stage} {
   global repair_corners
@@ -99,6 +104,10 @@ unset_dont_use [get_lib_cells $slvt_cells]
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_utilization $max_utilization \
   -skip_buffering -skip_gate_cloning -skip_buffer_removal
 set_dont_use [get_lib_cells $slvt_cells]
+# The sizing for setup loads some nets further (run S5 on P19: one pin at
+# 326.9 ps against 320 ps after the last round), so slew and capacitance
+# are repaired again ahead of the last hold pass.
+repair_design -slew_margin 5 -cap_margin 5 -max_utilization $max_utilization
 repair_timing -hold -hold_margin $eco_hold_margin \
   -max_buffer_percent $hold_buffer_limit -max_utilization $max_utilization
 corner_slacks repaired

@@ -15,8 +15,10 @@ if {[info exists ::env(FINAL_CORNER)]} {
   set mode   $::env(FINAL_MODE)
   set name   final_${mode}_$corner
   open_checkpoint final $corner
-  read_constraints $mode
+  # Parasitics first: the SDC's reference register for the port budgets is
+  # chosen when it is read, on whatever parasitics are loaded then.
   read_spef -corner $corner $level_dir/final.$corner.spef
+  read_constraints $mode
 
   report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
     -format full_clock_expanded -fields {slew cap fanout input_pin} -digits 1 \

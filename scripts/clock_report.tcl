@@ -8,14 +8,16 @@ set corner  $::env(CLOCK_CORNER)
 set corners $::env(CLOCK_CORNERS)
 set ::clock_tree_built 1
 open_checkpoint $stage $corner
-read_constraints func
 
+# Parasitics before the SDC, whose reference register for the port budgets
+# is chosen when it is read.
 set spef $level_dir/$stage.$corner.spef
 if {[file exists $spef]} {
   read_spef -corner $corner $spef
 } else {
   estimate_parasitics -placement
 }
+read_constraints func
 
 # ----------------------------------------------------------------------------
 # Tree present
