@@ -75,6 +75,46 @@ proc corner_slacks {stage} {
 corner_slacks before
 
 # ----------------------------------------------------------------------------
+# Delay cells at failing endpoints
+# ----------------------------------------------------------------------------
+# An endpoint that misses hold on the extracted parasitics gets a delay cell
+# right in front of its pin, ahead of the hold repair, where setup leaves
+# room. The repair alone buffered a side branch of the driving net instead,
+# whose new estimate read +27.0 ps where routing gave -3.5 ps again (run P22,
+# fault_late to a west-column scan input, both ECO rounds). A level turns the
+# step on by naming the cell (endpoint_delay_cell) in its settings. Names
+# are given, since insert_buffer without them stops with a segmentation
+# fault; the database makes them unique.
+proc endpoint_delay_cells {cell setup_room prefix} {
+  global repair_corners
+  set pins {}
+  foreach corner $repair_corners {
+    foreach end [find_timing_paths -path_delay min -corner $corner -slack_max 0 \
+                   -group_path_count 10000 -endpoint_path_count 1] {
+      set pin [get_property $end endpoint]
+      if {[get_property $pin is_port]} continue
+      dict set pins [get_full_name $pin] $pin
+    }
+  }
+  set inserted 0
+  set skipped 0
+  dict for {name pin} $pins {
+    if {[get_property $pin slack_max] < $setup_room} {
+      incr skipped
+      continue
+    }
+    # At the pin itself: a hardened block's origin can lie far from it.
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    insert_buffer -buffer_cell $cell -load_pins $pin \
+      -buffer_name ${prefix}_$inserted -net_name ${prefix}_net_$inserted \
+      -location [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]]
+    incr inserted
+  }
+  utl::info FLW 118 "delay cells at failing hold endpoints: $inserted inserted, $skipped left to the repair for want of setup room"
+}
+
+# ----------------------------------------------------------------------------
 # Instances before the repair
 # ----------------------------------------------------------------------------
 set before {}
@@ -91,6 +131,9 @@ foreach inst [$block getInsts] {
 set eco_hold_margin 10
 set_case_analysis 0 [get_ports $scan_controls]
 repair_design -slew_margin 5 -cap_margin 5 -max_utilization $max_utilization
+if {[info exists endpoint_delay_cell]} {
+  endpoint_delay_cells $endpoint_delay_cell $endpoint_setup_room eco${eco_round}_hold_end
+}
 if {[info exists hold_cells]} {
   unset_dont_use [get_lib_cells [lmap cell $hold_cells {string cat */ $cell}]]
 }
@@ -101,8 +144,12 @@ repair_timing -hold -hold_margin $eco_hold_margin \
 # removal stops with GRT-0703 on the incremental routes, and new buffers
 # with RSZ-0074, so both are left out.
 unset_dont_use [get_lib_cells $slvt_cells]
+# Pin swaps are left out too: a swapped net keeps guides and wires to its
+# old pin, so the next repair could not build its tree (RSZ-0074 after
+# GRT-0304, ECO round 3 of run P23), and the wires here are kept by master
+# and place, which a swap leaves alone.
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_utilization $max_utilization \
-  -skip_buffering -skip_gate_cloning -skip_buffer_removal
+  -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
 set_dont_use [get_lib_cells $slvt_cells]
 # The sizing for setup loads some nets further (run S5 on P19: one pin at
 # 326.9 ps against 320 ps after the last round), so slew and capacitance
@@ -118,14 +165,30 @@ check_placement -verbose
 # Wires of changed nets
 # ----------------------------------------------------------------------------
 # A net that touches a new, moved or resized instance loses its wires, so
-# the router routes it again from its new guides. Threshold swaps are
-# rerouted too: with their wires kept, the router found no access to a
-# neighbouring flop's pin (DRT-1231).
+# the router routes it again from its new guides. A threshold swap in place
+# keeps them: the flavours of a cell share their layout, so its wires still
+# fit. Rerouted with the rest, the 192 swaps and 355 hold buffers of round 1
+# (run P23) made 2,110 nets detour, and setup went from +8.4 ps estimated to
+# -103.0 ps routed. A stop at a pin without access (DRT-1231), which kept
+# wires once caused, is handled by the route below.
+proc cell_family {master} {
+  regsub {_ASAP7_75t_(R|L|SL)$} $master {} family
+  return $family
+}
 set changed {}
+set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [$inst getLocation] [[$inst getMaster] getName]]
   if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+    if {[dict exists $before $name]} {
+      lassign [dict get $before $name] was_location was_master
+      lassign $now location master
+      if {$was_location eq $location && [cell_family $was_master] eq [cell_family $master]} {
+        incr swapped
+        continue
+      }
+    }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -139,7 +202,7 @@ foreach net [dict values $changed] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-utl::info FLW 111 "[dict size $changed] nets changed by the repair"
+utl::info FLW 111 "[dict size $changed] nets changed by the repair; $swapped threshold swaps in place keep their wires"
 
 # The slice's denser M5 straps leave the incremental routes a few overflowed
 # edges around new hold buffers (GRT-0232), which detailed routing clears.

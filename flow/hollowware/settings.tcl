@@ -79,6 +79,11 @@ set hold_margin          10
 # access, does it with half as many cells as plain buffers.
 set hold_cells           {HB4xp67_ASAP7_75t_R}
 set hold_buffer_limit    60
+# The ECO puts this cell in front of each pin that misses hold on the
+# extracted parasitics, where setup has this much room (ps), ahead of its
+# hold repair (flow/eco.tcl, run P22).
+set endpoint_delay_cell  BUFx2_ASAP7_75t_R
+set endpoint_setup_room  60
 # The hold cells (about 4,500) sit in the edge columns, which have room; at
 # 70% hold repair stopped with RSZ-0050 once the slice links were in.
 set max_utilization      76
