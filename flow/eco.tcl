@@ -115,6 +115,47 @@ proc endpoint_delay_cells {cell setup_room prefix} {
 }
 
 # ----------------------------------------------------------------------------
+# Repeaters on long wires that miss the slew limit
+# ----------------------------------------------------------------------------
+# repair_design judges a wire by its placement estimate and left a 130 um
+# wire with 40 fF (place5743 to place5742) at 326.9 ps against 320 ps on the
+# extracted slice, reporting it repaired with no change (run S5 on P19,
+# ECO rounds of P23). Each load pin that misses the limit on the extracted
+# parasitics, at least min_um from its driver, gets a repeater halfway.
+proc slew_violators {} {
+  report_check_types -max_slew -violators
+}
+proc slew_repeaters {cell min_um prefix} {
+  # tee reads flags in its command too, so the report sits in a procedure.
+  tee -variable ::slew_report slew_violators
+  set slew_report $::slew_report
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set inserted 0
+  set short 0
+  foreach line [split $slew_report "\n"] {
+    if {![regexp {^\s*(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> name]} continue
+    if {[string first / $name] < 0} continue
+    set pin [get_pins $name]
+    if {[get_property $pin direction] ne "input"} continue
+    set drivers [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $drivers] != 1} continue
+    set from [[sta::sta_to_db_pin [lindex $drivers 0]] getBBox]
+    set to   [[sta::sta_to_db_pin $pin] getBBox]
+    set dx [expr {double([$to xCenter] - [$from xCenter]) / $dbu}]
+    set dy [expr {double([$to yCenter] - [$from yCenter]) / $dbu}]
+    if {abs($dx) + abs($dy) < $min_um} {
+      incr short
+      continue
+    }
+    insert_buffer -buffer_cell $cell -load_pins $pin \
+      -buffer_name ${prefix}_$inserted -net_name ${prefix}_net_$inserted \
+      -location [list [expr {double([$from xCenter]) / $dbu + $dx / 2}] [expr {double([$from yCenter]) / $dbu + $dy / 2}]]
+    incr inserted
+  }
+  utl::info FLW 119 "slew: $inserted repeaters on long wires, $short short ones left to the repair"
+}
+
+# ----------------------------------------------------------------------------
 # Instances before the repair
 # ----------------------------------------------------------------------------
 set before {}
@@ -131,6 +172,7 @@ foreach inst [$block getInsts] {
 set eco_hold_margin 10
 set_case_analysis 0 [get_ports $scan_controls]
 repair_design -slew_margin 5 -cap_margin 5 -max_utilization $max_utilization
+slew_repeaters BUFx4_ASAP7_75t_R 20 eco${eco_round}_slew
 if {[info exists endpoint_delay_cell]} {
   endpoint_delay_cells $endpoint_delay_cell $endpoint_setup_room eco${eco_round}_hold_end
 }
@@ -151,10 +193,6 @@ unset_dont_use [get_lib_cells $slvt_cells]
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_utilization $max_utilization \
   -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
 set_dont_use [get_lib_cells $slvt_cells]
-# The sizing for setup loads some nets further (run S5 on P19: one pin at
-# 326.9 ps against 320 ps after the last round), so slew and capacitance
-# are repaired again ahead of the last hold pass.
-repair_design -slew_margin 5 -cap_margin 5 -max_utilization $max_utilization
 repair_timing -hold -hold_margin $eco_hold_margin \
   -max_buffer_percent $hold_buffer_limit -max_utilization $max_utilization
 corner_slacks repaired
