@@ -271,6 +271,16 @@ after detailed placement. Area is the placed standard-cell and macro area.
      - 0 (router)
      - 52,469
      - 28,506
+   * - P23
+     - slice, ECO on the extracted reference register, swaps keep wires, slew repeaters
+     - final, GDS, views
+     - +34.5
+     - 0
+     - +6.1 (FF)
+     - 0
+     - 0 (router)
+     - 6,506
+     - 37,742
 
 2. Records
 ==========

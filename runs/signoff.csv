@@ -1,18 +1,18 @@
 name,figure,value
 channel_slice,bench_cycles,3278
 channel_slice,bench_payload_gbps,542.95
-channel_slice,cell_area_um2,5025.35
+channel_slice,cell_area_um2,5040.89
 channel_slice,core_area_um2,10805.2
 channel_slice,die_area_um2,11401.5
 channel_slice,excepted_endpoints,0
 channel_slice,exceptions,4
-channel_slice,hold_slack_ns,-0.002513
+channel_slice,hold_slack_ns,0.006059
 channel_slice,period_ns,0.943
-channel_slice,power_mw,61.444
-channel_slice,setup_slack_ns,0.035783
+channel_slice,power_mw,61.4639
+channel_slice,setup_slack_ns,0.034547
 channel_slice,synth_cells,28283
 channel_slice,timed_endpoints,22740
-channel_slice,wire_length_um,275549
+channel_slice,wire_length_um,278459
 hollowware,bench_cycles,3278
 hollowware,bench_payload_gbps,542.95
 hollowware,cell_area_um2,3813.95
