@@ -101,7 +101,10 @@ set route_iterations     30
 # ----------------------------------------------------------------------------
 # ECO
 # ----------------------------------------------------------------------------
-set eco_setup_margins    {0 0}
+# A third round at 40 ps: on the slice of run P23 the second round's estimate
+# (+0.9 ps at SS) routed to -42.4 ps, on two plane inputs whose hold cells
+# (HB4xp67, placed by the tree stage) drive long wires (run P24).
+set eco_setup_margins    {0 0 40}
 
 # ----------------------------------------------------------------------------
 # Finishing
