@@ -106,6 +106,7 @@ test-revision-b-check: $(SLICE_VIEWS) $(BUILD)/$(SLICE)/final.gds
 	@mkdir -p $(BUILD)/checks
 	$(call revision_b_bad_case,bad_west_pin,west pin)
 	$(call revision_b_bad_case,bad_scan_order,scan chain)
+	PYTHONPATH=scripts $(PYTHON_EXE) scripts/test_slice_layout.py --slice-gds $(BUILD)/$(SLICE)/final.gds
 
 # ----------------------------------------------------------------------------
 # Sign-off

@@ -281,6 +281,26 @@ after detailed placement. Area is the placed standard-cell and macro area.
      - 0 (router)
      - 6,506
      - 37,742
+   * - P24
+     - top, on the slice of P23, delay cells at hold endpoints, third ECO round
+     - final, GDS, views
+     - +38.9
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 0 (router)
+     - 52,484
+     - 28,664
+   * - P25
+     - top revision B, on P24's placement and P23's slice
+     - final, GDS, views
+     - +39.5
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0 (router)
+     - 52,398
+     - 27,760
 
 2. Records
 ==========

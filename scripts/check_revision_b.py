@@ -194,6 +194,32 @@ def check_slices(check, design_a, design_b, slice_size, channel_max):
     print("channels: " + ", ".join(f"{gap:.3f}" for gap in channels) + f" um (limit {channel_max} um)")
 
 
+def same_layout(db, reference, cell):
+    """Shapes, instances and cells below the two cells compared; a layer that
+    only one of the two layouts has counts only where the compared cell holds
+    shapes on it (the top's layout also has the layers above the slice)."""
+    differences = []
+    diff = db.LayoutDiff()
+
+    def layer_only(layout, top):
+        def found(info):
+            index = layout.find_layer(info)
+            if index is not None and not top.begin_shapes_rec(index).at_end():
+                differences.append(f"layer {info} only on one side")
+        return found
+
+    diff.on_layer_in_a_only = layer_only(reference.layout(), reference)
+    diff.on_layer_in_b_only = layer_only(cell.layout(), cell)
+    for event in ("on_cell_in_a_only", "on_cell_in_b_only", "on_instance_in_a_only", "on_instance_in_b_only",
+                  "on_polygon_in_a_only", "on_polygon_in_b_only", "on_box_in_a_only", "on_box_in_b_only",
+                  "on_path_in_a_only", "on_path_in_b_only", "on_edge_in_a_only", "on_edge_in_b_only",
+                  "on_text_in_a_only", "on_text_in_b_only", "on_cell_name_differs", "on_bbox_differs",
+                  "on_per_layer_bbox_differs", "on_dbu_differs"):
+        setattr(diff, event, lambda *args, event=event: differences.append(event))
+    diff.compare(reference, cell, db.LayoutDiff.SmartCellMapping)
+    return not differences
+
+
 def check_slice_layout(check, slice_lef, slice_gds, top_gds, master):
     import klayout.db as db
 
@@ -220,7 +246,7 @@ def check_slice_layout(check, slice_lef, slice_gds, top_gds, master):
         if cell is None:
             continue
         found = sum(instance.size() for instance in cell.each_inst())
-        same = db.LayoutDiff().compare(reference, cell, db.LayoutDiff.SmartCellMapping | db.LayoutDiff.Silent)
+        same = same_layout(db, reference, cell)
         check.expect(same, f"{master} in {path} differs from {slice_gds} "
                            f"({found} of {instances} instances)")
         print(f"slice layout in {path}: {'identical' if same else 'different'}")

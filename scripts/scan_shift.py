@@ -294,7 +294,9 @@ def testbench(path, module, ports, clocks, chains, paths, longest, cycles, work)
     lines += ["", "  task check_states;", "    begin"]
     for chain in sorted(chains):
         length = len(chains[chain])
-        refs = ", ".join(f"dut.{paths[chain][k]}.QN" for k in reversed(range(length)))
+        # One reference a line: Verilator stops at 40,000 tokens on a line
+        # (the top's chain 8 of run P24).
+        refs = ",\n          ".join(f"dut.{paths[chain][k]}.QN" for k in reversed(range(length)))
         lines += [f"      state{chain} = {{{refs}}};",
                   f"      if (&known{chain}) begin",
                   f"        state_checks[{chain}] = state_checks[{chain}] + 1;",

@@ -65,12 +65,6 @@ from   = ["read_data"]
 to     = ["reg_rdata"]
 reason = "held from the core side's answer until the synchronized acknowledge has fallen, and taken on the synchronized acknowledge"
 
-[[crossing]]
-scheme = "other"
-from   = ["reg_rdata[29]"]
-to     = ["scan_out"]
-reason = "the last flop of the reg_clk scan chain drives scan_out[9], which only the shift mode uses"
-
 # Scan ports in functional mode, where scan_enable is held at 0: nothing
 # outside drives or samples them there, so they take a tenth of the period
 # outside, as the constraints give.

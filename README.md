@@ -8,52 +8,62 @@ per transaction, fences a plane that misbehaves and logs mismatches. It is
 built in ASAP7 at 1.06 GHz as two levels: the channel slice (`channel_slice`),
 hardened once and placed four times, and the top (`hollowware`).
 
-![Routed top of run P22, revision A: four slices stacked north to south, link registers in the channels, log SRAMs in the south band, M7 crossing the slices](doc/images/hollowware_routed.png)
-![Placed top of run P17, revision B: the north strip removed](doc/images/hollowware_b_placed.png)
+![Routed top of run P24, revision A: four slices stacked north to south, link registers in the channels, log SRAMs in the south band](doc/images/hollowware_routed.png)
+![Routed top of run P25, revision B: the north strip removed](doc/images/hollowware_b_routed.png)
 
-The design is **not signed off**, and release 1.0 is not yet made. The slice
-of run P19 is routed with a GDS and views and judged by `signoff run` (run
-S5): it fails only hold at the plane inputs, by 2.5 ps at FF, and one slew
-pin. The top of revision A on that slice (run P22) is routed with no router
-marker, a GDS and views; the flow's final reports read +20.2 ps of setup at
-SS and -3.5 ps of hold at FF, and it has no full sign-off run. Revision B routed in a trial on an older
-slice (run P21) and has no final database. Every failure stands in
-`signoff/pending` with its figure. The slice's RTL is frozen at commit
-3529832; the top's RTL changed once since then, at commit a35de4b
-(implementation specification, section 10).
+The design is **not signed off**, and release 1.0 is not yet made. All
+three databases are routed with GDS and views from the committed flow: the
+slice (run P23), the top of revision A (run P24) and revision B (run P25),
+each with 0 router markers. `signoff run` passes setup, hold, slew, DRC
+and LVS at every level (runs S7, S8, S9). What stands between them and
+SIGNOFF PASS, each in `signoff/pending` with its figure: the top's static
+drop (9.19% against 2%, both revisions), the top's port-register skew in
+revision A (53.6 ps against 47.15 ps), and the slice's `rtl` check, which
+leaves 32 pairs of merged registers unmatched on P23's netlist while
+`equiv` proves that netlist equal to the synthesised one. The slice's RTL
+is frozen at commit 3529832; the top's RTL changed once since then, at
+commit a35de4b (implementation specification, section 10).
 
 ## Targets and results
 
 The figures come from the runs named in the last column (records in
-`runs/`, sign-off figures in `runs/signoff.csv`). S5 is `signoff run
---record` on the slice database of run P19 (S3 and S4 on runs P15 and P18
-came before); T1 is the last sign-off run of the top, on run P12 before the
-link change, so its top figures are history. P20 and P21 are trials on run
-P16's placement; P22 is the top on P19's slice, and S6 is `signoff run
---only slack,clocks` on it.
+`runs/`, sign-off figures in `runs/signoff.csv`). S7, S8 and S9 are
+`signoff run --record` on the databases of runs P23 (slice, flow at commit
+b16fd59), P24 (top, revision A, commit 432e800) and P25 (revision B, commit
+432e800); the own checks ran on the same databases. Their crossing check
+failed on an obsolete entry, which is removed; `--only crossings` then
+passed at both revisions. These runs were made stage by stage in one build
+folder; `make signoff` from a clean checkout has not been run on them.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, slice | 943 ps, setup slack >= 0 | +35.8 ps | S5 |
-| Hold at SS and FF, slice | no violation | -0.3 ps at SS, -2.5 ps at FF (13 endpoints, plane inputs to plane B's skid entries); -31.3 ps at FF before the tree change (S3) | S5 |
-| Port registers' skew, slice | within 47.15 ps of the mean | 31.4 ps (70.9 ps in S3) | S5 |
-| Clock slew, slice | 60 ps at TT | 40.8 ps | S5 |
-| Static IR drop, slice | 1% share of 3% | 0.497% | S5 |
-| Slew, capacitance, port buffers, slice | as limited | 1 pin 6.9 ps over the slew limit at SS; the rest pass | S5 |
-| DRC and LVS, slice | no class beyond a stock block's | pass | S5 |
-| Core clock at SS, top | 943 ps, setup slack >= 0 | +11.0 ps, both modes pass at every corner; hold -3.5 ps at FF, 1 endpoint; 0 router markers | S6 (slack and clocks only), P22 |
-| Port registers' skew, top | within 47.15 ps of the mean | 40.7 ps; clock slew 23.0 ps | S6 |
-| Top, revision B | as revision A | trial: 0 overflow, 0 router markers, no failing endpoint after detailed routing (older slice) | P21 |
-| Payload | 542.5 Gb/s or more | 542.95 Gb/s | S5 bench |
+| Core clock at SS, slice | 943 ps, setup slack >= 0 | +34.5 ps | S7 |
+| Hold at every corner, slice | no violation | +6.1 ps (FF); -2.5 ps in S5 before the ECO read its SDC after the parasitics | S7 |
+| Port registers' skew, slice | within 47.15 ps of the mean | 31.0 ps at SS | S7 |
+| Clock slew, slice | 60 ps at TT | 40.5 ps | S7 |
+| Static IR drop, slice | 1% share of 3% | VDD 0.457%, VSS 0.497% | S7 |
+| Slew, capacitance, port buffers, slice | as limited | pass (worst slew 301.1 ps against 320) | S7 |
+| DRC and LVS, slice | no class beyond a stock block's | pass | S7 |
+| RTL against the final netlist, slice | proved | **fails**: 61 of 5330 registers (32 merged pairs unmatched); equiv to the synthesised netlist passes | S7 |
+| Core clock at SS, top | 943 ps, setup slack >= 0 | revision A +38.9 ps, revision B +39.5 ps | S8, S9 |
+| Hold, top | no violation | revision A +5.1 ps, revision B +10.1 ps | S8, S9 |
+| Port registers' skew, top | within 47.15 ps of the mean | revision A **53.6 ps** at SS (696 of 2144 over); revision B passes | S8, S9 |
+| Static IR drop, top | 2% share of 3% | **9.19%** VDD, **8.83%** VSS at u_slice1, both revisions | S8, S9 |
+| Summed drop of both levels | 3% per rail | **9.65%** VDD, **9.33%** VSS | `make summed-drop` on S7, S8 |
+| DRC, LVS, routing, power, top | as limited | pass at both revisions; 270.98 mW (A), 270.5 mW (B) | S8, S9 |
+| Flat timing, both levels | no violation at any corner or mode | pass; worst +15.9 ps at SS, +1.4 ps hold at FF | `make flat-timing` on P23, P24 |
+| Revision B against revision A | pins, order, slices, chains, channels | 2284 of 2284 checks pass; outline 0.920 of A's height | `make check-revision-b` on P24, P25 |
+| Payload | 542.5 Gb/s or more | 542.95 Gb/s | S7 bench |
 | Latency, west pin to east pin | at most 9 cycles | 7 cycles | bench and pipeline |
 | Fence decision to the slices' accept logic | at most 4 cycles | 1 cycle from the state register; 4 from an event pulse | interface specification, section 7; bench `fence` |
-| Cells per slice | about 25,000 | 28,283 synthesized (TAGS = 48) | S5 |
-| Cells at the top | about 14,000 | 15,319 synthesized | P16 |
+| Cells per slice | about 25,000 | 28,283 synthesized (TAGS = 48) | S7 |
+| Cells at the top | about 14,000 | 15,095 synthesized | S8 |
 | Outline | aspect 1.2, channels at most 12 um | 254.39 x 305.37 um, 6 um channels | P8, plan section 5.3 |
-| SLVT share | at most 35% | slice 6.0% (P19) | `make vt-share` |
-| Mutants caught (all / control) | 26 of 30 / 14 of 20 | slice 30 / 20, top 30 / 18 | S5, bench runs |
-| Coverage (lines, branches) | 90% | slice 100% / 98.7%, top 99.2% / 98.5% | bench runs, CI |
-| Scan shift through every chain | all chains | 10 of 10 on the top's final netlist of run P12, 153 s | `make scan-sim-top SCAN_SOURCE=final` |
+| SLVT share | at most 35% | slice 3.5%, top 0.1% | `make vt-share` on P23, P24 |
+| Four-state reset simulation | no unknown control output | pass, 163 cycles | `make xcheck` on P23, P24 |
+| Mutants caught (all / control) | 26 of 30 / 14 of 20 | slice 30 / 20, top 30 / 18 | S7, S8 |
+| Coverage (lines, branches) | 90% | slice 100% / 98.7%, top 99.2% / 98.5% | S7, S8 |
+| Scan shift through every chain | all chains | slice 2 of 2, top 10 of 10 on the final netlists | `make scan-sim-slice`, `make scan-sim-top SCAN_SOURCE=final` on P23, P24 |
 
 ## Tools
 
@@ -105,17 +115,29 @@ top's GDS; the scan shift simulation of the top's final netlist; the store
 cases that catch the vote's `store_crc_b` mutant; the revision B stage, its
 sign-off configuration and its own check; the integration notes.
 
+Closed since: hold and slew of the slice (the ECO chose the port budgets'
+reference register before it read the parasitics, 9 ps late at FF; run
+P23), the top's hold (a delay cell in front of each pin that misses hold
+on the extracted parasitics), setup, slew, routing, DRC, LVS and power of
+both top revisions, revision B to GDS and views, flat timing, and the
+shift simulation of the top's final netlist (runs P23 to P25, S7 to S9).
+
 Open, with their figures in `signoff/pending` and the run records:
 
-* Slice: plane-input hold -2.5 ps at FF and one slew pin 6.9 ps over at SS
-  (S5). The clock-gate clustering of run P19 took the port-register skew
-  from 70.9 to 31.4 ps and the hold from -31.3 ps; a fourth ECO round with a
-  20 ps hold margin stopped without a message (P19 record).
-* Top, revision A: run P22 on the slice of P19 has a final database and
-  GDS (+20.2 ps setup at SS, -3.5 ps hold at FF in the flow's reports); no
-  full sign-off run, flat timing, top drop or summed drop on it yet. Its global
-  route uses M7 over the slices through a guard layer (run P20).
-* Revision B: routed only as a trial on P15's slice (P21).
+* Top static drop: 9.19% on VDD and 8.83% on VSS against the top's 2%,
+  worst in the middle of `u_slice1`, at both revisions (S8, S9); so the
+  summed drop is 9.65% against 3%. The top's grid has not been changed
+  since this first measurement on the corrected limits.
+* Top port-register skew, revision A: 53.6 ps at SS against 47.15 ps
+  (S8); 40.7 ps on P22 with the same tree scripts; revision B passes.
+* Slice `rtl`: 32 pairs of registers that synthesis merges stay unmatched
+  on P23's netlist, and the 29 registers they feed read as different;
+  `equiv` proves the netlist equal to the synthesised one, and `rtl` passed
+  P19's netlist from the same synthesis (S5). Cause not found. The top's
+  `levels` check fails on it at both revisions.
+* The tree stage reads the SDC before its parasitics (flow/cts.tcl), as
+  the ECO did before P23; its hold cells on two plane inputs of the top
+  cost a third ECO round (P24).
 * Two mutants of the top's draw (`timer_free_a` in the scoreboard and an
   owed-list record flag) cannot be caught from the ports; the design review
   gives the reason.
