@@ -181,16 +181,18 @@ therefore presents a large ``core_clk`` insertion delay. The chip's
 registers that exchange data with the block must be clocked at that arrival,
 or the chip's budgets must absorb the difference.
 
-Run P12 gives the arrivals at SS after clock tree synthesis of the first
-routed top, listed below. The slice insertion comes from the slice's Liberty
+Run P24 gives the arrivals at SS after clock tree synthesis of the top
+(revision A), listed below: the latest of the slices' pins and of the
+taps' means, on placement estimates, as the tree stage prints them
+(FLW-0067). The slice insertion comes from the slice's Liberty
 model and is an estimate.
 
 ==========================================  ===============
 Point                                       Arrival
 ==========================================  ===============
-Slice ``core_clk`` pins                     218 to 227 ps
-Region taps of the top's registers          535 to 554 ps
-Slice insertion, pin to registers           318 ps
+Slice ``core_clk`` pins                     242.4 ps
+Region taps of the top's registers          512.7 ps
+Slice insertion, pin to registers           270.3 ps
 ==========================================  ===============
 
 That tree was built before the link registers were added beside the slices,
@@ -265,7 +267,10 @@ The specification allows a static drop of 3% per rail. The implementation
 specification, section 6, shares it out as 1% for a slice and 2% for the
 top, so that the two levels add up within 3%. The shares count from the M9
 pins, and the chip's grid must hold the supply at those pins. The measured
-drops are open items (section 9).
+drops of runs S7 and S8 are: slice VDD 0.457% and VSS 0.497% (within its
+1%); top VDD 9.19% and VSS 8.83% (over its 2%), worst in the middle of
+``u_slice1``, at both revisions (S8, S9). The sum, 9.65% on VDD, is over the
+3% of the specification; this is an open item (section 9).
 
 4.3 Memory power
 ----------------
@@ -280,8 +285,9 @@ Macro                    Count  Each     Total
 =======================  =====  =======  ========
 
 Each slice holds six register files (9 mW). The power of one slice is
-61.2 mW in sign-off run S2, which includes those 9 mW and is therefore an
-estimate. The top's power has not been measured (section 9).
+61.46 mW in sign-off run S7, which includes those 9 mW and is therefore an
+estimate. The top's power is 270.98 mW in run S8 (revision A) and 270.5 mW
+in run S9 (revision B), the slices included.
 
 5. Port budgets
 ===============
@@ -407,8 +413,10 @@ The slices are reused without change. At the final stage
 is identical to the slice's own GDS. It also checks that the outline keeps
 revision A's width and that the channels stay within the 12 um limit of the
 implementation specification. Revision B's timing, clock latency and drop
-are its own. No run of revision B has been recorded, and no figure is given
-for it.
+are its own. Run P25 built revision B to final, GDS and views, and
+``make check-revision-b`` passed on it and P24 (2284 of 2284 checks);
+sign-off run S9 passes its setup (+39.5 ps at SS), hold (+10.1 ps), clocks,
+routing, DRC and LVS, and fails its drop as revision A does.
 
 8. Estimates
 ============
@@ -416,8 +424,8 @@ for it.
 The figures below rest on a typical-only or abstract memory model, or on the
 slice's abstract model, and are estimates:
 
-* memory power and the slice's power of run S2 (section 4.3)
-* slice insertion of run P12 (section 3.2)
+* memory power, the slice's power of run S7 and the top's of runs S8 and S9 (section 4.3)
+* slice insertion of run P24 (section 3.2)
 * timing of paths through a register file or a log SRAM, among them the
   partner CRC path of each slice (implementation specification, section 7.5)
 * the top's timing and Liberty models, which read the slice through its
@@ -428,21 +436,17 @@ slice's abstract model, and are estimates:
 
 The block is not signed off. Each open sign-off item is listed with its
 figure and run in ``signoff/pending``, and the status section of the project
-README summarizes them. Those figures change with each run and are not
-repeated here. The items that bear on integration are:
+README summarizes them. The items that bear on integration are:
 
-* setup at SS at both levels, including the ``fence_a`` output
-* the spread of the top's port registers around their mean arrival
-* router and DRC markers at the east pins of two slices
-* the slice's static drop against its share, and the top's power and drop,
-  which have not been measured
-* the slice cell in the top's GDS, which differs from the slice's own layout
-  and leaves the top's LVS open
-* the timing of chain 9's scan ports in shift mode
-* revision B, which has no LEF abstract or Liberty model and no run
+* the top's static drop, 9.19% on VDD and 8.83% on VSS against its 2%
+  (runs S8, S9), and so the summed drop of both levels against 3%
+* the spread of the top's port registers around their mean arrival in
+  revision A, 53.6 ps at SS against 47.15 ps (S8); revision B passes (S9)
+* the slice's ``rtl`` check, which leaves 32 pairs of merged registers
+  unmatched on the slice's final netlist (S7); ``equiv`` proves that
+  netlist equal to the synthesised one
 
-The committed flow and the top's RTL have changed since runs S2 and T1. The
-slice now has port buffers and straps over its register files, and the top
-has link registers beside each slice (Hollowware-LSC design review,
-section 4). No run of these changes is recorded yet. A hand-off built from
-the current tree will differ from the databases that those runs judged.
+Setup, hold, slew, routing, DRC, LVS and power pass at both levels and both
+revisions in runs S7, S8 and S9 (databases of runs P23, P24 and P25). A
+hand-off built from the current tree rebuilds those databases; it has not
+been rebuilt from a clean checkout since.
