@@ -127,3 +127,12 @@ Own checks on P23 and P24 (``make own-checks`` targets, 2 threads):
    vt-share      slice 3.5 %, top 0.1 % SLVT (limit 35 %)
    xcheck        XCHECK PASS, 163 cycles
    summed drop   VDD 0.457 + 9.192 = 9.649 %, VSS 0.497 + 8.828 = 9.325 % (at most 3 %) FAIL
+
+The drop map of S8 (``ir/VDD.voltage.csv``, one row per instance): the
+four slices are the four lowest rows, each a single node at the slice's
+middle on M1 (0.6357 to 0.6395 V); the lowest of the top's own cells is
+0.6809 V (2.7%), a clock buffer in the channel just below slice 1's middle.
+All 24 VDD straps on M7 (10.8 um pitch) and the 12 on M9 cross the slices
+and the slice's nine M6 supply rails in the final DEF. How the run spreads a
+slice's current over its supply pins has not been traced; the grid has not
+been changed.
