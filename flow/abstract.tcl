@@ -13,6 +13,53 @@ file mkdir $out
 # ----------------------------------------------------------------------------
 if {$view eq "lef"} {
   open_checkpoint $source [lindex $place_corners 0]
+
+  # Supply pins cut at the M5 straps
+  # The drop analysis at the top injects a block's current at the middle of
+  # each of its supply pin rectangles. As whole M6 straps, the slice's 61 mW
+  # landed on nine points and read 9.2% of drop. The slice draws its current
+  # through every M5 to M6 via, so each strap is written as one rectangle per
+  # M5 strap, cut halfway between neighbours. The metal is unchanged.
+  set block [ord::get_db_block]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+
+    set strap_x {}
+    foreach wire [$net getSWires] {
+      foreach box [$wire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} continue
+        if {[$box getDY] <= [$box getDX]} continue
+        lappend strap_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      }
+    }
+    set strap_x [lsort -integer -unique $strap_x]
+    set cuts {}
+    foreach left [lrange $strap_x 0 end-1] right [lrange $strap_x 1 end] {
+      lappend cuts [expr {($left + $right) / 2}]
+    }
+
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        set shapes [lmap box [$bpin getBoxes] {
+          list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        }]
+        odb::dbBPin_destroy $bpin
+        set pieces [odb::dbBPin_create $bterm]
+        $pieces setPlacementStatus FIRM
+        foreach shape $shapes {
+          lassign $shape layer x0 y0 x1 y1
+          set start $x0
+          foreach cut $cuts {
+            if {$cut <= $start || $cut >= $x1} continue
+            odb::dbBox_create $pieces $layer $start $y0 $cut $y1
+            set start $cut
+          }
+          odb::dbBox_create $pieces $layer $start $y0 $x1 $y1
+        }
+      }
+    }
+  }
+
   write_abstract_lef -bloat_occupied_layers $out/$level.lef
   exit
 }

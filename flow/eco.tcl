@@ -156,11 +156,123 @@ proc slew_repeaters {cell min_um prefix} {
 }
 
 # ----------------------------------------------------------------------------
+# Port register balance
+# ----------------------------------------------------------------------------
+# The tree stage balances its taps on placement estimates. The east column's
+# feed, about 500 um of wire, read 374 ps there and 177 ps routed at SS, so
+# the voted_flit registers arrived 38 ps before the port registers' mean and
+# the port skew was 53.6 ps against 47.15 ps (run S8 on P24). Here each tap
+# whose port registers arrive early on the extracted parasitics gets delay
+# cells ahead of it, the nearest whole number of steps to the mean. A level
+# turns the step on by naming the cell (port_balance_cell) in its settings.
+proc port_register_pins {} {
+  # Keyed by database name, whose escapes differ from the timer's.
+  set registers [dict create]
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    dict set registers [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] $pin
+  }
+  set ports [dict create]
+  foreach port [all_inputs -no_clocks] {
+    foreach pin [get_fanout -from $port -endpoints_only -flat] {
+      set name [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName]
+      if {[dict exists $registers $name]} {
+        dict set ports $name [dict get $registers $name]
+      }
+    }
+  }
+  foreach port [all_outputs] {
+    foreach pin [get_fanin -to $port -startpoints_only -flat] {
+      if {[get_property $pin is_port]} continue
+      set name [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName]
+      if {[dict exists $registers $name]} {
+        dict set ports $name [dict get $registers $name]
+      }
+    }
+  }
+  return $ports
+}
+
+proc clock_arrival {pin} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  return [sta::time_sta_ui [$path arrival]]
+}
+
+proc port_register_balance {cell step prefix} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  worst_slack -max
+  set ports [port_register_pins]
+
+  set tap_ports [dict create]
+  foreach tap [$block getInsts] {
+    set name [$tap getName]
+    if {![string match clock_tap_* $name] || [string match clock_tap_root_* $name]} continue
+    set found {}
+    set pending [list [[$tap findITerm Y] getNet]]
+    while {[llength $pending]} {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[dict exists $ports [$inst getName]]} {
+          lappend found [dict get $ports [$inst getName]]
+          continue
+        }
+        # The walk goes through buffers and clock gates only.
+        if {![regexp {^(BUF|ICG|INV)} [[$inst getMaster] getName]]} continue
+        set output [$inst getFirstOutput]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+    if {[llength $found]} {
+      dict set tap_ports $name $found
+    }
+  }
+
+  set all_times {}
+  set tap_means [dict create]
+  dict for {name pins} $tap_ports {
+    set times [lmap pin $pins {clock_arrival $pin}]
+    lappend all_times {*}$times
+    dict set tap_means $name [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  }
+  if {![llength $all_times]} {
+    utl::error FLW 120 "port register balance: no port register under a clock tap"
+  }
+  set mean [expr {[tcl::mathop::+ {*}$all_times] / [llength $all_times]}]
+
+  set inserted 0
+  dict for {name tap_mean} $tap_means {
+    set stages [expr {int(floor(($mean - $tap_mean) / $step + 0.5))}]
+    utl::info FLW 121 [format "port registers under %-24s %4d, mean %6.1f ps, %+6.1f ps from all, %d delay cells" \
+      $name [llength [dict get $tap_ports $name]] $tap_mean [expr {$tap_mean - $mean}] [expr {max($stages, 0)}]]
+    set tap [$block findInst $name]
+    lassign [$tap getLocation] x y
+    for {set i 0} {$i < $stages} {incr i} {
+      insert_buffer -buffer_cell $cell -net [[[$tap findITerm A] getNet] getName] \
+        -load_pins [get_pins $name/A] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name ${prefix}_$inserted -net_name ${prefix}_net_$inserted
+      incr inserted
+    }
+  }
+  utl::info FLW 122 [format "port register balance: mean %.1f ps over %d registers, %d delay cells" \
+    $mean [llength $all_times] $inserted]
+}
+
+# ----------------------------------------------------------------------------
 # Instances before the repair
 # ----------------------------------------------------------------------------
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+if {[info exists port_balance_cell]} {
+  port_register_balance $port_balance_cell $clock_delay_step eco${eco_round}_clock_delay
 }
 
 # ----------------------------------------------------------------------------

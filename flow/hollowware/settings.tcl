@@ -84,6 +84,9 @@ set hold_buffer_limit    60
 # hold repair (flow/eco.tcl, run P22).
 set endpoint_delay_cell  BUFx2_ASAP7_75t_R
 set endpoint_setup_room  60
+# The ECO pads clock taps whose port registers arrive early on the extracted
+# parasitics (flow/eco.tcl, run P24).
+set port_balance_cell    BUFx2_ASAP7_75t_L
 # The hold cells (about 4,500) sit in the edge columns, which have room; at
 # 70% hold repair stopped with RSZ-0050 once the slice links were in.
 set max_utilization      76
