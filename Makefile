@@ -246,5 +246,5 @@ test-scan-check: $(BUILD)/$(SLICE)/$(SCAN_SOURCE).odb
 	  fi; \
 	  echo "scan_shift.py failed its bad case $$name, as it must"; \
 	done
-include checks.mk
 include revision_b.mk
+include checks.mk

@@ -5,9 +5,9 @@
 STA        ?= sta
 CHECKS_OUT := $(BUILD)/checks
 
-.PHONY: own-checks xcheck vt-share flat-timing summed-drop test-own-checks
+.PHONY: own-checks xcheck vt-share flat-timing flat-timing-b summed-drop test-own-checks
 
-own-checks: xcheck vt-share flat-timing summed-drop
+own-checks: xcheck vt-share flat-timing flat-timing-b summed-drop
 
 # ----------------------------------------------------------------------------
 # Four-state reset simulation
@@ -35,10 +35,20 @@ FLAT_RUNS := slow.func fast.func slow.shift fast.shift
 flat-timing: $(foreach run,$(FLAT_RUNS),$(CHECKS_OUT)/flat.$(run).txt)
 	$(PYTHON) scripts/flat_summary.py $^
 
-$(CHECKS_OUT)/flat.%.txt: flow/flat_timing.tcl
+# The final stage writes each level's netlist and SPEF with its database.
+$(CHECKS_OUT)/flat.%.txt: flow/flat_timing.tcl $(BUILD)/$(SLICE)/final.odb $(BUILD)/$(TOP)/final.odb
 	@mkdir -p $(CHECKS_OUT)
 	CORNER=$(word 1,$(subst ., ,$*)) MODE=$(word 2,$(subst ., ,$*)) BUILD=$(BUILD) REPORT=$@.part \
 	  $(STA) -no_init -no_splash -exit -threads $(THREADS) flow/flat_timing.tcl > $(CHECKS_OUT)/flat.$*.log 2>&1
+	mv $@.part $@
+
+flat-timing-b: $(foreach run,$(FLAT_RUNS),$(CHECKS_OUT)/flat_b.$(run).txt)
+	$(PYTHON) scripts/flat_summary.py $^
+
+$(CHECKS_OUT)/flat_b.%.txt: flow/flat_timing.tcl $(BUILD)/$(SLICE)/final.odb $(BUILD)/$(REVISION_B)/final.odb
+	@mkdir -p $(CHECKS_OUT)
+	CORNER=$(word 1,$(subst ., ,$*)) MODE=$(word 2,$(subst ., ,$*)) BUILD=$(BUILD) FLAT_TOP=$(REVISION_B) REPORT=$@.part \
+	  $(STA) -no_init -no_splash -exit -threads $(THREADS) flow/flat_timing.tcl > $(CHECKS_OUT)/flat_b.$*.log 2>&1
 	mv $@.part $@
 
 # ----------------------------------------------------------------------------
@@ -49,6 +59,8 @@ $(CHECKS_OUT)/flat.%.txt: flow/flat_timing.tcl
 summed-drop:
 	$(PYTHON) scripts/summed_drop.py --level $(BUILD)/signoff/$(SLICE)/report.json \
 	  --level $(BUILD)/signoff/$(TOP)/report.json
+	$(PYTHON) scripts/summed_drop.py --level $(BUILD)/signoff/$(SLICE)/report.json \
+	  --level $(BUILD)/signoff/$(REVISION_B)/report.json
 
 # ----------------------------------------------------------------------------
 # Bad cases

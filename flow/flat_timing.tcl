@@ -8,6 +8,8 @@ set corner     $::env(CORNER)
 set mode       $::env(MODE)
 set build      $::env(BUILD)
 set report     $::env(REPORT)
+# Revision B's top is the same design in a folder of its own.
+set top_dir    $build/[expr {[info exists ::env(FLAT_TOP)] ? $::env(FLAT_TOP) : "hollowware"}]
 set slices     {u_slice0 u_slice1 u_slice2 u_slice3}
 set level      hollowware
 source flow/platform.tcl
@@ -27,10 +29,10 @@ foreach name {fakeregfile_64x64 fakeram7_64x256} {
 # Netlists and parasitics
 # ----------------------------------------------------------------------------
 read_verilog $build/channel_slice/final.v
-read_verilog $build/hollowware/final.v
+read_verilog $top_dir/final.v
 link_design hollowware
 
-read_spef $build/hollowware/final.$corner.spef
+read_spef $top_dir/final.$corner.spef
 foreach slice $slices {
   read_spef -path $slice $build/channel_slice/final.$corner.spef
 }
