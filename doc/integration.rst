@@ -181,7 +181,7 @@ therefore presents a large ``core_clk`` insertion delay. The chip's
 registers that exchange data with the block must be clocked at that arrival,
 or the chip's budgets must absorb the difference.
 
-Run P24 gives the arrivals at SS after clock tree synthesis of the top
+Run P26 gives the arrivals at SS after clock tree synthesis of the top
 (revision A), listed below: the latest of the slices' pins and of the
 taps' means, on placement estimates, as the tree stage prints them
 (FLW-0067). The slice insertion comes from the slice's Liberty
@@ -195,12 +195,15 @@ Region taps of the top's registers          512.7 ps
 Slice insertion, pin to registers           270.3 ps
 ==========================================  ===============
 
-That tree was built before the link registers were added beside the slices,
-and these figures are a guide only. The insertion of the delivered block is
-read from its Liberty views, whose clock-to-output and setup arcs count from
-the ``core_clk`` pin and include it. The ``reg_clk`` tree is a small tree in
-the south band. No committed run gives its insertion, which is read from the
-Liberty views in the same way.
+After routing, the ECO adds delay cells ahead of the taps whose port
+registers arrive early on the extracted parasitics (16 cells in run P26).
+Sign-off then reads a mean arrival at the port registers of 466.8 ps at SS,
+350.7 ps at TT and 283.4 ps at FF, within 28.1 ps of each register (run
+S13). The insertion of the delivered block is read from its Liberty views,
+whose clock-to-output and setup arcs count from the ``core_clk`` pin and
+include it. The ``reg_clk`` tree is a small tree in the south band. No
+committed run gives its insertion, which is read from the Liberty views in
+the same way.
 
 3.3 Resets
 ----------
@@ -267,10 +270,24 @@ The specification allows a static drop of 3% per rail. The implementation
 specification, section 6, shares it out as 1% for a slice and 2% for the
 top, so that the two levels add up within 3%. The shares count from the M9
 pins, and the chip's grid must hold the supply at those pins. The measured
-drops of runs S7 and S8 are: slice VDD 0.457% and VSS 0.497% (within its
-1%); top VDD 9.19% and VSS 8.83% (over its 2%), worst in the middle of
-``u_slice1``, at both revisions (S8, S9). The sum, 9.65% on VDD, is over the
-3% of the specification; this is an open item (section 9).
+drops are listed below.
+
+=============  ==========  ==========  ==========  ======
+Level          VDD         VSS         Share       Run
+=============  ==========  ==========  ==========  ======
+Slice          0.457%      0.497%      1%          S12
+Top, rev. A    1.278%      1.221%      2%          S13
+Top, rev. B    1.080%      1.067%      2%          S14
+Sum, rev. A    1.735%      1.718%      3%          S12, S13
+Sum, rev. B    1.537%      1.564%      3%          S12, S14
+=============  ==========  ==========  ==========  ======
+
+The top's analysis reads a slice through its LEF abstract and takes the
+slice's current at the middle of each rectangle of its supply pins. The
+abstract therefore gives each M6 supply rail as one rectangle per M5 strap
+of the slice, cut halfway between neighbouring straps, which is where the
+slice draws its current. A tool that merges the rectangles sees the same
+rails. With whole rails the top's drop read 9.19% (run S8 on P24).
 
 4.3 Memory power
 ----------------
@@ -286,8 +303,8 @@ Macro                    Count  Each     Total
 
 Each slice holds six register files (9 mW). The power of one slice is
 61.46 mW in sign-off run S7, which includes those 9 mW and is therefore an
-estimate. The top's power is 270.98 mW in run S8 (revision A) and 270.5 mW
-in run S9 (revision B), the slices included.
+estimate. The top's power is 270.96 mW in runs S13 (revision A) and S14
+(revision B), the slices included.
 
 5. Port budgets
 ===============
@@ -413,10 +430,10 @@ The slices are reused without change. At the final stage
 is identical to the slice's own GDS. It also checks that the outline keeps
 revision A's width and that the channels stay within the 12 um limit of the
 implementation specification. Revision B's timing, clock latency and drop
-are its own. Run P25 built revision B to final, GDS and views, and
-``make check-revision-b`` passed on it and P24 (2284 of 2284 checks);
-sign-off run S9 passes its setup (+39.5 ps at SS), hold (+10.1 ps), clocks,
-routing, DRC and LVS, and fails its drop as revision A does.
+are its own. Run P27 built revision B to final, GDS and views, and
+``make check-revision-b`` passed on it and P26 (2284 of 2284 checks);
+sign-off run S14 passes every check but ``levels``: setup +40.1 ps at SS,
+hold +10.0 ps, port skew 23.0 ps, drop 1.080%, routing, DRC and LVS.
 
 8. Estimates
 ============
@@ -424,8 +441,8 @@ routing, DRC and LVS, and fails its drop as revision A does.
 The figures below rest on a typical-only or abstract memory model, or on the
 slice's abstract model, and are estimates:
 
-* memory power, the slice's power of run S7 and the top's of runs S8 and S9 (section 4.3)
-* slice insertion of run P24 (section 3.2)
+* memory power, the slice's power of run S12 and the top's of runs S13 and S14 (section 4.3)
+* slice insertion of run P26 (section 3.2)
 * timing of paths through a register file or a log SRAM, among them the
   partner CRC path of each slice (implementation specification, section 7.5)
 * the top's timing and Liberty models, which read the slice through its
@@ -436,17 +453,20 @@ slice's abstract model, and are estimates:
 
 The block is not signed off. Each open sign-off item is listed with its
 figure and run in ``signoff/pending``, and the status section of the project
-README summarizes them. The items that bear on integration are:
+README summarizes them. The item that bears on integration is the slice's
+``rtl`` check, which leaves 32 pairs of merged registers unmatched on the
+slice's final netlist (S7, S12). ``equiv`` proves that netlist equal to the
+synthesised one, and the item is listed as a fault of the sign-off command.
+The tops' ``levels`` check stays open on it at both revisions.
 
-* the top's static drop, 9.19% on VDD and 8.83% on VSS against its 2%
-  (runs S8, S9), and so the summed drop of both levels against 3%
-* the spread of the top's port registers around their mean arrival in
-  revision A, 53.6 ps at SS against 47.15 ps (S8); revision B passes (S9)
-* the slice's ``rtl`` check, which leaves 32 pairs of merged registers
-  unmatched on the slice's final netlist (S7); ``equiv`` proves that
-  netlist equal to the synthesised one
+The slice's Liberty views give one clock-to-output table per output, and
+the top times hold with it. Timed flat, with both netlists and their
+parasitics, revision B misses hold by up to 6.8 ps at SS and 2.8 ps at FF
+from ``u_slice3``'s ``log_data`` outputs into the link registers beside it,
+where the top's own timing reads +18.1 ps. A chip-level hold check across
+the slice's boundary should therefore be run flat.
 
-Setup, hold, slew, routing, DRC, LVS and power pass at both levels and both
-revisions in runs S7, S8 and S9 (databases of runs P23, P24 and P25). A
-hand-off built from the current tree rebuilds those databases; it has not
-been rebuilt from a clean checkout since.
+Every other sign-off check passes at both levels and both revisions in runs S12,
+S13 and S14 (databases of runs P23, P26 and P27). A hand-off built from the
+current tree rebuilds those databases; it has not been rebuilt from a clean
+checkout since.

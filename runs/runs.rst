@@ -301,6 +301,26 @@ after detailed placement. Area is the placed standard-cell and macro area.
      - 0 (router)
      - 52,398
      - 27,760
+   * - P26
+     - top, slice abstract with supply pins cut at the M5 straps, port register balance in the ECO
+     - final, GDS, views
+     - +45.0
+     - 0
+     - +4.9 (FF)
+     - 0
+     - 0 (router)
+     - 52,479
+     - 28,616
+   * - P27
+     - top revision B, on P26's placement, same changes
+     - final, GDS, views
+     - +40.1
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0 (router)
+     - 52,550
+     - 29,560
 
 2. Records
 ==========
