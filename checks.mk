@@ -5,9 +5,9 @@
 STA        ?= sta
 CHECKS_OUT := $(BUILD)/checks
 
-.PHONY: own-checks xcheck vt-share flat-timing flat-timing-b summed-drop test-own-checks
+.PHONY: own-checks xcheck vt-share flat-timing flat-timing-b summed-drop output-spread test-own-checks
 
-own-checks: xcheck vt-share flat-timing flat-timing-b summed-drop
+own-checks: xcheck vt-share flat-timing flat-timing-b summed-drop output-spread
 
 # ----------------------------------------------------------------------------
 # Four-state reset simulation
@@ -52,6 +52,26 @@ $(CHECKS_OUT)/flat_b.%.txt: flow/flat_timing.tcl $(BUILD)/$(SLICE)/final.odb $(B
 	mv $@.part $@
 
 # ----------------------------------------------------------------------------
+# Early paths to the slice outputs
+# ----------------------------------------------------------------------------
+# The slice's timing model has one clock-to-output table per output, from its
+# latest path. The top's SDC derates the slices' early delays to cover the
+# earliest path; this check reads both paths of every output on the final
+# slice and holds the derate against them in each corner. Flat timing
+# checks the outcome.
+SPREAD_CORNERS := slow typical fast
+
+output-spread: $(foreach corner,$(SPREAD_CORNERS),$(CHECKS_OUT)/output_spread.$(corner).txt)
+	$(PYTHON) scripts/output_spread.py --sdc constraints/$(TOP).func.sdc --sdc constraints/$(TOP).shift.sdc \
+	  $(foreach corner,$(SPREAD_CORNERS),--corner $(corner):$(CHECKS_OUT)/output_spread.$(corner).txt)
+
+$(CHECKS_OUT)/output_spread.%.txt: scripts/output_spread.tcl $(BUILD)/$(SLICE)/final.odb
+	@mkdir -p $(CHECKS_OUT)
+	THREADS=$(THREADS) LEVEL=$(SLICE) LEVEL_DIR=$(BUILD)/$(SLICE) CORNER=$* REPORT=$@.part \
+	  $(OPENROAD_RUN) -log $(CHECKS_OUT)/output_spread.$*.log scripts/output_spread.tcl
+	mv $@.part $@
+
+# ----------------------------------------------------------------------------
 # Static drop of both levels
 # ----------------------------------------------------------------------------
 # The drops of the slice and of the top add up on each rail; the sum is held
@@ -78,6 +98,10 @@ test-own-checks:
 	    --level tests/cases/drop/top_over.json; then \
 	  echo "summed_drop.py passed its bad case"; exit 1; \
 	else echo "summed_drop.py failed its bad case, as it must"; fi
+	@if $(PYTHON) scripts/output_spread.py --sdc tests/cases/spread/derate_short.sdc \
+	    --corner slow:tests/cases/spread/spread_slow.txt; then \
+	  echo "output_spread.py passed its bad case"; exit 1; \
+	else echo "output_spread.py failed its bad case, as it must"; fi
 
 # ----------------------------------------------------------------------------
 # Full sign-off

@@ -46,6 +46,21 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 
+# A slice's timing model gives one clock-to-output table per output, taken
+# from its latest path, and the top timed hold against it: flat timing read
+# -6.8 ps at SS on a slice output into a link register whose hold the model
+# put at +18.1 ps (run P27). Without derates, the earliest path to an output
+# is shorter than the latest by up to 7.2% at SS (voted_flit[107]), 5.6% at
+# TT and 5.4% at FF (make output-spread on run P23), so the slices' early
+# delays are derated in place of the 0.95 above by at most
+# 0.95 x (1 - 0.072) = 0.882; 0.85 leaves room for a changed slice, and
+# make output-spread checks it. Flat timing, which reads the slices' own
+# cells, has no model here and derates nothing.
+set slice_models [get_lib_cells -quiet */channel_slice]
+if {[llength $slice_models]} {
+  set_timing_derate -early 0.85 -cell_delay $slice_models
+}
+
 # ----------------------------------------------------------------------------
 # core_clk ports
 # ----------------------------------------------------------------------------
