@@ -115,7 +115,9 @@ SIGNOFF_JOBS ?= 6
 
 .PHONY: handoff
 
-signoff: signoff-slice signoff-top signoff-top-b own-checks scan-sim-slice scan-sim-top
+# The shift simulations run on the final netlists.
+signoff: signoff-slice signoff-top signoff-top-b own-checks
+	$(MAKE) --no-print-directory scan-sim-slice scan-sim-top SCAN_SOURCE=final
 
 handoff: handoff-slice handoff-top handoff-top-b
 
