@@ -115,9 +115,14 @@ SIGNOFF_JOBS ?= 6
 
 .PHONY: handoff
 
-# The shift simulations run on the final netlists.
-signoff: signoff-slice signoff-top signoff-top-b own-checks
-	$(MAKE) --no-print-directory scan-sim-slice scan-sim-top SCAN_SOURCE=final
+# The own checks read the final databases and the sign-off reports, so they
+# start once the sign-off runs are done; the shift simulations run on the
+# final netlists. Both run, and either one failing fails the target.
+signoff: signoff-slice signoff-top signoff-top-b
+	status=0; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory scan-sim-slice scan-sim-top SCAN_SOURCE=final || status=1; \
+	exit $$status
 
 handoff: handoff-slice handoff-top handoff-top-b
 
