@@ -85,26 +85,14 @@ corner_slacks before
 # step on by naming the cell (endpoint_delay_cell) in its settings. Names
 # are given, since insert_buffer without them stops with a segmentation
 # fault; the database makes them unique.
-# A pin of a hardened block named in block_margins (master and ps) gets its
-# delay cell below that margin already: the block's timing model checks hold
-# at its inputs without the derates that its own cells see timed flat (late
-# clock, early data), so the top's +10.0 ps at a slice's fence_a read
-# -0.8 ps flat at FF (run P28).
-proc endpoint_delay_cells {cell setup_room prefix {block_margins {}}} {
+proc endpoint_delay_cells {cell setup_room prefix} {
   global repair_corners
-  set widest [tcl::mathfunc::max 0 {*}[dict values $block_margins]]
   set pins {}
   foreach corner $repair_corners {
-    foreach end [find_timing_paths -path_delay min -corner $corner -slack_max $widest \
-                   -group_path_count 100000 -endpoint_path_count 1] {
+    foreach end [find_timing_paths -path_delay min -corner $corner -slack_max 0 \
+                   -group_path_count 10000 -endpoint_path_count 1] {
       set pin [get_property $end endpoint]
       if {[get_property $pin is_port]} continue
-      set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
-      set margin 0
-      if {[dict exists $block_margins [$master getName]]} {
-        set margin [dict get $block_margins [$master getName]]
-      }
-      if {[get_property $end slack] >= $margin} continue
       dict set pins [get_full_name $pin] $pin
     }
   }
@@ -298,8 +286,7 @@ set_case_analysis 0 [get_ports $scan_controls]
 repair_design -slew_margin 5 -cap_margin 5 -max_utilization $max_utilization
 slew_repeaters BUFx4_ASAP7_75t_R 20 eco${eco_round}_slew
 if {[info exists endpoint_delay_cell]} {
-  endpoint_delay_cells $endpoint_delay_cell $endpoint_setup_room eco${eco_round}_hold_end \
-    [expr {[info exists block_pin_hold_margins] ? $block_pin_hold_margins : {}}]
+  endpoint_delay_cells $endpoint_delay_cell $endpoint_setup_room eco${eco_round}_hold_end
 }
 if {[info exists hold_cells]} {
   unset_dont_use [get_lib_cells [lmap cell $hold_cells {string cat */ $cell}]]

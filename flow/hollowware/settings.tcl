@@ -84,11 +84,6 @@ set hold_buffer_limit    60
 # hold repair (flow/eco.tcl, run P22).
 set endpoint_delay_cell  BUFx2_ASAP7_75t_R
 set endpoint_setup_room  60
-# A slice input gets that cell below 20 ps of hold on the slice's model,
-# which leaves its internal paths underated: 10.8 ps at FF on fence_a
-# (flat -0.8 ps against the model's +10.0 ps, run P28); 55 slice pins of
-# P28 read below 20 ps at FF.
-set block_pin_hold_margins {channel_slice 20}
 # The ECO pads clock taps whose port registers arrive early on the extracted
 # parasitics (flow/eco.tcl, run P24).
 set port_balance_cell    BUFx2_ASAP7_75t_L
