@@ -181,8 +181,8 @@ therefore presents a large ``core_clk`` insertion delay. The chip's
 registers that exchange data with the block must be clocked at that arrival,
 or the chip's budgets must absorb the difference.
 
-Run P26 gives the arrivals at SS after clock tree synthesis of the top
-(revision A), listed below: the latest of the slices' pins and of the
+Run R1 gives the arrivals at SS after clock tree synthesis of the top
+(revision A), listed below (the same as in run P26): the latest of the slices' pins and of the
 taps' means, on placement estimates, as the tree stage prints them
 (FLW-0067). The slice insertion comes from the slice's Liberty
 model and is an estimate.
@@ -196,10 +196,10 @@ Slice insertion, pin to registers           270.3 ps
 ==========================================  ===============
 
 After routing, the ECO adds delay cells ahead of the taps whose port
-registers arrive early on the extracted parasitics (16 cells in run P26).
-Sign-off then reads a mean arrival at the port registers of 466.8 ps at SS,
-350.7 ps at TT and 283.4 ps at FF, within 28.1 ps of each register (run
-S13). The insertion of the delivered block is read from its Liberty views,
+registers arrive early on the extracted parasitics (14 cells in run R1).
+Sign-off then reads a mean arrival at the port registers of 453.0 ps at SS,
+339.2 ps at TT and 273.3 ps at FF, within 14.6 ps of each register (run
+S16). The insertion of the delivered block is read from its Liberty views,
 whose clock-to-output and setup arcs count from the ``core_clk`` pin and
 include it. The ``reg_clk`` tree is a small tree in the south band. No
 committed run gives its insertion, which is read from the Liberty views in
@@ -275,11 +275,11 @@ drops are listed below.
 =============  ==========  ==========  ==========  ======
 Level          VDD         VSS         Share       Run
 =============  ==========  ==========  ==========  ======
-Slice          0.457%      0.497%      1%          S12
-Top, rev. A    1.278%      1.221%      2%          S13
-Top, rev. B    1.080%      1.067%      2%          S14
-Sum, rev. A    1.735%      1.718%      3%          S12, S13
-Sum, rev. B    1.537%      1.564%      3%          S12, S14
+Slice          0.457%      0.497%      1%          S15
+Top, rev. A    1.237%      1.221%      2%          S16
+Top, rev. B    1.008%      1.065%      2%          S17
+Sum, rev. A    1.694%      1.717%      3%          S15, S16
+Sum, rev. B    1.465%      1.562%      3%          S15, S17
 =============  ==========  ==========  ==========  ======
 
 The top's analysis reads a slice through its LEF abstract and takes the
@@ -302,9 +302,9 @@ Macro                    Count  Each     Total
 =======================  =====  =======  ========
 
 Each slice holds six register files (9 mW). The power of one slice is
-61.46 mW in sign-off run S7, which includes those 9 mW and is therefore an
-estimate. The top's power is 270.96 mW in runs S13 (revision A) and S14
-(revision B), the slices included.
+61.46 mW in sign-off runs S7 and S15, which includes those 9 mW and is
+therefore an estimate. The top's power is 270.77 mW in run S16 (revision
+A) and 271.17 mW in run S17 (revision B), the slices included.
 
 5. Port budgets
 ===============
@@ -373,6 +373,21 @@ files and the SDC of each mode:
 * The slice's wires inside the top. The top's models rest on the slice's
   Liberty model. ``make flat-timing`` reads both final netlists with their
   SPEF in one timing run, and it is the only flat check of the block.
+* Earliest paths. A model written by the flow has one clock-to-output table
+  per output, taken from the latest path without derates, and its checks at
+  the inputs are taken from its own clock and data paths without derates.
+  The earliest path to a slice output is up to 7.2% shorter than the table
+  at SS (``make output-spread`` on run P23). The top's SDC therefore derates
+  the slice models' early cell delays to 0.85 and adds 20 ps of hold
+  uncertainty at the slices' clock pins (28 ps in place of 8 ps; setup
+  unchanged). The models' setup checks at the slice inputs are optimistic
+  in the same way and carry no margin; flat timing checks both, and misses
+  setup at SS (section 9). The top's own models
+  have the same form: the earliest path to a top output is up to 8.0%
+  shorter than its latest at SS (``reg_rdata[26]``), 5.8% at TT and 5.6%
+  at FF (``scripts/output_spread.tcl`` on run R1's top, revision A). The
+  chip's hold checks at the block's pins should use the netlist and SPEF,
+  or a margin of the same kind.
 
 6. Scan
 =======
@@ -430,10 +445,11 @@ The slices are reused without change. At the final stage
 is identical to the slice's own GDS. It also checks that the outline keeps
 revision A's width and that the channels stay within the 12 um limit of the
 implementation specification. Revision B's timing, clock latency and drop
-are its own. Run P27 built revision B to final, GDS and views, and
-``make check-revision-b`` passed on it and P26 (2284 of 2284 checks);
-sign-off run S14 passes every check but ``levels``: setup +40.1 ps at SS,
-hold +10.0 ps, port skew 23.0 ps, drop 1.080%, routing, DRC and LVS.
+are its own. Run R1 built revision B to final, GDS and views from a clean
+checkout, and ``make check-revision-b`` gave 2284 of 2284 checks passing on it and
+revision A. Sign-off run S17 passes every check but ``levels`` and one
+router marker: setup +39.4 ps at SS, hold +10.0 ps, port skew 17.0 ps,
+drop 1.008% and 1.065%, DRC and LVS.
 
 8. Estimates
 ============
@@ -441,8 +457,8 @@ hold +10.0 ps, port skew 23.0 ps, drop 1.080%, routing, DRC and LVS.
 The figures below rest on a typical-only or abstract memory model, or on the
 slice's abstract model, and are estimates:
 
-* memory power, the slice's power of run S12 and the top's of runs S13 and S14 (section 4.3)
-* slice insertion of run P26 (section 3.2)
+* memory power, the slice's power of runs S7 and S15 and the top's of runs S16 and S17 (section 4.3)
+* slice insertion of runs P26 and R1 (section 3.2)
 * timing of paths through a register file or a log SRAM, among them the
   partner CRC path of each slice (implementation specification, section 7.5)
 * the top's timing and Liberty models, which read the slice through its
@@ -455,18 +471,25 @@ The block is not signed off. Each open sign-off item is listed with its
 figure and run in ``signoff/pending``, and the status section of the project
 README summarizes them. The item that bears on integration is the slice's
 ``rtl`` check, which leaves 32 pairs of merged registers unmatched on the
-slice's final netlist (S7, S12). ``equiv`` proves that netlist equal to the
+slice's final netlist (S7, S12, S15). ``equiv`` proves that netlist equal to the
 synthesised one, and the item is listed as a fault of the sign-off command.
 The tops' ``levels`` check stays open on it at both revisions.
 
-The slice's Liberty views give one clock-to-output table per output, and
-the top times hold with it. Timed flat, with both netlists and their
-parasitics, revision B misses hold by up to 6.8 ps at SS and 2.8 ps at FF
-from ``u_slice3``'s ``log_data`` outputs into the link registers beside it,
-where the top's own timing reads +18.1 ps. A chip-level hold check across
-the slice's boundary should therefore be run flat.
+Flat timing, with both netlists and their parasitics, misses setup at SS
+by 15.5 ps in revision A (TNS -107.6 ps) and 16.1 ps in revision B, on
+plane inputs of ``u_slice3`` into its CRC check and ingress entries, each
+behind a top hold cell of 110 to 126 ps (run R1). The top's own timing of
+those paths reads at least +40.6 ps: the slice's model checks its inputs
+without the derates of its own cells (section 5.3). Hold passes flat at
+every corner and mode of both revisions (worst +9.6 ps at FF). Timing
+across the slice's boundary should therefore be read flat.
 
-Every other sign-off check passes at both levels and both revisions in runs S12,
-S13 and S14 (databases of runs P23, P26 and P27). A hand-off built from the
-current tree rebuilds those databases; it has not been rebuilt from a clean
-checkout since.
+Revision B keeps one router marker, an M5 spacing between the top's net
+``_07390_`` and ``u_slice3`` at (146.892, 56.989) um (S17).
+
+Every other sign-off check passes at both levels and both revisions in runs
+S15, S16 and S17, the sign-off runs of run R1, which built every database
+and view from a clean checkout with ``make signoff``. Chip integration
+receives the views of that run. ``make handoff`` rebuilds them from the
+release commit; the slice of R1 came out identical to that of an earlier
+build (run P23), and no second build of the tops was made to compare.

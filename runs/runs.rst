@@ -321,6 +321,46 @@ after detailed placement. Area is the placed standard-cell and macro area.
      - 0 (router)
      - 52,550
      - 29,560
+   * - P28
+     - top, slices' early clock-to-output derated to 0.85 in the SDC
+     - final, GDS, views
+     - +37.2
+     - 0
+     - +10.0 (FF); flat -0.8 (FF)
+     - 0
+     - 0 (router)
+     - 52,510
+     - 28,971
+   * - P29
+     - top revision B, on P28's placement, same SDC
+     - final, GDS, views
+     - +44.8
+     - 0
+     - +10.0 (FF); flat +9.6 (FF)
+     - 0
+     - 0 (router)
+     - 52,606
+     - 30,096
+   * - R1
+     - ``make signoff`` from a clean checkout: slice (identical to P23), top with 20 ps more hold uncertainty at the slices' clock pins
+     - sign-off S15, S16
+     - slice +34.5, top +40.6; flat -15.5
+     - 0
+     - slice +6.1, top +9.4 (FF)
+     - 0
+     - 0 (router)
+     - 52,489
+     - 28,697
+   * - R1, B
+     - top revision B of run R1
+     - sign-off S17
+     - +39.4; flat -16.1
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 1 (router)
+     - 52,678
+     - 30,857
 
 2. Records
 ==========
