@@ -11,7 +11,7 @@ hardened once and placed four times, and the top (`hollowware`).
 ![Routed top of run R1, revision A: four slices stacked north to south, link registers in the channels, log SRAMs in the south band](doc/images/hollowware_routed.png)
 ![Routed top of run R1, revision B: the north strip removed](doc/images/hollowware_b_routed.png)
 
-**Release 1.0** is commit RELEASE_COMMIT. Its databases, views and sign-off
+**Release 1.0** is commit fcb9107. Its databases, views and sign-off
 runs are those of run R1, one `make signoff` from a clean checkout (commit
 2104bd9; the release commit changes only `signoff/pending`, the run
 records, the pictures and the documents).
