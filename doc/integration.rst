@@ -381,8 +381,10 @@ files and the SDC of each mode:
   the slice models' early cell delays to 0.85 and adds 20 ps of hold
   uncertainty at the slices' clock pins (28 ps in place of 8 ps; setup
   unchanged). The models' setup checks at the slice inputs are optimistic
-  in the same way and carry no margin; flat timing checks both, and misses
-  setup at SS (section 9). The top's own models
+  in the same way, by 54.1 ps on average at SS (31.8 ps at FF), and carry
+  no margin; the hold gap is up to 38.9 ps at SS and 23.9 ps at FF
+  (``scripts/input_gap.tcl`` on run R1's slice). Flat timing checks both,
+  and misses setup at SS (section 9). The top's own models
   have the same form: the earliest path to a top output is up to 8.0%
   shorter than its latest at SS (``reg_rdata[26]``), 5.8% at TT and 5.6%
   at FF (``scripts/output_spread.tcl`` on run R1's top, revision A). The

@@ -108,13 +108,34 @@ cells is likely but was not measured: P28, without it, passed setup flat
 4. What limits flat timing, and the next fix
 ============================================
 
+``scripts/input_gap.tcl`` (a diagnosis run by hand) times R1's final slice
+as its model is written, once with its derates and once without, and gives
+the slack that the derates take at each of its 369 data inputs:
+
+.. code-block:: text
+
+   corner   setup gap mean   setup gap max               hold gap max
+   slow          54.1 ps     57.0 ps (plane_b_flit[86])  38.9 ps (plane_b_valid)
+   typical       39.6        42.6    (plane_b_flit[130]) 29.4
+   fast          31.8        35.5    (plane_b_flit[130]) 23.9
+   plane_a_flit[73] at SS: setup 55.8 ps, hold 33.5 ps
+
+At ``u_slice3/plane_a_flit[73]`` the top reads +40.6 ps of setup at SS (its
+worst path, S16's figure) and flat timing -15.5 ps: 56.1 ps apart, the
+55.8 ps that the slice's derates take there. The 20 ps of hold uncertainty
+of commit 2104bd9 is less than the hold gap at most inputs (up to 23.9 ps
+at FF); hold passes flat because the hold repair leaves 10 ps of margin and
+SS hold has more room.
+
 Three changes have each moved the miss: none (P27, hold -6.8 ps at SS in
 B), the early derate of the slices' clock-to-output (P28, P29: B passes, A
 hold -0.8 ps at FF) and the hold uncertainty at the slices' clock pins (R1:
 hold passes, setup -15.5 and -16.1 ps at SS). All come from one cause, a
 slice model without its derates. The next change is a model that carries
-them: for each slice input, the difference between the check with the
-slice's derates and without, added to the model's setup and hold tables
-when flow/abstract.tcl writes them (and the hold uncertainty of commit
-2104bd9 then taken out). It changes the slice's views and rebuilds both
-tops; it was not started in this run.
+them: for each slice input, the gap above added to the model's setup and
+hold tables when flow/abstract.tcl writes them (and the hold uncertainty of
+commit 2104bd9 then taken out). The top then has to find about 56 ps more
+on its paths into the slices at SS, where its worst path has +40.6 ps,
+so the top's hold cells in front of the slices (``HB4xp67``, 110 to 126 ps
+at SS) would have to give way to delay with less spread between SS and FF.
+It changes the slice's views and rebuilds both tops; it was not started.
