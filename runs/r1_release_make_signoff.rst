@@ -127,10 +127,11 @@ of commit 2104bd9 is less than the hold gap at most inputs (up to 23.9 ps
 at FF); hold passes flat because the hold repair leaves 10 ps of margin and
 SS hold has more room.
 
-Three changes have each moved the miss: none (P27, hold -6.8 ps at SS in
-B), the early derate of the slices' clock-to-output (P28, P29: B passes, A
-hold -0.8 ps at FF) and the hold uncertainty at the slices' clock pins (R1:
-hold passes, setup -15.5 and -16.1 ps at SS). All come from one cause, a
+The miss has moved with two changes: before them, hold -6.8 ps at SS in B
+(P27); with the early derate of the slices' clock-to-output, B passes and A
+misses hold by 0.8 ps at FF (P28, P29); with the hold uncertainty at the
+slices' clock pins, hold passes and setup misses by 15.5 and 16.1 ps at SS
+(R1). All come from one cause, a
 slice model without its derates. The next change is a model that carries
 them: for each slice input, the gap above added to the model's setup and
 hold tables when flow/abstract.tcl writes them (and the hold uncertainty of

@@ -162,8 +162,9 @@ Open, with their figures in `signoff/pending` and the run records:
   revision B (R1), on plane inputs of `u_slice3` behind a top hold cell of
   110 to 126 ps. The slice's model checks setup and hold at its inputs
   without the derates of its own cells, so the top reads at least +40.6 ps
-  on those paths. Three changes have moved this miss (P27: hold -6.8 ps in
-  B; P28, P29: hold -0.8 ps in A; R1: setup). The slice's derates take
+  on those paths. Two changes have moved this miss (before them, P27: hold
+  -6.8 ps in B; with the early derate, P28 and P29: hold -0.8 ps in A; with
+  the hold uncertainty, R1: setup). The slice's derates take
   54.1 ps of setup on average at its inputs at SS (55.8 ps at
   `plane_a_flit[73]`, the 56.1 ps between the top's and the flat figure;
   `scripts/input_gap.tcl` on R1); the next is a slice model that carries
