@@ -102,6 +102,8 @@ $(BUILD)/$(1)/5_3_eco.odb: $(BUILD)/$(1)/5_2_detail_route.odb $(call sum,flow/ec
 	  LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) ECO_STEP=repair ECO_ROUND=$$$$round \
 	    $(OPENROAD_RUN) -log $(BUILD)/$(1)/logs/5_3_eco_$$$$round.log flow/eco.tcl || exit 1; \
 	done
+	$(if $(filter-out $(SLICE),$(1)),LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) \
+	  $(OPENROAD_RUN) -log $(BUILD)/$(1)/logs/5_3_eco_reroute.log flow/reroute.tcl)
 
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/5_3_eco.odb $(call sum,flow/final.tcl)
 	LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) $(OPENROAD_RUN) -log $(BUILD)/$(1)/logs/6_final.log flow/final.tcl
@@ -136,6 +138,7 @@ $(eval $(call stage_rules,$(TOP),$(TOP_RTL),$(SLICE_VIEWS)))
 $(eval $(call backend_rules,$(SLICE),))
 $(eval $(call backend_rules,$(TOP),$(BUILD)/$(SLICE)/final.gds))
 $(BUILD)/$(TOP)/4_cts.odb: $(call sum,flow/hollowware/clock.tcl)
+$(BUILD)/$(TOP)/5_3_eco.odb: $(call sum,flow/reroute.tcl)
 $(BUILD)/$(TOP)/3_1_global_place.odb: $(call sum,flow/hollowware/groups.tcl)
 
 # Level targets: $(1) level, $(2) suffix

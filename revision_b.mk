@@ -57,6 +57,7 @@ report-top-b:       $(BUILD)/$(REVISION_B)/reports/func.summary.txt
 # ----------------------------------------------------------------------------
 $(eval $(call backend_rules,$(REVISION_B),$(BUILD)/$(SLICE)/final.gds,$(TOP)))
 $(BUILD)/$(REVISION_B)/4_cts.odb: $(call sum,flow/$(TOP)/clock.tcl)
+$(BUILD)/$(REVISION_B)/5_3_eco.odb: $(call sum,flow/reroute.tcl)
 
 cts-top-b:          $(BUILD)/$(REVISION_B)/4_cts.odb $(BUILD)/$(REVISION_B)/reports/clock.txt
 global-route-top-b: $(BUILD)/$(REVISION_B)/5_1_global_route.odb
