@@ -127,6 +127,20 @@ of commit 2104bd9 is less than the hold gap at most inputs (up to 23.9 ps
 at FF); hold passes flat because the hold repair leaves 10 ps of margin and
 SS hold has more room.
 
+Correction, after R1: ``scripts/input_gap.tcl`` timed each input from the
+SDC's input delay, which counts from a reference register's clock pin, so
+its gap also held the derate of that register's clock path, which the model
+does not contain. Timed from an input delay of 0 on the ideal clock, as the
+model's values are (flow/abstract.tcl since commit 4001594), the derates
+take 42.4 ps of setup at ``plane_a_flit[73]`` at SS, and an input slew of
+60 ps in place of the model's 0 takes another 19.9 ps there (a probe by
+hand on R1's slice; at the top of R1, 48.5 ps rising and 39.3 ps falling
+reached that pin at SS). The match of 55.8 ps against 56.1 ps above does
+not show that the derates alone make the gap: the derates and the slew
+together do. The script is removed; flow/abstract.tcl now writes each
+view's additions to ``abstract/LEVEL.VIEW.gaps.txt``, and the figures above
+stand as what the script gave.
+
 The miss has moved with two changes: before them, hold -6.8 ps at SS in B
 (P27); with the early derate of the slices' clock-to-output, B passes and A
 misses hold by 0.8 ps at FF (P28, P29); with the hold uncertainty at the
