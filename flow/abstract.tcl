@@ -105,20 +105,23 @@ write_timing_model -library_name ${level}_$view -cell_name $design_name $plain_l
 # input as its max_transition, so that the top keeps its slews under the
 # slew that setup was judged at. At the top of run R1, 166 of 1,492 slice
 # inputs were above 80 ps at SS, 67 above 55 ps at TT and 80 above 45 ps
-# at FF. A model value that does not match the session's own timing (the
-# sum of value and slack differing between inputs by more than 1 ps) stops
-# the run, as does an input with a check in the model but no path here.
+# at FF. An input with a check in the model but no path here stops the
+# run.
 set slew_limit [dict get {slow 80 typical 55 fast 45} $view]
 
 proc input_checks {lib} {
   # pin -> {setup_rising|hold_rising} -> {rise|fall} -> value
   set checks {}
-  set pin ""; set type ""; set edge ""
+  set pin ""; set type ""; set edge ""; set related ""
   set file [open $lib]
   while {[gets $file line] >= 0} {
     if {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} { set pin $name; set type ""; set edge "" }
-    if {[regexp {^\s*timing\(\)} $line]} { set type ""; set edge "" }
+    if {[regexp {^\s*timing\(\)} $line]} { set type ""; set edge ""; set related "" }
+    regexp {^\s*related_pin\s*:\s*"([^"]+)"\s*;} $line -> related
     regexp {^\s*timing_type\s*:\s*(\w+)\s*;} $line -> type
+    if {$type in {setup_rising hold_rising} && $related ne ""} {
+      dict set ::check_clock_pins $pin $related 1
+    }
     if {[regexp {^\s*(rise|fall)_constraint\((\w+)\)} $line -> edge template]} {
       if {$type in {setup_rising hold_rising} && $template ne "scalar"} {
         error "abstract: $pin $type ${edge}_constraint is a table ($template), not a scalar"
@@ -142,25 +145,66 @@ proc input_slack {port edge delay} {
   return $slack
 }
 
-set checks [input_checks $plain_lib]
-set clocks [all_clocks]
-if {[llength $clocks] != 1} { error "abstract: [llength $clocks] clocks, the model's inputs are timed against one" }
-set ports [dict keys $checks]
-foreach name $ports {
-  set_input_delay 0 -clock $clocks [get_ports $name]
+# A path from one input can end on another clock's registers, which the
+# model, with its checks against one clock pin, does not hold. Such an
+# input is timed again below against its own clock alone.
+proc input_slack_to_clock {port edge delay clock} {
+  set ends [find_timing_paths -${edge}_from $port -to $clock -path_delay $delay]
+  if {$ends eq ""} { return "" }
+  return [get_property [lindex $ends 0] slack]
 }
 
-# slack: pass -> pin -> type -> edge
-proc measure {pass slew} {
-  global ports checks
+set check_clock_pins {}
+set checks [input_checks $plain_lib]
+set ports [dict keys $checks]
+foreach name $ports {
+  set related [dict keys [dict get $check_clock_pins $name]]
+  if {[llength $related] != 1} {
+    error "abstract: $name has checks against [llength $related] clock pins ($related); one is supported"
+  }
+}
+proc related_pin {name} {
+  return [lindex [dict keys [dict get $::check_clock_pins $name]] 0]
+}
+
+# Each input is timed against the clock of the pin that its checks name,
+# from an input delay of 0. The SDC is read again further on, which makes
+# its clocks anew, so they are looked up by name each time.
+proc zero_input_delays {names} {
+  set clock_of {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      dict set clock_of [get_full_name $source] [get_full_name $clock]
+    }
+  }
+  foreach name $names {
+    set related [related_pin $name]
+    if {![dict exists $clock_of $related]} {
+      error "abstract: no clock is defined on $related, which $name's checks name"
+    }
+    set_input_delay 0 -clock [get_clocks [dict get $clock_of $related]] [get_ports $name]
+  }
+  return $clock_of
+}
+zero_input_delays $ports
+
+# slack: pin -> type -> edge; types limits the pass to setup or hold.
+proc measure {pass names slew types {clock_of {}}} {
+  global checks
   set result {}
-  set_input_transition $slew [get_ports $ports]
-  foreach name $ports {
+  set_input_transition $slew [get_ports $names]
+  foreach name $names {
     set port [get_ports $name]
     dict for {type edges} [dict get $checks $name] {
+      if {$type ni $types} continue
       set delay [expr {$type eq "setup_rising" ? "max" : "min"}]
       foreach edge [dict keys $edges] {
-        set slack [input_slack $port $edge $delay]
+        if {[dict size $clock_of]} {
+          set clock [get_clocks [dict get $clock_of [related_pin $name]]]
+          set slack [input_slack_to_clock $port $edge $delay $clock]
+        } else {
+          set slack [input_slack $port $edge $delay]
+        }
         if {$slack eq ""} { error "abstract: $name has a $type check in the model but no $edge path ($pass)" }
         dict set result $name $type $edge $slack
       }
@@ -169,39 +213,92 @@ proc measure {pass slew} {
   return $result
 }
 
-set setup_derated [measure setup_derated $slew_limit]
-set hold_derated  [measure hold_derated 0]
+set both {setup_rising hold_rising}
+set setup_derated [measure setup_derated $ports $slew_limit setup_rising]
+set hold_derated  [measure hold_derated $ports 0 hold_rising]
 unset_timing_derate
-set plain         [measure plain 0]
+set plain         [measure plain $ports 0 $both]
 
-# The model's value plus the plain slack is the same for every input: the
-# period less the uncertainty for setup, minus the uncertainty for hold.
-foreach type {setup_rising hold_rising} {
+# The model's value plus the plain slack is the same for every input that
+# is checked against one clock pin: the period less the uncertainty for
+# setup, minus the uncertainty for hold; the median of these sums stands
+# for it. An input whose sum lies more than 1 ps off may have a worse path
+# to another clock (on the top of run P30, core_rst_n and reg_rst_n): it is
+# timed again, without derates first, then with them once the SDC is read
+# again, on paths to its own clock alone. Where its value still falls short
+# of this session's timing, the model has left a constraint out, and the
+# shortfall is added too: on the top of P30 these were the SDC's
+# set_max_delay from the two resets, 409.9 ps (core_rst_n) and 9,079.9 ps
+# (reg_rst_n, on a clock of 10 ns) at SS. A value above
+# the session's is left as it is.
+proc sums_off {names plain} {
+  global checks
   set sums {}
-  dict for {name types} $checks {
-    if {![dict exists $types $type]} continue
-    dict for {edge value} [dict get $types $type] {
-      lappend sums [expr {$value + [dict get $plain $name $type $edge]}]
+  foreach name $names {
+    dict for {type edges} [dict get $checks $name] {
+      dict for {edge value} $edges {
+        dict lappend sums "$type [related_pin $name]" [expr {$value + [dict get $plain $name $type $edge]}]
+      }
     }
   }
-  set sums [lsort -real $sums]
-  if {[llength $sums] && [lindex $sums end] - [lindex $sums 0] > 1.0} {
-    error "abstract: $type values do not match this session's timing: value plus slack spans [lindex $sums 0] to [lindex $sums end]"
+  set middle {}
+  dict for {key list} $sums {
+    set list [lsort -real $list]
+    set n [llength $list]
+    dict set middle $key [expr {$n % 2 ? [lindex $list [expr {$n / 2}]] :
+                               ([lindex $list [expr {$n / 2 - 1}]] + [lindex $list [expr {$n / 2}]]) / 2.0}]
   }
+  return $middle
+}
+set middle [sums_off $ports $plain]
+set others {}
+foreach name $ports {
+  dict for {type edges} [dict get $checks $name] {
+    dict for {edge value} $edges {
+      set sum [expr {$value + [dict get $plain $name $type $edge]}]
+      if {abs($sum - [dict get $middle "$type [related_pin $name]"]) > 1.0} {
+        lappend others $name
+      }
+    }
+  }
+}
+set others [lsort -unique $others]
+set shortfall {}
+if {[llength $others]} {
+  utl::warn FLW 130 "abstract: [llength $others] inputs have paths to another clock, timed again on their own clock: $others"
+  set clock_of [zero_input_delays $others]
+  set plain [dict merge $plain [measure plain_own_clock $others 0 $both $clock_of]]
+  foreach name $others {
+    dict for {type edges} [dict get $checks $name] {
+      dict for {edge value} $edges {
+        set sum [expr {$value + [dict get $plain $name $type $edge]}]
+        set mid [dict get $middle "$type [related_pin $name]"]
+        if {$sum < $mid - 1.0} {
+          dict set shortfall $name $type $edge [expr {$mid - $sum}]
+          utl::warn FLW 131 [format "abstract: %s %s %s: the model's value is %.1f ps short of this session's timing on its own clock; added" $name $type $edge [expr {$mid - $sum}]]
+        }
+      }
+    }
+  }
+  read_constraints func
+  set clock_of [zero_input_delays $ports]
+  set setup_derated [dict merge $setup_derated [measure setup_derated_own_clock $others $slew_limit setup_rising $clock_of]]
+  set hold_derated  [dict merge $hold_derated  [measure hold_derated_own_clock $others 0 hold_rising $clock_of]]
 }
 
 set added {}
 set gaps [open $out/$level.$view.gaps.txt w]
 puts $gaps "# Generated by flow/abstract.tcl: what the derates and a slew of $slew_limit ps (setup)"
 puts $gaps "# add to the model's input checks of $level at $view, ps"
-puts $gaps "# pin type edge plain_value added"
+puts $gaps "# pin type edge plain_value derates_and_slew shortfall"
 dict for {name types} $checks {
   dict for {type edges} $types {
     set derated [expr {$type eq "setup_rising" ? $setup_derated : $hold_derated}]
     dict for {edge value} $edges {
       set gap [expr {max(0.0, [dict get $plain $name $type $edge] - [dict get $derated $name $type $edge])}]
-      dict set added $name $type $edge $gap
-      puts $gaps [format "%s %s %s %.3f %.3f" $name $type $edge $value $gap]
+      set short [expr {[dict exists $shortfall $name $type $edge] ? [dict get $shortfall $name $type $edge] : 0.0}]
+      dict set added $name $type $edge [expr {$gap + $short}]
+      puts $gaps [format "%s %s %s %.3f %.3f %.3f" $name $type $edge $value $gap $short]
     }
   }
 }
