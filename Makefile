@@ -108,7 +108,7 @@ $(BUILD)/$(1)/5_3_eco.odb: $(BUILD)/$(1)/5_2_detail_route.odb $(call sum,flow/ec
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/5_3_eco.odb $(call sum,flow/final.tcl)
 	LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) $(OPENROAD_RUN) -log $(BUILD)/$(1)/logs/6_final.log flow/final.tcl
 
-$(BUILD)/$(1)/reports/final_%.summary.txt: $(BUILD)/$(1)/final.odb $(call sum,flow/final.tcl)
+$(BUILD)/$(1)/reports/final_%.summary.txt: $(BUILD)/$(1)/final.odb $(call sum,flow/final.tcl) $(call sum,constraints/$(or $(3),$(1)).shift.sdc)
 	LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) FINAL_MODE=$$(word 1,$$(subst _, ,$$*)) FINAL_CORNER=$$(word 2,$$(subst _, ,$$*)) \
 	  $(OPENROAD_RUN) -log $(BUILD)/$(1)/logs/6_report_$$*.log flow/final.tcl
 

@@ -61,20 +61,11 @@ if {[llength $slice_models]} {
   set_timing_derate -early 0.85 -cell_delay $slice_models
 }
 
-# The model also checks hold and setup at a slice's inputs from its own
-# clock and data paths without derates, which flat timing applies to the
-# slice's cells (late clock, early data): the top read +10.0 ps of hold at
-# u_slice1/fence_a where flat timing read -0.8 ps at FF (run P28), and the
-# missing derate of about 200 ps of clock tree inside the slice at FF is
-# about 10 ps. The slices' clock pins carry 20 ps more hold uncertainty for
-# it. A pin's uncertainty replaces the clock's, so the setup uncertainty is
-# restated for them unchanged; setup has no added margin here, and flat
-# timing checks it.
-if {[llength $slice_models]} {
-  set slice_clock_pins [get_pins u_slice*/core_clk]
-  set_clock_uncertainty -setup 30 $slice_clock_pins
-  set_clock_uncertainty -hold  28 $slice_clock_pins
-}
+# The model's setup and hold values at a slice's inputs carry the slice's
+# derates and, for setup, an input slew at the model's max_transition
+# (flow/abstract.tcl). Run R1 allowed for the missing derates on hold only,
+# by 20 ps more hold uncertainty at the slices' clock pins; that is no
+# longer needed, and the clock's uncertainty holds at every pin.
 
 # ----------------------------------------------------------------------------
 # core_clk ports
