@@ -112,6 +112,6 @@ test-revision-b-check: $(SLICE_VIEWS) $(BUILD)/$(SLICE)/final.gds
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-signoff-top-b: handoff-top-b
+signoff-top-b: handoff-top-b signoff-slice
 	signoff run signoff/hollowware_b.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/hollowware_b
 	$(MAKE) --no-print-directory check-revision-b REVISION_B_STAGE=final
