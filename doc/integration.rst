@@ -196,10 +196,11 @@ Slice insertion, pin to registers           270.3 ps
 ==========================================  ===============
 
 After routing, the ECO adds delay cells ahead of the taps whose port
-registers arrive early on the extracted parasitics (14 cells in run R1).
-Sign-off then reads a mean arrival at the port registers of 453.0 ps at SS,
-339.2 ps at TT and 273.3 ps at FF, within 14.6 ps of each register (run
-S16). The insertion of the delivered block is read from its Liberty views,
+registers arrive early on the extracted parasitics (14 cells in run R1, 15
+in run P30). Sign-off then reads a mean arrival at the port registers of
+455.5 ps at SS, 341.4 ps at TT and 275.4 ps at FF, within 20.3 ps of each
+register (run S21, revision A of run P30; the tree-stage arrivals above are
+R1's and were not read again on P30). The insertion of the delivered block is read from its Liberty views,
 whose clock-to-output and setup arcs count from the ``core_clk`` pin and
 include it. The ``reg_clk`` tree is a small tree in the south band. No
 committed run gives its insertion, which is read from the Liberty views in
@@ -275,11 +276,11 @@ drops are listed below.
 =============  ==========  ==========  ==========  ======
 Level          VDD         VSS         Share       Run
 =============  ==========  ==========  ==========  ======
-Slice          0.457%      0.497%      1%          S15
-Top, rev. A    1.237%      1.221%      2%          S16
-Top, rev. B    1.008%      1.065%      2%          S17
-Sum, rev. A    1.694%      1.717%      3%          S15, S16
-Sum, rev. B    1.465%      1.562%      3%          S15, S17
+Slice          0.457%      0.497%      1%          S20
+Top, rev. A    1.150%      1.225%      2%          S21
+Top, rev. B    1.150%      1.174%      2%          S23
+Sum, rev. A    1.607%      1.722%      3%          S20, S21
+Sum, rev. B    1.607%      1.671%      3%          S20, S23
 =============  ==========  ==========  ==========  ======
 
 The top's analysis reads a slice through its LEF abstract and takes the
@@ -302,9 +303,10 @@ Macro                    Count  Each     Total
 =======================  =====  =======  ========
 
 Each slice holds six register files (9 mW). The power of one slice is
-61.46 mW in sign-off runs S7 and S15, which includes those 9 mW and is
-therefore an estimate. The top's power is 270.77 mW in run S16 (revision
-A) and 271.17 mW in run S17 (revision B), the slices included.
+61.46 mW in sign-off runs S7, S15 and S20, which includes those 9 mW and
+is therefore an estimate. The top's power is 270.97 mW in run S21
+(revision A) and 271.30 mW in run S23 (revision B), the slices included
+(run P30; 270.77 and 271.17 mW in release 1.0's S16 and S17).
 
 5. Port budgets
 ===============
@@ -359,10 +361,12 @@ files and the SDC of each mode:
 
 * Shift mode. The models are written from the functional SDC with
   ``scan_enable`` and ``scan_mode`` held at 0.
-* The chip's drivers and loads. The models carry the driver and loads of the
-  functional SDC. The slice's SDC leaves the driving cell off ``core_clk``
-  when its model is written. The top's functional SDC sets the driver on
-  every input, the clocks included, and its model is written with it.
+* The chip's drivers and loads. The models carry the loads of the
+  functional SDC but no driving cell: both levels' functional SDCs leave the
+  driving cells out when a model is written, since write_timing_model would
+  count the clock port's driver into every arc. Each data input carries a
+  ``max_transition`` of 80, 55 and 45 ps at SS, TT and FF, the slew at
+  which its setup value was judged (next items).
 * Other corners. Setup and hold inside the block are checked at the three
   corners of the views (slow, typical, fast) only.
 * RC corners. ASAP7 has one set of extraction rules. The three SPEF files
@@ -374,22 +378,29 @@ files and the SDC of each mode:
   Liberty model. ``make flat-timing`` reads both final netlists with their
   SPEF in one timing run, and it is the only flat check of the block.
 * Earliest paths. A model written by the flow has one clock-to-output table
-  per output, taken from the latest path without derates, and its checks at
-  the inputs are taken from its own clock and data paths without derates.
-  The earliest path to a slice output is up to 7.2% shorter than the table
-  at SS (``make output-spread`` on run P23). The top's SDC therefore derates
-  the slice models' early cell delays to 0.85 and adds 20 ps of hold
-  uncertainty at the slices' clock pins (28 ps in place of 8 ps; setup
-  unchanged). The models' setup checks at the slice inputs are optimistic
-  in the same way, by 54.1 ps on average at SS (31.8 ps at FF), and carry
-  no margin; the hold gap is up to 38.9 ps at SS and 23.9 ps at FF
-  (``scripts/input_gap.tcl`` on run R1's slice). Flat timing checks both,
-  and misses setup at SS (section 9). The top's own models
-  have the same form: the earliest path to a top output is up to 8.0%
-  shorter than its latest at SS (``reg_rdata[26]``), 5.8% at TT and 5.6%
-  at FF (``scripts/output_spread.tcl`` on run R1's top, revision A). The
-  chip's hold checks at the block's pins should use the netlist and SPEF,
-  or a margin of the same kind.
+  per output, taken from the latest path without derates. The earliest
+  path to a slice output is up to 7.2% shorter than the table at SS
+  (``make output-spread`` on run P23). The top's SDC therefore derates the
+  slice models' early cell delays to 0.85. The top's own models have the
+  same form: the earliest path to a top output is up to 8.0% shorter than
+  its latest at SS (``reg_rdata[26]``), 5.8% at TT and 5.6% at FF
+  (``scripts/output_spread.tcl`` on run R1's top, revision A; not measured
+  on P30). The chip's hold checks at the block's outputs should use the
+  netlist and SPEF, or a margin of the same kind.
+* Input checks. write_timing_model times each input's setup and hold
+  without the SDC's derates and at an input slew of 0 ps. Since run P30,
+  ``flow/abstract.tcl`` times each input again with the derates (setup at
+  the slew of its ``max_transition``) and adds the difference to the
+  model's value; ``abstract/LEVEL.VIEW.gaps.txt`` beside each view lists
+  the additions. On the slice they are 62.1 ps of setup on average at SS
+  (70.7 ps at most) and 21.4 ps of hold (26.2 ps at most); 32.9 ps and
+  12.8 ps at FF. On the top's views the step also adds what
+  write_timing_model leaves out of the two reset inputs, whose SDC bounds
+  them by ``set_max_delay`` of one ``core_clk`` period: 409.9 ps of setup
+  on ``core_rst_n`` and 9,079.9 ps on ``reg_rst_n`` (10 ns clock) at SS on
+  revision A's view. With these views, the top read +24.9 ps of setup at
+  SS where flat timing read +35.5 ps, and +9.5 ps of hold at FF where flat
+  timing read +9.6 ps (run P30, revision A).
 
 6. Scan
 =======
@@ -448,10 +459,12 @@ is identical to the slice's own GDS. It also checks that the outline keeps
 revision A's width and that the channels stay within the 12 um limit of the
 implementation specification. Revision B's timing, clock latency and drop
 are its own. Run R1 built revision B to final, GDS and views from a clean
-checkout, and ``make check-revision-b`` gave 2284 of 2284 checks passing on it and
-revision A. Sign-off run S17 passes every check but ``levels`` and one
-router marker: setup +39.4 ps at SS, hold +10.0 ps, port skew 17.0 ps,
-drop 1.008% and 1.065%, DRC and LVS.
+checkout, and run P30 built it again on the slice's new views (section
+5.3). ``make check-revision-b`` gives 2284 of 2284 checks passing on P30's
+revision B and revision A. Sign-off run S23 on P30 passes every check but
+``levels``: setup +40.2 ps at SS, hold +10.1 ps at FF, port skew
+13.3 ps at SS, drop 1.150% (VDD) and 1.174% (VSS), DRC and LVS, and no
+router marker.
 
 8. Estimates
 ============
@@ -459,7 +472,8 @@ drop 1.008% and 1.065%, DRC and LVS.
 The figures below rest on a typical-only or abstract memory model, or on the
 slice's abstract model, and are estimates:
 
-* memory power, the slice's power of runs S7 and S15 and the top's of runs S16 and S17 (section 4.3)
+* memory power, the slice's power of runs S7, S15 and S20 and the top's of
+  runs S16, S17, S21 and S23 (section 4.3)
 * slice insertion of runs P26 and R1 (section 3.2)
 * timing of paths through a register file or a log SRAM, among them the
   partner CRC path of each slice (implementation specification, section 7.5)
@@ -473,25 +487,22 @@ The block is not signed off. Each open sign-off item is listed with its
 figure and run in ``signoff/pending``, and the status section of the project
 README summarizes them. The item that bears on integration is the slice's
 ``rtl`` check, which leaves 32 pairs of merged registers unmatched on the
-slice's final netlist (S7, S12, S15). ``equiv`` proves that netlist equal to the
-synthesised one, and the item is listed as a fault of the sign-off command.
-The tops' ``levels`` check stays open on it at both revisions.
+slice's final netlist (S7, S12, S15, S18 to S20). ``equiv`` proves that
+netlist equal to the synthesised one, and the item is listed as a fault of
+the sign-off command. The tops' ``levels`` check stays open on it at both
+revisions.
 
-Flat timing, with both netlists and their parasitics, misses setup at SS
-by 15.5 ps in revision A (TNS -107.6 ps) and 16.1 ps in revision B, on
-plane inputs of ``u_slice3`` into its CRC check and ingress entries, each
-behind a top hold cell of 110 to 126 ps (run R1). The top's own timing of
-those paths reads at least +40.6 ps: the slice's model checks its inputs
-without the derates of its own cells (section 5.3). Hold passes flat at
-every corner and mode of both revisions (worst +9.6 ps at FF). Timing
-across the slice's boundary should therefore be read flat.
-
-Revision B keeps one router marker, an M5 spacing between the top's net
-``_07390_`` and ``u_slice3`` at (146.892, 56.989) um (S17).
+Flat timing, with both netlists and their parasitics, passes at every
+corner and mode of both revisions in run P30: setup +35.5 ps at SS and
+hold +9.6 ps at FF in revision A, +49.8 ps and +9.6 ps in revision B.
+Release 1.0 (run R1) missed setup flat by 15.5 and 16.1 ps, since its
+slice model left out the slice's derates (section 5.3).
 
 Every other sign-off check passes at both levels and both revisions in runs
-S15, S16 and S17, the sign-off runs of run R1, which built every database
-and view from a clean checkout with ``make signoff``. Chip integration
-receives the views of that run. ``make handoff`` rebuilds them from the
-release commit; the slice of R1 came out identical to that of an earlier
-build (run P23), and no second build of the tops was made to compare.
+S20, S21 and S23, the sign-off runs of run P30. P30 was built in a copy of
+run R1's build folder, where make rebuilt what the changes touched: the
+slice's databases are R1's (identical to run P23's), its views were written
+again, and both tops were built again from the floorplan. ``make handoff``
+rebuilds every view from the committed files; no clean build of this
+commit has been run, and no second build of the tops was made to compare.
+Release 1.0's views, from a clean checkout, are those of run R1.

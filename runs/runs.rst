@@ -361,6 +361,26 @@ after detailed placement. Area is the placed standard-cell and macro area.
      - 1 (router)
      - 52,678
      - 30,857
+   * - P30
+     - top on a slice model with the slice's derates and input slew (R1's slice, views rewritten), in a copy of R1's build folder
+     - sign-off S20, S21
+     - slice +34.5, top +24.9; flat +35.5
+     - 0
+     - slice +6.1, top +9.5 (FF); flat +9.6 (FF)
+     - 0
+     - 0 (router)
+     - 52,544
+     - 29,416
+   * - P30, B
+     - top revision B of run P30
+     - sign-off S23
+     - +40.2; flat +49.8
+     - 0
+     - +10.1 (FF); flat +9.6 (FF)
+     - 0
+     - 0 (router)
+     - 52,685
+     - 31,008
 
 2. Records
 ==========

@@ -15,31 +15,31 @@ channel_slice,timed_endpoints,22740
 channel_slice,wire_length_um,278459
 hollowware,bench_cycles,3278
 hollowware,bench_payload_gbps,542.95
-hollowware,cell_area_um2,3614.7
+hollowware,cell_area_um2,3670.24
 hollowware,core_area_um2,76479.9
 hollowware,die_area_um2,77684.3
 hollowware,excepted_endpoints,244
 hollowware,exceptions,16
-hollowware,hold_slack_ns,0.009413
+hollowware,hold_slack_ns,0.009525
 hollowware,max_delays_ns,10.943
 hollowware,period_ns,0.943
-hollowware,power_mw,270.768
-hollowware,setup_slack_ns,0.040595
+hollowware,power_mw,270.974
+hollowware,setup_slack_ns,0.024942
 hollowware,synth_cells,15095
 hollowware,timed_endpoints,26100
-hollowware,wire_length_um,160223
+hollowware,wire_length_um,163798
 hollowware_b,bench_cycles,3278
 hollowware_b,bench_payload_gbps,542.95
-hollowware_b,cell_area_um2,3804.64
+hollowware_b,cell_area_um2,3812.16
 hollowware_b,core_area_um2,70282.5
 hollowware_b,die_area_um2,71469.5
 hollowware_b,excepted_endpoints,244
 hollowware_b,exceptions,16
-hollowware_b,hold_slack_ns,0.009983
+hollowware_b,hold_slack_ns,0.010061
 hollowware_b,max_delays_ns,10.943
 hollowware_b,period_ns,0.943
-hollowware_b,power_mw,271.172
-hollowware_b,setup_slack_ns,0.039434
+hollowware_b,power_mw,271.298
+hollowware_b,setup_slack_ns,0.040249
 hollowware_b,synth_cells,15095
 hollowware_b,timed_endpoints,26100
-hollowware_b,wire_length_um,161262
+hollowware_b,wire_length_um,162698
