@@ -50,24 +50,29 @@ only its three Liberty views were written again.
 
 - First pass (commit 4c64f33): slice views, then both top revisions from
   the floorplan to the final database and reports, and the slice's
-  sign-off S18. Both tops' own views stopped the pass: the step did not
-  yet allow two clocks.
-- Commits 3d5e715 and 3eae4e1 (per-clock timing, shortfall; shift SDC),
-  then ``make -j2 THREADS=8 signoff`` again (a second attempt in between
-  also stopped on the tops' views). Each time the slice's three views came
-  out byte for byte the same as the first pass's (checked with ``cmp``
-  against views written in a scratch folder), so the checksum of
-  ``flow/abstract.tcl`` in the build folder was dated back, by hand, to
-  keep make from rebuilding the top on a view of the same content. The
-  slice's sign-off ran again in that pass (S19); the tops' sign-offs of
-  that pass were stopped before their end, since ``final.shift.sdc`` still
-  held the 28 ps (below).
-- Final pass: the final reports of all three levels again (shift SDC), the
-  tops' views, then sign-off S20 (slice), S21 (top A), S22 (revision B),
-  the own checks and the shift simulations.
+  sign-off S18. The tops' own views stopped the pass: the step did not yet
+  allow two clocks.
+- Two more passes with uncommitted versions of the step, each stopped by
+  hand or by the step: one stopped on the tops' reset inputs, whose model
+  values did not match the session's timing; the other wrote the tops'
+  views without the step, ran the slice's sign-off again (S19) and started
+  both tops' sign-offs, which were stopped before their end once revision
+  A's read hold -8.4 ps in shift at FF against a ``final.shift.sdc`` that
+  still held the 28 ps. None of their figures is used here.
+- Final pass (commits 3d5e715, 3eae4e1, d4b7016): the final reports of all
+  three levels again (shift SDC), the tops' views, then sign-off S20
+  (slice), S22 (revision B), S21 (revision A), the own checks and the
+  shift simulations (``make signoff``, exit 0). S23 (revision B) ran by
+  hand afterwards (section 7).
+- The slice's three views, written again in a scratch folder with the
+  final script, are byte for byte the same as those that the first pass
+  wrote (``cmp``). The checksum of ``flow/abstract.tcl`` in the build
+  folder was therefore dated back by hand before the later passes, so
+  that make would not rebuild the tops on views of the same content; the
+  tops' views were deleted so that they were written again.
 - Flat timing (``make flat-timing``, ``make flat-timing-b``, 2 threads)
   ran by hand on the databases of the first pass, which the later passes
-  did not change.
+  did not change; ``make signoff`` then found them up to date.
 
 3. Result, revision A
 =====================
@@ -173,15 +178,15 @@ All ``signoff run --record`` with signoff 1.6d, in ``/work/main``.
 .. code-block:: text
 
    run  level          verdict                       setup     hold      port skew  drop VDD / VSS    power
-   S18  slice          OPEN, 26 passed, open rtl     +34.5 ps  +6.1 FF   31.0 SS    0.457 / 0.497 %   61.46 mW
-   S19  slice          as S18 (second pass)
-   S20  slice          as S18 (final pass)
+   S18  slice          OPEN, 26 passed, open rtl     (first pass; its folder was reused)
+   S19  slice          OPEN, 26 passed, open rtl     (a stopped pass; its folder was reused)
+   S20  slice          OPEN, 26 passed, open rtl     +34.5 ps  +6.1 FF   31.0 SS    0.457 / 0.497 %   61.46 mW
    S21  top, rev. A    OPEN, 28 passed, open levels  +24.9 ps  +9.5 FF   20.3 SS    1.150 / 1.225 %   270.97 mW
    S22  top, rev. B    OPEN, 29 passed, open levels  +40.2 ps  +10.1 FF  13.3 SS    (not valid, below)
    S23  top, rev. B    OPEN, 29 passed, open levels  +40.2 ps  +10.1 FF  13.3 SS    1.150 / 1.174 %   271.30 mW
 
-The slice's ``rtl`` check fails the same 61 of 5,330 registers as in S7,
-S12 and S15 (its ``tool:`` row), and both tops' ``levels`` check is open on
+The slice's ``rtl`` check fails the same 61 of 5,330 registers in S18 to
+S20 as in S7, S12 and S15 (its ``tool:`` row), and both tops' ``levels`` check is open on
 it; every other check passes at every level. ``lock`` passed in each run.
 Clock slew at TT: slice 40.5 ps, top 20.2 ps, revision B 17.4 ps (S20,
 S21, S23). Revision B's routing passes with no marker (S23).
