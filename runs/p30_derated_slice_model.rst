@@ -125,7 +125,12 @@ hold endpoints.
               func  fast       280.6      10.1
 
 R1's revision B ended with one M5 marker; P30's ends with none, so the
-reroute step had nothing to do and is not yet seen to clear a marker.
+reroute step had nothing to do here. Run by hand on a copy of R1's
+revision B ECO database and marker report (``flow/reroute.tcl``, 8
+threads), it took out the wires of ``_07390_``, the one net that the
+marker names (no other cell lies within a micron of it), routed it again,
+and the router ended with 0 markers (was 1). That database was not carried
+on to a final stage or a sign-off run.
 
 5. Flat timing
 ==============

@@ -159,7 +159,8 @@ revisions (revision A +35.5 ps of setup at SS, +9.6 ps of hold at FF). On
 the tops' own views the same step adds what write_timing_model leaves out
 of the two resets' `set_max_delay`. The ECO of a top ends with a step that
 routes again the nets at any router marker left; revision B ended P30 with
-none, so the step is not yet seen to clear one.
+none, and on a copy of R1's revision B the step cleared R1's one marker
+(run by hand; P30's record, section 4).
 
 Open, with their figures in `signoff/pending` and the run records:
 
