@@ -128,7 +128,8 @@ R1's revision B ended with one M5 marker; P30's ends with none, so the
 reroute step had nothing to do here. Run by hand on a copy of R1's
 revision B ECO database and marker report (``flow/reroute.tcl``, 8
 threads), it took out the wires of ``_07390_``, the one net that the
-marker names (no other cell lies within a micron of it), routed it again,
+marker names (no other net was taken out: the step also takes the nets of
+cells within a micron of a marker), routed it again,
 and the router ended with 0 markers (was 1). That database was not carried
 on to a final stage or a sign-off run.
 
