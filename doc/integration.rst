@@ -382,10 +382,10 @@ files and the SDC of each mode:
   path to a slice output is up to 7.2% shorter than the table at SS
   (``make output-spread`` on run P23). The top's SDC therefore derates the
   slice models' early cell delays to 0.85. The top's own models have the
-  same form: the earliest path to a top output is up to 8.0% shorter than
-  its latest at SS (``reg_rdata[26]``), 5.8% at TT and 5.6% at FF
-  (``scripts/output_spread.tcl`` on run R1's top, revision A; not measured
-  on P30). The chip's hold checks at the block's outputs should use the
+  same form: the earliest path to a top output is up to 7.3% shorter than
+  its latest at SS (``reg_ack``), 5.9% at TT and 5.6% at FF
+  (``scripts/output_spread.tcl`` run by hand on run P30's top, revision A;
+  8.0%, 5.8% and 5.6% on run R1's). The chip's hold checks at the block's outputs should use the
   netlist and SPEF, or a margin of the same kind.
 * Input checks. write_timing_model times each input's setup and hold
   without the SDC's derates and at an input slew of 0 ps. Since run P30,

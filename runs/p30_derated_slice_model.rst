@@ -210,3 +210,8 @@ from S20 and S21; revision B VDD 1.607%, VSS 1.671% from S20 and S23,
 7.18% at SS, ``voted_flit[107]``); ``make xcheck`` PASS, 163 cycles; SLVT
 share slice 3.5%, top 0.8%; scan shift on the final netlists, slice 2 of 2
 chains and top 10 of 10; ``make check-revision-b`` 2284 of 2284.
+
+By hand, ``scripts/output_spread.tcl`` on revision A's final top (no
+derates, no output load): the earliest path to a top output is up to 7.30%
+shorter than its latest at SS (``reg_ack``, 175.0 against 188.8 ps),
+5.89% at TT and 5.64% at FF (R1: 7.99%, 5.76%, 5.60%).
