@@ -39,7 +39,7 @@ The figures come from run P30 (record `runs/p30_derated_slice_model.rst`):
 both top revisions rebuilt from the floorplan on run R1's slice, whose
 databases P30 kept and whose Liberty views it wrote again. S20, S21 and S23
 are its `signoff run --record` on the slice, revision A and revision B, at
-commits 3eae4e1 (S20, S21) and 1cb50ae (S23, which changes only the order
+commits d4b7016 (S20, S21) and 1cb50ae (S23, which changes only the order
 of the sign-off targets); the own checks ran on the same databases.
 Figures of earlier runs, release 1.0's among them, are in `runs/`.
 
