@@ -24,7 +24,7 @@ OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
         cts-slice global-route-slice route-slice final-slice gds-slice views-slice handoff-slice \
         synth-top floorplan-top global-place-top repair-top place-top report-top \
         cts-top global-route-top route-top final-top gds-top views-top handoff-top \
-        check-floorplan-slice check-floorplan-top test-floorplan-check
+        check-floorplan-slice check-floorplan-top test-floorplan-check test-flop-names-check
 
 all: slice top
 
@@ -50,6 +50,10 @@ $(BUILD)/$(1)/1_synth.v: $(call sum,flow/synth.tcl) $(call sum,flow/abc_delay.sc
 	@mkdir -p $(BUILD)/$(1)/logs
 	cd $(CURDIR) && $(YOSYS_ENV) LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) \
 	  $(YOSYS) -c flow/synth.tcl -l $(BUILD)/$(1)/logs/1_synth.log > /dev/null
+	@$(PYTHON) scripts/check_flop_names.py --top $(1) --registers $(BUILD)/$(1)/reports/rtl_registers.json \
+	  --netlist $(BUILD)/$(1)/1_synth.v > $(BUILD)/$(1)/reports/flop_names.txt; status=$$$$?; \
+	  cat $(BUILD)/$(1)/reports/flop_names.txt; \
+	  if [ $$$$status -ne 0 ]; then mv $(BUILD)/$(1)/1_synth.v $(BUILD)/$(1)/1_synth.bad_names.v; exit 1; fi
 
 $(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/1_synth.v $(call sum,flow/floorplan.tcl) $(call sum,flow/scan_swap.tcl) \
     $(call sum,flow/$(1)/floorplan.tcl) $(call sum,flow/$(1)/pdn.tcl) $(call sum,flow/$(1)/settings.tcl) $(call sum,$(FLOW_COMMON)) $(call sum,constraints/$(1).func.sdc) $(3)
@@ -205,6 +209,7 @@ ci-flow:
 	$(MAKE) --no-print-directory BUILD=$(CI_DIR) $(CI_DIR)/$(SLICE)/3_1_global_place.odb
 	$(PYTHON) scripts/check_floorplan.py --level $(SLICE) --unlegalized --def $(CI_DIR)/$(SLICE)/3_1_global_place.def
 	$(MAKE) --no-print-directory test-floorplan-check
+	$(MAKE) --no-print-directory test-flop-names-check
 
 test-floorplan-check:
 	@if $(PYTHON) scripts/check_floorplan.py --level $(SLICE) \
@@ -215,6 +220,21 @@ test-floorplan-check:
 	  cat $(BUILD)/check_floorplan_bad.txt; \
 	  echo "check_floorplan.py failed its bad case, as it must"; \
 	fi
+
+# The flop-name check on a netlist whose array flops are named as widened
+# words (as synthesis named the scoreboard's signature array up to commit
+# c5ad8c0): it must fail.
+test-flop-names-check:
+	@if $(PYTHON) scripts/check_flop_names.py --top bad --registers tests/cases/flop_names/registers.json \
+	    --netlist tests/cases/flop_names/widened.v > $(BUILD)/check_flop_names_bad.txt 2>&1; then \
+	  cat $(BUILD)/check_flop_names_bad.txt; \
+	  echo "check_flop_names.py passed its bad case"; exit 1; \
+	else \
+	  cat $(BUILD)/check_flop_names_bad.txt; \
+	  echo "check_flop_names.py failed its bad case, as it must"; \
+	fi
+	@$(PYTHON) scripts/check_flop_names.py --top bad --registers tests/cases/flop_names/registers.json \
+	    --netlist tests/cases/flop_names/by_entry.v
 include ci.mk
 
 # ----------------------------------------------------------------------------

@@ -180,15 +180,20 @@ if {[llength $held_blocks]} {
 # ----------------------------------------------------------------------------
 # Constraints with the tree
 # ----------------------------------------------------------------------------
-# Port budgets now count from the registers' mean arrival, so the SDC is read
-# again with the tree marked as built.
+# Port budgets now count from the register nearest the mean clock arrival
+# (at_mean_arrival), which is chosen once, when the SDC is read. So the tree
+# is finished first (its balance, the clock net repair and the placement),
+# its parasitics are estimated, and only then is the SDC read again with the
+# tree marked as built. Read ahead of the clock net repair, as up to run P30,
+# the SDC chose a register whose arrival the repair then moved: revision B's
+# first ECO round found hold at -20.0 ps (SS) and -15.2 ps (FF) on 1,115
+# endpoints that the tree stage had passed.
 set ::clock_tree_built 1
-read_constraints func
-estimate_parasitics -placement
 repair_clock_nets
 estimate_parasitics -placement
 detailed_placement
 estimate_parasitics -placement
+read_constraints func
 
 # ----------------------------------------------------------------------------
 # Timing repair

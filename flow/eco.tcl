@@ -271,8 +271,15 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# Balance first, then time: the SDC chose its reference register (the one
+# nearest the mean clock arrival) when it was read above, and the balance
+# moves the arrivals, so the SDC is read again after it, and the delay cells
+# at hold endpoints and the repair below work on budgets that count from the
+# balanced tree.
 if {[info exists port_balance_cell]} {
   port_register_balance $port_balance_cell $clock_delay_step eco${eco_round}_clock_delay
+  read_constraints func
+  corner_slacks balanced
 }
 
 # ----------------------------------------------------------------------------

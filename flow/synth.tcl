@@ -51,11 +51,53 @@ foreach name $blackbox_modules {
 }
 
 # ----------------------------------------------------------------------------
+# Register bits as the RTL declares them
+# ----------------------------------------------------------------------------
+# A copy of the elaborated design, flattened, keeps only its registers, its
+# memories (collected, so that each gives its entries and width) and the
+# buffers that join the names of one signal; scripts/check_flop_names.py
+# compares the netlist's flop names with it after synthesis.
+design -save elaborated
+flatten
+memory_collect
+select -set registers t:\$*ff t:\$*dff* t:\$*dlatch* t:\$mem t:\$mem_v2 t:\$buf
+delete $design_name/t:* @registers %d
+write_json $out_dir/reports/rtl_registers.json
+design -load elaborated
+design -delete elaborated
+
+# ----------------------------------------------------------------------------
 # Generic synthesis
 # ----------------------------------------------------------------------------
 # Flattening keeps the hierarchical instance names, which the floorplan uses
-# to find the plane stores.
-synth -top $design_name -flatten -noabc
+# to find the plane stores. Yosys's synth script runs in its three parts, so
+# that memories are collected without widening: memory_share would otherwise
+# join the write ports of neighbouring entries into one wide word, and the
+# flops of a 48-entry array of 16 bits would be named as three words of 256
+# bits, which are not the RTL's registers. The coarse part is synth's own, in
+# its order, with 'memory -nomap -nowiden' in place of 'memory -nomap'
+# ('yosys proc': proc is also Tcl's), and without 'fsm': state machines keep
+# the RTL's encoding, so that each state flop is a bit of the RTL's state
+# register (re-encoded one-hot, the top's request machine had four flops,
+# one of them named after a decoded output).
+synth -top $design_name -flatten -noabc -run :coarse
+yosys proc
+yosys check
+yosys flatten
+yosys opt_expr
+yosys opt_clean
+yosys check
+yosys opt -nodffe -nosdff
+yosys opt
+yosys wreduce
+yosys peepopt
+yosys opt_clean
+yosys alumacc
+yosys share
+yosys opt
+yosys memory -nomap -nowiden
+yosys opt_clean
+synth -top $design_name -flatten -noabc -run fine:
 chformal -remove
 delete t:\$print
 opt -purge
