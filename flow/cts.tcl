@@ -189,6 +189,7 @@ if {[llength $held_blocks]} {
 # first ECO round found hold at -20.0 ps (SS) and -15.2 ps (FF) on 1,115
 # endpoints that the tree stage had passed.
 set ::clock_tree_built 1
+estimate_parasitics -placement
 repair_clock_nets
 estimate_parasitics -placement
 detailed_placement
