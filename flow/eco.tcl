@@ -249,11 +249,18 @@ proc port_register_balance {cell step prefix} {
     set stages [expr {int(floor(($mean - $tap_mean) / $step + 0.5))}]
     utl::info FLW 121 [format "port registers under %-24s %4d, mean %6.1f ps, %+6.1f ps from all, %d delay cells" \
       $name [llength [dict get $tap_ports $name]] $tap_mean [expr {$tap_mean - $mean}] [expr {max($stages, 0)}]]
+    # The delay cells go behind the tap, on its output net, and not ahead of
+    # it: a cell ahead of the tap changes the tap's input net, which can be a
+    # routed feed of 150 um and more, and the session then times that whole
+    # net on a placement estimate in place of its extraction. In run P30's
+    # revision B the east column's feed (net7593, 24 fF of wire, six taps)
+    # was estimated so after one cell ahead of clock_tap_east2_gated, every
+    # tap on it came late, and 1,116 endpoints missed hold at FF (to
+    # -47.0 ps), which round 1 then mended with 1,115 endpoint delay cells.
     set tap [$block findInst $name]
     lassign [$tap getLocation] x y
     for {set i 0} {$i < $stages} {incr i} {
-      insert_buffer -buffer_cell $cell -net [[[$tap findITerm A] getNet] getName] \
-        -load_pins [get_pins $name/A] \
+      insert_buffer -buffer_cell $cell -net [[[$tap findITerm Y] getNet] getName] \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
         -buffer_name ${prefix}_$inserted -net_name ${prefix}_net_$inserted
       incr inserted
