@@ -5,7 +5,7 @@
 STA        ?= sta
 CHECKS_OUT := $(BUILD)/checks
 
-.PHONY: own-checks xcheck vt-share flat-timing flat-timing-b summed-drop output-spread test-own-checks
+.PHONY: own-checks xcheck vt-share flat-timing flat-timing-b summed-drop output-spread test-own-checks power-parts
 
 own-checks: xcheck vt-share flat-timing flat-timing-b summed-drop output-spread
 
@@ -83,6 +83,20 @@ summed-drop:
 	  --level $(BUILD)/signoff/$(REVISION_B)/report.json
 
 # ----------------------------------------------------------------------------
+# Power by part
+# ----------------------------------------------------------------------------
+# Each sign-off run's power split into standard cells, each memory type's
+# Liberty power and specified addition, and the slices (integration notes,
+# section 4.3). The parts must add up to the run's power.
+power-parts:
+	$(PYTHON) scripts/power_parts.py --run $(BUILD)/signoff/$(SLICE) \
+	  --limits signoff/$(SLICE).limits.toml --name $(SLICE)
+	$(PYTHON) scripts/power_parts.py --run $(BUILD)/signoff/$(TOP) \
+	  --limits signoff/$(TOP).limits.toml --name $(TOP)
+	$(PYTHON) scripts/power_parts.py --run $(BUILD)/signoff/$(REVISION_B) \
+	  --limits signoff/$(TOP).limits.toml --name $(REVISION_B)
+
+# ----------------------------------------------------------------------------
 # Bad cases
 # ----------------------------------------------------------------------------
 # Each check must fail on its bad input.
@@ -102,6 +116,10 @@ test-own-checks:
 	    --corner slow:tests/cases/spread/spread_slow.txt; then \
 	  echo "output_spread.py passed its bad case"; exit 1; \
 	else echo "output_spread.py failed its bad case, as it must"; fi
+	@if $(PYTHON) scripts/power_parts.py --run tests/cases/power/run \
+	    --limits signoff/$(SLICE).limits.toml --name bad; then \
+	  echo "power_parts.py passed its bad case"; exit 1; \
+	else echo "power_parts.py failed its bad case, as it must"; fi
 
 # ----------------------------------------------------------------------------
 # Full sign-off

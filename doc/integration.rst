@@ -34,13 +34,16 @@ section 5.3, and are listed below.
 ==========  ===================  ===============================================
 Revision    Outline (um)         Use
 ==========  ===================  ===============================================
-A           254.39 x 305.37      base block, with a north strip of 24.4 um that
+A           254.23 x 305.10      base block, with a north strip of 24.4 um that
                                  holds the north pins and nothing else
-B           254.39 x 280.9       north strip removed for a neighbouring cluster
+B           254.23 x 280.69      north strip removed for a neighbouring cluster
 ==========  ===================  ===============================================
 
-Revision A has a die area of 77,684 um2 (sign-off run T1). Each slice is
-228.26 um wide and 49.95 um tall.
+Revision A has a die area of 77,566 um2 and revision B 71,361 um2
+(sign-off runs S25 and S26 of release 1.1). Each slice is 228.10 um wide
+and 49.95 um tall. The slice's width follows its synthesized cell area, so
+release 1.1's outlines are 0.16 um narrower and 0.27 um lower than release
+1.0's (254.39 x 305.37 um and 254.39 x 280.9 um, slice 228.26 um).
 
 1.2 Hand-off targets
 --------------------
@@ -181,26 +184,25 @@ therefore presents a large ``core_clk`` insertion delay. The chip's
 registers that exchange data with the block must be clocked at that arrival,
 or the chip's budgets must absorb the difference.
 
-Run R1 gives the arrivals at SS after clock tree synthesis of the top
-(revision A), listed below (the same as in run P26): the latest of the slices' pins and of the
-taps' means, on placement estimates, as the tree stage prints them
-(FLW-0067). The slice insertion comes from the slice's Liberty
-model and is an estimate.
+Run R2 (release 1.1) gives the arrivals at SS after clock tree synthesis
+of the top (revision A; revision B's are the same), listed below: the
+latest of the slices' pins and of the taps' means, on placement
+estimates, as the tree stage prints them (FLW-0067). The slice insertion
+comes from the slice's Liberty model and is an estimate.
 
 ==========================================  ===============
 Point                                       Arrival
 ==========================================  ===============
-Slice ``core_clk`` pins                     242.4 ps
-Region taps of the top's registers          512.7 ps
-Slice insertion, pin to registers           270.3 ps
+Slice ``core_clk`` pins                     232.2 ps
+Region taps of the top's registers          542.9 ps
+Slice insertion, pin to registers           310.7 ps
 ==========================================  ===============
 
-After routing, the ECO adds delay cells ahead of the taps whose port
-registers arrive early on the extracted parasitics (14 cells in run R1, 15
-in run P30). Sign-off then reads a mean arrival at the port registers of
-455.5 ps at SS, 341.4 ps at TT and 275.4 ps at FF, within 20.3 ps of each
-register (run S21, revision A of run P30; the tree-stage arrivals above are
-R1's and were not read again on P30). The insertion of the delivered block is read from its Liberty views,
+After routing, the ECO adds delay cells behind the taps whose port
+registers arrive early on the extracted parasitics (15 cells in revision A
+of run R2, 19 in revision B). Sign-off then reads a mean arrival at the
+port registers of 477.8 ps at SS, 358.2 ps at TT and 289.1 ps at FF,
+within 35.9 ps of each register (run S25, revision A of run R2). The insertion of the delivered block is read from its Liberty views,
 whose clock-to-output and setup arcs count from the ``core_clk`` pin and
 include it. The ``reg_clk`` tree is a small tree in the south band. No
 committed run gives its insertion, which is read from the Liberty views in
@@ -276,11 +278,11 @@ drops are listed below.
 =============  ==========  ==========  ==========  ======
 Level          VDD         VSS         Share       Run
 =============  ==========  ==========  ==========  ======
-Slice          0.457%      0.497%      1%          S20
-Top, rev. A    1.150%      1.225%      2%          S21
-Top, rev. B    1.150%      1.174%      2%          S23
-Sum, rev. A    1.607%      1.722%      3%          S20, S21
-Sum, rev. B    1.607%      1.671%      3%          S20, S23
+Slice          0.420%      0.562%      1%          S24
+Top, rev. A    1.030%      1.072%      2%          S25
+Top, rev. B    1.037%      0.995%      2%          S26
+Sum, rev. A    1.450%      1.634%      3%          S24, S25
+Sum, rev. B    1.457%      1.557%      3%          S24, S26
 =============  ==========  ==========  ==========  ======
 
 The top's analysis reads a slice through its LEF abstract and takes the
@@ -290,23 +292,44 @@ of the slice, cut halfway between neighbouring straps, which is where the
 slice draws its current. A tool that merges the rectangles sees the same
 rails. With whole rails the top's drop read 9.19% (run S8 on P24).
 
-4.3 Memory power
-----------------
+4.3 Power by part
+-----------------
 
-The memory power figures are the specification's estimates, listed below.
+The statement of work gives each memory instance an estimated power, listed
+below; the sign-off command adds it to each instance's power from the
+memory's Liberty model. The memories' Liberty models (``fakeregfile_64x64``
+and ``fakeram7_64x256`` of the platform) are abstracts with a typical view
+only, so their own figures are estimates as well.
 
-=======================  =====  =======  ========
-Macro                    Count  Each     Total
-=======================  =====  =======  ========
-``fakeregfile_64x64``    24     1.5 mW   36 mW
-``fakeram7_64x256``      2      3 mW     6 mW
-=======================  =====  =======  ========
+=======================  =====  ==============  ========
+Macro                    Count  Specified each  Total
+=======================  =====  ==============  ========
+``fakeregfile_64x64``    24     1.5 mW          36 mW
+``fakeram7_64x256``      2      3 mW            6 mW
+=======================  =====  ==============  ========
 
-Each slice holds six register files (9 mW). The power of one slice is
-61.46 mW in sign-off runs S7, S15 and S20, which includes those 9 mW and
-is therefore an estimate. The top's power is 270.97 mW in run S21
-(revision A) and 271.30 mW in run S23 (revision B), the slices included
-(run P30; 270.77 and 271.17 mW in release 1.0's S16 and S17).
+The power of each level is split below by where each part comes from
+(``scripts/power_parts.py`` as ``make power-parts`` runs it, by hand on run
+R2's sign-off runs; workload ``test=workload``
+at TT, functional mode, ``core_clk`` at 0.943 ns). The slices' part of the
+top is the slice's own sign-off figure, four times.
+
+==================================  ===========  ===========  ===========
+Part                                Slice (S24)  Top A (S25)  Top B (S26)
+==================================  ===========  ===========  ===========
+Standard cells                      17.59 mW     13.25 mW     13.16 mW
+Memories, their Liberty models      35.00 mW     5.96 mW      5.96 mW
+Memories, statement of work         9.00 mW      6.00 mW      6.00 mW
+Slices (4 x S24)                    --           246.38 mW    246.38 mW
+Total                               61.59 mW     271.59 mW    271.50 mW
+==================================  ===========  ===========  ===========
+
+At the slice, each register file's Liberty model gives 5.834 mW (internal
+power 5.705 mW, leakage 0.129 mW), and the statement of work's 1.5 mW come
+on top; at the top, each log SRAM's model gives 2.981 mW and the statement
+of work's 3 mW come on top. The standard cells are the only part that the
+implementation sets; the memory parts follow the models and the estimates,
+and make up 71% of the slice's power.
 
 5. Port budgets
 ===============
@@ -382,25 +405,25 @@ files and the SDC of each mode:
   path to a slice output is up to 7.2% shorter than the table at SS
   (``make output-spread`` on run P23). The top's SDC therefore derates the
   slice models' early cell delays to 0.85. The top's own models have the
-  same form: the earliest path to a top output is up to 7.3% shorter than
-  its latest at SS (``reg_ack``), 5.9% at TT and 5.6% at FF
-  (``scripts/output_spread.tcl`` run by hand on run P30's top, revision A;
-  8.0%, 5.8% and 5.6% on run R1's). The chip's hold checks at the block's outputs should use the
+  same form: the earliest path to a top output is up to 8.6% shorter than
+  its latest at SS (``reg_rdata[1]``), 6.2% at TT and 5.8% at FF
+  (``scripts/output_spread.tcl`` run by hand on run R2's top, revision A;
+  7.3%, 5.9% and 5.6% on run P30's). The chip's hold checks at the block's outputs should use the
   netlist and SPEF, or a margin of the same kind.
 * Input checks. write_timing_model times each input's setup and hold
   without the SDC's derates and at an input slew of 0 ps. Since run P30,
   ``flow/abstract.tcl`` times each input again with the derates (setup at
   the slew of its ``max_transition``) and adds the difference to the
   model's value; ``abstract/LEVEL.VIEW.gaps.txt`` beside each view lists
-  the additions. On the slice they are 62.1 ps of setup on average at SS
-  (70.7 ps at most) and 21.4 ps of hold (26.2 ps at most); 32.9 ps and
-  12.8 ps at FF. On the top's views the step also adds what
+  the additions. On the slice they are 64.0 ps of setup on average at SS
+  (72.6 ps at most) and 21.7 ps of hold (27.8 ps at most); 34.1 ps and
+  13.1 ps at FF (run R2). On the top's views the step also adds what
   write_timing_model leaves out of the two reset inputs, whose SDC bounds
   them by ``set_max_delay`` of one ``core_clk`` period: 409.9 ps of setup
   on ``core_rst_n`` and 9,079.9 ps on ``reg_rst_n`` (10 ns clock) at SS on
-  revision A's view. With these views, the top read +24.9 ps of setup at
-  SS where flat timing read +35.5 ps, and +9.5 ps of hold at FF where flat
-  timing read +9.6 ps (run P30, revision A).
+  revision A's view (run P30). With these views, the top read +31.4 ps of
+  setup at SS where flat timing read +26.0 ps (inside the slice), and +4.1 ps of hold at FF
+  where flat timing read +6.7 ps (run R2, revision A).
 
 6. Scan
 =======
@@ -439,7 +462,7 @@ listed below.
 =====================  ==================================  ==================================
 Item                   Revision A                          Revision B
 =====================  ==================================  ==================================
-Outline                254.39 x 305.37 um                  254.39 x 280.9 um, west, south
+Outline                254.23 x 305.10 um                  254.23 x 280.69 um, west, south
                                                            and east edges as in revision A
 North strip            24.4 um, blocked for cells          removed
 North pins             on the strip's north edge           moved south with the edge, same
@@ -458,13 +481,11 @@ The slices are reused without change. At the final stage
 is identical to the slice's own GDS. It also checks that the outline keeps
 revision A's width and that the channels stay within the 12 um limit of the
 implementation specification. Revision B's timing, clock latency and drop
-are its own. Run R1 built revision B to final, GDS and views from a clean
-checkout, and run P30 built it again on the slice's new views (section
-5.3). ``make check-revision-b`` gives 2284 of 2284 checks passing on P30's
-revision B and revision A. Sign-off run S23 on P30 passes every check but
-``levels``: setup +40.2 ps at SS, hold +10.1 ps at FF, port skew
-13.3 ps at SS, drop 1.150% (VDD) and 1.174% (VSS), DRC and LVS, and no
-router marker.
+are its own. Run R2 (release 1.1) built revision B to final, GDS and views from a
+clean checkout. ``make check-revision-b`` gives 2284 of 2284 checks pass; outline 0.920 of A's height, die 71,361 um2 on R2's
+revision B and revision A. Sign-off run S26 gives SIGNOFF PASS: setup
++30.4 ps at SS, hold +7.5 ps at FF, port skew 38.3 ps at SS,
+drop 1.037% (VDD) and 0.995% (VSS), DRC and LVS, and no router marker.
 
 8. Estimates
 ============
@@ -472,9 +493,9 @@ router marker.
 The figures below rest on a typical-only or abstract memory model, or on the
 slice's abstract model, and are estimates:
 
-* memory power, the slice's power of runs S7, S15 and S20 and the top's of
-  runs S16, S17, S21 and S23 (section 4.3)
-* slice insertion of runs P26 and R1 (section 3.2)
+* memory power, and with it the slice's power of run S24 and the top's of
+  runs S25 and S26 (section 4.3)
+* slice insertion of run R2 (section 3.2)
 * timing of paths through a register file or a log SRAM, among them the
   partner CRC path of each slice (implementation specification, section 7.5)
 * the top's timing and Liberty models, which read the slice through its
@@ -483,26 +504,21 @@ slice's abstract model, and are estimates:
 9. Open items
 =============
 
-The block is not signed off. Each open sign-off item is listed with its
-figure and run in ``signoff/pending``, and the status section of the project
-README summarizes them. The item that bears on integration is the slice's
-``rtl`` check, which leaves 32 pairs of merged registers unmatched on the
-slice's final netlist (S7, S12, S15, S18 to S20). ``equiv`` proves that
-netlist equal to the synthesised one, and the item is listed as a fault of
-the sign-off command. The tops' ``levels`` check stays open on it at both
-revisions.
+None. Release 1.1 (run R2) is SIGNOFF PASS at the slice (S24), at revision
+A (S25) and at revision B (S26), with ``signoff/pending`` empty, and the
+project's own checks pass on the same build: flat timing of both
+revisions (pass: revision A setup +26.0 ps at SS, hold +6.7 ps at FF; revision B +26.0 ps, +9.4 ps), the summed drop, the slice outputs' earliest paths,
+the four-state reset simulation, the SLVT share and the shift simulation of
+every scan chain on the final netlists.
 
-Flat timing, with both netlists and their parasitics, passes at every
-corner and mode of both revisions in run P30: setup +35.5 ps at SS and
-hold +9.6 ps at FF in revision A, +49.8 ps and +9.6 ps in revision B.
-Release 1.0 (run R1) missed setup flat by 15.5 and 16.1 ps, since its
-slice model left out the slice's derates (section 5.3).
+Release 1.0 (run R1) was SIGNOFF OPEN on the slice's ``rtl`` check, which
+its pending list put down to the sign-off command. The cause was the flow's
+naming of the scoreboard's tag array, whose flops were named as widened
+words and so carried the RTL names of other registers; release 1.1's flops
+carry the RTL's register names, and a check at the end of synthesis holds
+them to it. A chip team that kept release 1.0's netlist should not use its
+flop names of ``u_scoreboard.signature`` for equivalence checks or ECOs.
 
-Every other sign-off check passes at both levels and both revisions in runs
-S20, S21 and S23, the sign-off runs of run P30. P30 was built in a copy of
-run R1's build folder, where make rebuilt what the changes touched: the
-slice's databases are R1's (identical to run P23's), its views were written
-again, and both tops were built again from the floorplan. ``make handoff``
-rebuilds every view from the committed files; no clean build of this
-commit has been run, and no second build of the tops was made to compare.
-Release 1.0's views, from a clean checkout, are those of run R1.
+The top's hold at FF is +4.1 ps in revision A (S25); the chip's own hold
+checks at the block's ports should read the block's final netlist and SPEF
+(section 5.3).

@@ -163,6 +163,12 @@ North strip (revision B)              8% of the height        24.4 um, from 280.
 South band                            what remains            55.9 um
 ====================================  ======================  ================
 
+The figures above are those of the frozen netlists up to release 1.0. The
+flop names of release 1.1 (run R2) change the synthesized slice (section
+10), whose core the script sizes from its cell area: its outline is
+228.10 x 49.95 um, the block 254.23 x 305.10 um and revision B 280.69 um
+tall.
+
 The channels of 6 um stay within the 12 um limit, and the strip holds no
 slice, macro or pin other than the north pins.
 
@@ -333,3 +339,8 @@ sign-off run T1 found the event and log links and the fence output too long
 for one cycle (section 7.4). The change adds the slice links and the fence
 copies, has its own review (design review, section 4) and synthesizes to
 15,319 cells at the top. The slice's RTL is unchanged.
+
+Release 1.1 changes the synthesis, not the RTL: the flops keep the RTL's
+register names, which takes memory inference without widened words and no
+re-encoding of state machines. The same RTL then synthesizes to 28,360
+cells a slice and 15,085 at the top (sign-off runs S24 and S25).

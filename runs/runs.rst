@@ -381,6 +381,26 @@ after detailed placement. Area is the placed standard-cell and macro area.
      - 0 (router)
      - 52,685
      - 31,008
+   * - R2
+     - ``make signoff`` from a clean checkout (release 1.1): flops named after the RTL's registers, ECO balance cells behind the taps
+     - sign-off S24, S25
+     - slice +26.0, top +31.4; flat +26.0
+     - 0
+     - slice +7.6, top +4.1 (FF); flat +6.7 (FF)
+     - 0
+     - 0 (router)
+     - 52,562
+     - 29,919
+   * - R2, B
+     - top revision B of run R2
+     - sign-off S26
+     - +30.4; flat +26.0
+     - 0
+     - +7.5 (FF); flat +9.4 (FF)
+     - 0
+     - 0 (router)
+     - 52,551
+     - 29,748
 
 2. Records
 ==========
