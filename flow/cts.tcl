@@ -184,10 +184,10 @@ if {[llength $held_blocks]} {
 # (at_mean_arrival), which is chosen once, when the SDC is read. So the tree
 # is finished first (its balance, the clock net repair and the placement),
 # its parasitics are estimated, and only then is the SDC read again with the
-# tree marked as built. Read ahead of the clock net repair, as up to run P30,
-# the SDC chose a register whose arrival the repair then moved: revision B's
-# first ECO round found hold at -20.0 ps (SS) and -15.2 ps (FF) on 1,115
-# endpoints that the tree stage had passed.
+# tree marked as built. Up to run P30 the SDC was read ahead of the clock net
+# repair. On P30's placed revision B the two orders gave the same tree stage,
+# to the cell (a run by hand); revision B's ECO hold misses of P30 had
+# another cause (flow/eco.tcl, port register balance).
 set ::clock_tree_built 1
 estimate_parasitics -placement
 repair_clock_nets

@@ -78,8 +78,9 @@ design -delete elaborated
 # its order, with 'memory -nomap -nowiden' in place of 'memory -nomap'
 # ('yosys proc': proc is also Tcl's), and without 'fsm': state machines keep
 # the RTL's encoding, so that each state flop is a bit of the RTL's state
-# register (re-encoded one-hot, the top's request machine had four flops,
-# one of them named after a decoded output).
+# register (re-encoded, the top's request machine had five flops for its
+# three-bit state register, one of them named after the decoded output
+# window_request).
 synth -top $design_name -flatten -noabc -run :coarse
 yosys proc
 yosys check
