@@ -11,7 +11,7 @@ hardened once and placed four times, and the top (`hollowware`).
 ![Routed top of run R2, revision A: four slices stacked north to south, link registers in the channels, log SRAMs in the south band](doc/images/hollowware_routed.png)
 ![Routed top of run R2, revision B: the north strip removed](doc/images/hollowware_b_routed.png)
 
-**Release 1.1** is cut from run R2: one `make signoff` in a clean checkout
+**Release 1.1** is commit 2f1b37c, cut from run R2: one `make signoff` in a clean checkout
 (empty `build/`) at commit 236ab38, moved on to 3d8546a before the first
 sign-off run (that commit empties `signoff/pending` and nothing else). The
 release commit adds to 3d8546a only the run records, `runs/signoff.csv`
@@ -19,7 +19,9 @@ as S24 to S26 wrote it, the pictures, the documents, and a report script
 that no stage reads (`scripts/power_parts.py`, its make target and its bad
 case). No input of a stage differs, so `make signoff` from the release
 commit runs the same commands. Run R2's record is
-`runs/r2_release_1_1.rst`.
+`runs/r2_release_1_1.rst`. Main has moved on since by comments only, in
+two stage scripts (`flow/cts.tcl`, `flow/synth.tcl`); a build from main
+reruns those stages with the same commands, and was not run.
 
 The design is **signed off** at every level of release 1.1:
 
