@@ -20,8 +20,9 @@ S26 revision B), the own checks and the shift simulations of both final
 netlists, as one make command.
 
 The clone lies outside the project's folder, so the command's ``lock``
-check had nothing to compare there (N/A, as in release 1.0's runs); the
-same locked files are compared in the project's folder by every CI run.
+check had nothing to compare there (N/A, as in release 1.0's runs). In
+the project's folder, ``signoff run --only lock`` passes at all three
+configurations on the same locked files (commit 07cb8e1, after the run).
 
 2. Changes since run P30
 ========================

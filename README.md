@@ -28,8 +28,9 @@ The design is **signed off** at every level of release 1.1:
 * `signoff run` gives SIGNOFF PASS for `signoff/channel_slice.toml` (S24),
   `signoff/hollowware.toml` (S25) and `signoff/hollowware_b.toml` (S26),
   with nothing pending. The command's `lock` check is N/A in the clone,
-  which lies outside the project's folder; CI compares the same locked
-  files in the project's folder.
+  which lies outside the project's folder; run in the project's folder
+  (`signoff run --only lock`, commit 07cb8e1), it passes at all three
+  configurations.
 * The project's own checks and both shift simulations pass (run R2).
 
 The slice's RTL is frozen at commit 3529832; the top's RTL changed once
@@ -173,4 +174,5 @@ Known limits, each with its record:
   gives the reason.
 * The sign-off command's `lock` check has nothing to compare in a clone
   outside the project's folder (N/A in S24 to S26, as in release 1.0's
-  runs); CI runs it in the project's folder. `record` was N/A in every run.
+  runs); `signoff run --only lock` passes in the project's folder (commit
+  07cb8e1). `record` was N/A in every run.
