@@ -19,9 +19,10 @@ as S24 to S26 wrote it, the pictures, the documents, and a report script
 that no stage reads (`scripts/power_parts.py`, its make target and its bad
 case). No input of a stage differs, so `make signoff` from the release
 commit runs the same commands. Run R2's record is
-`runs/r2_release_1_1.rst`. Main has moved on since by comments only, in
-two stage scripts (`flow/cts.tcl`, `flow/synth.tcl`); a build from main
-reruns those stages with the same commands, and was not run.
+`runs/r2_release_1_1.rst`. Main has moved on since by documents and by
+comments in two stage scripts (`flow/cts.tcl`, `flow/synth.tcl`); a build
+from main reruns the stages from synthesis on with the same commands, and
+was not run.
 
 The design is **signed off** at every level of release 1.1:
 
