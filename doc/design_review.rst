@@ -300,3 +300,116 @@ broadcast register after the fence state machine.
        share of the edge columns.
      - port-register skew at sign-off
 
+
+5. Review of the fatal-time ECO
+===============================
+
+Revision B takes a new read-only register, ``FATAL_TIME`` (interface
+specification, section 9.3), as a functional ECO on its signed-off routed
+database. The specification change and the ECO plan were reviewed before the
+patch was written, against the statement of work, the interface
+specification, the top's RTL and the sign-off command's documentation. The
+review worked the cycle trace in a short simulation of the patched fence and
+register logic. Findings X1 to X5 were folded into the plan before that
+review, and Y1 to Y6 came from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X1
+     - The timing ECO's rounds add delay cells to revision B's clock tree
+       (the port-register balance) and size and move start cells, so
+       ``clock_tree`` and ``placement`` of the frozen comparison fail.
+     - Serious
+     - The ECO's rounds add hold buffers and swap threshold flavours in
+       place only, with every start cell LOCKED through each legalisation.
+       The stage stops if a start cell moved or changed its footprint.
+     - ``frozen`` in the release run
+   * - X2
+     - The revision check compares chain order and register names with
+       revision A, so the 32 new flops fail it.
+     - Serious
+     - On the ECO database it checks pins, order, outline and slices
+       against revision A, and chains and registers against revision B,
+       allowing exactly the added flops as one run in one chain.
+     - ``make check-revision-b-eco`` and its bad cases
+   * - X3
+     - A run that records gives N/A for ``record``, so a release run that
+       records the ECO cannot judge it.
+     - Serious
+     - A candidate run records the ECO. The release run records nothing
+       and judges every level's record.
+     - ``record`` in the release run
+   * - X4
+     - Loading on a rise of ``fault_fatal`` misses a divergence that meets
+       ``CONTROL.CLEAR_FAULTS``, and the register keeps the time of the
+       fault that software cleared.
+     - Serious
+     - The register loads whenever a divergence finds the fault clear or
+       meets the clear (section 9.3).
+     - bench case X4
+   * - X5
+     - The nearest clock leaf can be gated (the log window's gate opens only
+       for a window load), so the new flops would miss the fault.
+     - Serious
+     - The new flops hang on an ungated ``core_clk`` leaf that already
+       clocks the fence or register logic.
+     - ``equiv``, bench capture case
+   * - Y1
+     - Every ``read_data`` bit reads the new register, so copying the
+       changed registers' cones copies the whole read multiplexer: about
+       1,720 gates added, 1,475 swept and 900 nets rerouted, with fan-outs
+       of up to 37 on single flops that only hold buffers and threshold
+       swaps could not repair, at 55.4 ps of setup slack.
+     - Serious
+     - Cones are copied for the new flops only. Each ``read_data`` flop
+       keeps its cone, which gives zero at address 0x15, and takes the
+       select term (ACCESS with address 0x15) AND the new bit through one
+       OR gate in front of its data pin. Nothing is removed.
+     - ``equiv`` against the patched synthesis, ``frozen`` figures
+   * - Y2
+     - The planned bench cases miss a load on every divergence, a clear of
+       the register by ``CLEAR_FAULTS`` and a register that keeps only the
+       low 16 bits, and they catch a load on the fault's rise only if the
+       clear lands in exactly one cycle.
+     - Serious
+     - Added cases: divergences in consecutive cycles, a read after a lone
+       clear, a clear one cycle too late, a sweep of the clear against the
+       divergence and a capture with the upper bits set.
+     - bench cases Y2
+   * - Y3
+     - The stitching rule does not name the chain (chain 9 is the register
+       clock's), the cut of a link through shift hold buffers or the scan
+       enable, and the repair holds scan off, so the new links get no shift
+       hold repair.
+     - Minor
+     - Chain 8 only, cut at the successor's SI pin behind its buffers, scan
+       enable from the nearest start flop's net, and a second repair round
+       in shift mode.
+     - scan shift simulation, shift hold at FF
+   * - Y4
+     - No register request can be executed in the first cycle after the core
+       reset, so a read there cannot return zero.
+     - Minor
+     - The specification gives the first read after the reset.
+     - interface specification, section 9.3
+   * - Y5
+     - ``TIMESTAMP`` wraps after 2^32 cycles, so a fault can leave a zero
+       time.
+     - Minor
+     - The specification says so and points to ``STATUS`` bit 2.
+     - interface specification, section 9.3
+   * - Y6
+     - The register table and the contention rows name no cycle of the
+       divergence, a clear acting one cycle after the load is not listed,
+       and chain 8's new length is not given.
+     - Minor
+     - Every rule is tied to t + 2 of the slice's pulse, the late clear is
+       listed, and section 12 gives the chain lengths.
+     - interface specification, sections 9.3, 10 and 12

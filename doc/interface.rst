@@ -544,6 +544,9 @@ Addr     Name                Type  Reset         Content
 0x12     FENCED_B            RO    0             plane B copies discarded under a fence
 0x13     LOG_DROP            RO    0             mismatch records dropped
 0x14     TIMESTAMP           RO    0             core cycles since the core reset, low 32 bits
+0x15     FATAL_TIME          RO    0             ``TIMESTAMP`` of the cycle before the last
+                                                 fatal fault was raised (section 9.3),
+                                                 revision B with the fatal-time change only
 0x18     LOG_COUNT           RO    0             [6:0] records in the log
 0x19     LOG_INDEX           RW    0             [5:0] record shown in the read window
 0x20-2F  LOG_WINDOW0-15      RO    0             record bits [32k+31:32k] of the shown record
@@ -556,6 +559,49 @@ zero. ``CONTROL.CLEAR_COUNTERS`` clears the counters from 0x08 to
 
 The owed-list overflow event fences only its plane; the STATUS and fault bits
 are set as section 7 gives.
+
+9.3 Fatal-fault time
+--------------------
+
+Revision B with the fatal-time change has one register more than the base
+design, ``FATAL_TIME``, and its core clock scan chain (chain 8, section 12)
+is 32 flops longer. Revision A and revision B without the change read zero
+at 0x15, as at any unmapped address. Nothing else differs between them: no
+port, no other register and no latency.
+
+``FATAL_TIME`` tells software when the fatal fault was raised, also when the
+mismatch log was full, dropped the record or was cleared. Let t be the cycle
+in which a slice pulses its ``event_divergence`` pin. The divergence reaches
+the fault state in cycle t + 2 and sets ``fault_fatal`` from cycle t + 3
+(section 7). ``FATAL_TIME`` loads the ``TIMESTAMP`` value of cycle t + 2,
+which is the ``TIMESTAMP`` value of the last cycle before the ``fault_fatal``
+pin and ``STATUS`` show the fault, and it reads that value from cycle t + 3.
+``CONTROL.CLEAR_FAULTS`` acts in the cycle after its write is executed. The
+rules, all for the divergence of cycle t, are:
+
+* It loads when ``fault_fatal`` is clear in cycle t + 2.
+* It also loads when ``CONTROL.CLEAR_FAULTS`` acts in cycle t + 2. The
+  divergence wins over the clear, so ``fault_fatal`` stays set without a break,
+  and ``FATAL_TIME`` takes the new time.
+* It keeps its value when ``fault_fatal`` is set in cycle t + 2 and no clear
+  acts then. Divergences of several slices in one cycle give one load, and a
+  divergence one cycle after another keeps the first time.
+* A clear that acts in cycle t + 3 or later clears the fault raised by this
+  divergence as usual. ``FATAL_TIME`` keeps that fault's time until the next
+  divergence that loads it, and the cleared fault is then still counted in
+  ``DIVERGENCE``.
+* ``CONTROL.CLEAR_FAULTS`` alone leaves it unchanged. Software reads the time
+  of the last fatal fault until the next one.
+* The core reset clears it to zero. No register request is executed in the
+  first cycle after the core reset ends (section 11), and the first read of
+  ``FATAL_TIME`` after the reset returns zero unless a divergence has loaded
+  it since.
+
+A read returns the register's value in the cycle in which the read is
+executed, so a read executed in cycle t + 2 returns the old value and one
+executed in cycle t + 3 or later the new one. ``TIMESTAMP`` wraps after 2^32
+cycles, so a loaded ``FATAL_TIME`` can be zero. ``STATUS`` bit 2, not a zero
+``FATAL_TIME``, tells whether a fatal fault is set.
 
 10. Contention
 ==============
@@ -579,6 +625,12 @@ Partner arrival and expiry of the same tag     the partner wins (R12)
 Fence and a copy at S1 in the same cycle       the fence as seen by S1 in that cycle rules
 Two slices with a record for the log           lowest channel first
 Threshold reached and release in one cycle     the fence wins
+Divergence pulsed at t, ``CLEAR_FAULTS``       ``fault_fatal`` stays set and ``FATAL_TIME``
+acting at t + 2 (revision B with the           loads the new time (section 9.3)
+fatal-time change)
+Divergence pulsed at t with ``fault_fatal``    ``FATAL_TIME`` keeps its value
+set at t + 2 and no clear acting then
+(revision B with the fatal-time change)
 =============================================  ===========================================
 
 11. Resets
@@ -601,7 +653,8 @@ core_rst_n     8 core_clk cycles      all core-domain state: skids, pipeline, ta
                                       lists, counters, fences and their copies (both set),
                                       faults, settings, log count, the slice links' event
                                       registers and log buffers (emptied), core side of the
-                                      register handshake
+                                      register handshake, ``FATAL_TIME`` (revision B with the
+                                      fatal-time change)
 reg_rst_n      4 reg_clk cycles       reg side of the register handshake
 =============  =====================  ==========================================================
 
@@ -631,3 +684,8 @@ count are reset.
 held at 1 in the test modes and 0 in functional mode. The ``shift`` mode runs
 both clocks at 10 ns with ``scan_enable`` high. Clock gates are transparent
 while ``scan_enable`` is high.
+
+Chains 0 to 7 run through the slices, two in each. The top's own flops form
+chain 8 on ``core_clk`` and chain 9 on ``reg_clk``. Chain 8 holds 5,124 flops
+in both revisions (run R2), and 5,156 in revision B with the fatal-time
+change, whose 32 new flops are one run inside it. Chain 9 holds 63 flops.
