@@ -6,7 +6,7 @@ REVISION_B := hollowware_b
 
 .PHONY: floorplan-top-b global-place-top-b repair-top-b place-top-b report-top-b \
         cts-top-b global-route-top-b route-top-b eco-top-b final-top-b gds-top-b views-top-b handoff-top-b \
-        check-revision-b test-revision-b-check signoff-top-b
+        check-revision-b check-revision-b-eco test-revision-b-check signoff-top-b
 
 # ----------------------------------------------------------------------------
 # Revision stage
@@ -87,11 +87,21 @@ check-revision-b: $(BUILD)/$(REVISION_B)/$(REVISION_B_STAGE).odb $(BUILD)/$(TOP)
 	$(REVISION_B_CHECK) --revision-a $(BUILD)/$(TOP)/final.def --revision-b $(BUILD)/$(REVISION_B)/$(REVISION_B_STAGE).def \
 	  $(addprefix --top-gds ,$(REVISION_B_GDS))
 
-# One bad case moves a west pin of an otherwise good revision B, the other
-# swaps two flops of a scan chain. Each must fail with its own message.
-define revision_b_bad_case
-	@if $(REVISION_B_CHECK) --revision-a tests/cases/revision_b/revision_a_def.txt \
-	    --revision-b tests/cases/revision_b/$(1)_def.txt > $(BUILD)/checks/revision_b_$(1).txt 2>&1; then \
+# The functional ECO on revision B's routed database adds the 32 flops of
+# register FATAL_TIME to the top's core_clk chain. Its pins, outline and
+# slices are checked against revision A; its scan chains and registers must
+# be revision B's but for those flops, one run in that chain.
+REVISION_B_ECO   := hollowware_b_eco
+REVISION_B_ADDED  = --added 'fatal_time\[[0-9]+\]\$$_SDFFE_PN0P_' --added-chain 'scan_in[8]'
+
+check-revision-b-eco: $(BUILD)/$(REVISION_B_ECO)/final.odb $(BUILD)/$(REVISION_B)/final.odb $(BUILD)/$(TOP)/final.odb \
+    $(SLICE_VIEWS) $(BUILD)/$(SLICE)/final.gds
+	$(REVISION_B_CHECK) --revision-a $(BUILD)/$(TOP)/final.def --revision-b $(BUILD)/$(REVISION_B_ECO)/final.def \
+	  --eco-base $(BUILD)/$(REVISION_B)/final.def $(REVISION_B_ADDED)
+
+# Argument 1 names a bad case, 2 is its message and 3 its command.
+define revision_b_failing
+	@if $(3) > $(BUILD)/checks/revision_b_$(1).txt 2>&1; then \
 	  cat $(BUILD)/checks/revision_b_$(1).txt; \
 	  echo "check_revision_b.py passed its bad case $(1)"; exit 1; \
 	elif ! grep -q "^FAIL $(2)" $(BUILD)/checks/revision_b_$(1).txt; then \
@@ -103,15 +113,38 @@ define revision_b_bad_case
 	fi
 endef
 
+# One bad case moves a west pin of an otherwise good revision B, the other
+# swaps two flops of a scan chain. Each must fail with its own message.
+revision_b_bad_case = $(call revision_b_failing,$(1),$(2),$(REVISION_B_CHECK) \
+  --revision-a tests/cases/revision_b/revision_a_def.txt --revision-b tests/cases/revision_b/$(1)_def.txt)
+
+# The ECO cases add two flops to chain 8 of the good revision B excerpt.
+# Argument 3 is the case's DEF if not its own, 4 further arguments.
+REVISION_B_ECO_CASE = $(REVISION_B_CHECK) --revision-a tests/cases/revision_b/revision_a_def.txt \
+  --eco-base tests/cases/revision_b/revision_b_def.txt $(REVISION_B_ADDED) --added-count 2
+revision_b_eco_case = $(call revision_b_failing,$(1),$(2),$(REVISION_B_ECO_CASE) \
+  --revision-b tests/cases/revision_b/$(or $(3),$(1))_def.txt $(4))
+
 test-revision-b-check: $(SLICE_VIEWS) $(BUILD)/$(SLICE)/final.gds
 	@mkdir -p $(BUILD)/checks
 	$(call revision_b_bad_case,bad_west_pin,west pin)
 	$(call revision_b_bad_case,bad_scan_order,scan chain)
+	@$(REVISION_B_ECO_CASE) --revision-b tests/cases/revision_b/eco_def.txt > $(BUILD)/checks/revision_b_eco.txt 2>&1 \
+	  || { cat $(BUILD)/checks/revision_b_eco.txt; echo "check_revision_b.py failed its good ECO case"; exit 1; }
+	@cat $(BUILD)/checks/revision_b_eco.txt
+	$(call revision_b_eco_case,eco_unexpected_register,registers added outside the allowed pattern)
+	$(call revision_b_eco_case,eco_renamed_register,revision B registers missing from the ECO)
+	$(call revision_b_eco_case,eco_other_chain,scan chain .* takes no added flop)
+	$(call revision_b_eco_case,eco_split_run,added flops not one run)
+	$(call revision_b_eco_case,eco_reordered_chain,scan chain .* without its added flops differs)
+	$(call revision_b_eco_case,eco_unstitched,added flops on no scan chain)
+	$(call revision_b_eco_case,eco_count,added register count 2. not 3,eco,--added-count 3)
+	$(call revision_b_eco_case,eco_wrong_chain,added flops on scan chain .* not on,eco,--added-chain 'scan_in[9]')
 	PYTHONPATH=scripts $(PYTHON_EXE) scripts/test_slice_layout.py --slice-gds $(BUILD)/$(SLICE)/final.gds
 
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 signoff-top-b: handoff-top-b signoff-slice
-	signoff run signoff/hollowware_b.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/hollowware_b
+	signoff run signoff/hollowware_b.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/hollowware_b
 	$(MAKE) --no-print-directory check-revision-b REVISION_B_STAGE=final

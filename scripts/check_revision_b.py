@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# check_revision_b.py : revision B pins, outline, slices and scan against A
+# check_revision_b.py : revision B against A, and an ECO's scan against B
 # ============================================================================
 
 import argparse
@@ -303,6 +303,81 @@ def scan_chains(design, ports, block_masters):
     return chains
 
 
+def check_eco_scan(check, design_b, design_eco, ports, block_masters, added, added_chain):
+    for name, design in (("revision B", design_b), ("the ECO", design_eco)):
+        check.expect(design["nets"] is not None, f"{name}'s DEF has no NETS section")
+    if design_b["nets"] is None or design_eco["nets"] is None:
+        return
+    chains_b = scan_chains(design_b, ports, block_masters)
+    chains_eco = scan_chains(design_eco, ports, block_masters)
+    check.expect(len(chains_b) > 0, "revision B has no scan input port")
+    check.expect(chains_b.keys() == chains_eco.keys(),
+                 f"ECO scan chain inputs {sorted(chains_eco)}, not revision B's {sorted(chains_b)}")
+    if added_chain:
+        check.expect(added_chain in chains_b, f"revision B has no scan chain {added_chain}")
+
+    # Chain of the added flops
+    holders = {port: [step for step, link in enumerate(order) if link in added]
+               for port, order in chains_eco.items()}
+    gained = sorted(port for port, steps in holders.items() if steps)
+    stitched = {link for port in gained for link in chains_eco[port] if link in added}
+    check.expect(len(gained) <= 1, f"added flops not on one scan chain: {' '.join(gained)}")
+    if added_chain and gained:
+        check.expect(gained == [added_chain], f"added flops on scan chain {' '.join(gained)}, not on {added_chain}")
+    check.expect(stitched == added, f"added flops on no scan chain: {len(added - stitched)}, first "
+                                    f"{sorted(added - stitched)[:1]}")
+
+    for port, order_b in chains_b.items():
+        order_eco = chains_eco.get(port, [])
+        steps = holders.get(port, [])
+        if not steps:
+            step = first_difference(order_b, order_eco)
+            check.expect(order_b == order_eco,
+                         f"scan chain {port} takes no added flop but differs from revision B at link {step}: "
+                         f"{link_at(order_eco, step)}, not {link_at(order_b, step)}")
+            continue
+        first, last = steps[0], steps[-1]
+        run = last - first + 1 == len(steps)
+        check.expect(run, f"added flops not one run on scan chain {port}: {len(steps)} spread over links "
+                          f"{first} to {last}")
+        kept = [link for link in order_eco if link not in added]
+        step = first_difference(order_b, kept)
+        check.expect(kept == order_b,
+                     f"scan chain {port} without its added flops differs from revision B at link {step}: "
+                     f"{link_at(kept, step)}, not {link_at(order_b, step)}")
+        if run:
+            before = order_eco[first - 1] if first else port
+            print(f"scan chain {port}: {len(steps)} added flops at links {first} to {last} of {len(order_eco)}, "
+                  f"after {before} and before {order_eco[last + 1]}")
+    flops = sum(1 for order in chains_b.values() for link in order[:-1] if "/" not in link)
+    segments = sum(1 for order in chains_b.values() for link in order if "/" in link)
+    print(f"scan chains: {len(chains_b)} chains, {flops} flops and {segments} block segments in revision B")
+
+
+def check_eco_registers(check, design_b, design_eco, pattern, count):
+    registers_b = {name for name, master in design_b["masters"].items() if REGISTER.match(master)}
+    registers_eco = {name for name, master in design_eco["masters"].items() if REGISTER.match(master)}
+    missing = sorted(name.replace("\\", "") for name in registers_b - registers_eco)
+    new = {name.replace("\\", ""): design_eco["masters"][name] for name in registers_eco - registers_b}
+    added = {name for name in new if pattern.fullmatch(name)}
+    outside = sorted(set(new) - added)
+    check.expect(not missing, f"revision B registers missing from the ECO: {len(missing)}, first {missing[:1]}")
+    check.expect(not outside, f"registers added outside the allowed pattern: {len(outside)}, first {outside[:1]}")
+    check.expect(len(added) == count, f"added register count {len(added)}, not {count}: {pattern.pattern}")
+    masters = sorted({new[name] for name in added})
+    print(f"registers: {len(registers_b)} in B, {len(registers_eco)} in the ECO, {len(added)} added"
+          + (f" ({' '.join(masters)})" if masters else ""))
+    return added
+
+
+def first_difference(expected, found):
+    return next((k for k, (a, b) in enumerate(zip(expected, found)) if a != b), min(len(expected), len(found)))
+
+
+def link_at(order, step):
+    return order[step] if step < len(order) else "end"
+
+
 def check_scan(check, design_a, design_b, ports, block_masters):
     for name, design in (("A", design_a), ("B", design_b)):
         check.expect(design["nets"] is not None, f"revision {name}'s DEF has no NETS section")
@@ -314,11 +389,10 @@ def check_scan(check, design_a, design_b, ports, block_masters):
     check.expect(chains_a.keys() == chains_b.keys(), f"scan chain inputs {sorted(chains_b)}, not {sorted(chains_a)}")
     for port, order_a in chains_a.items():
         order_b = chains_b.get(port, [])
-        step = next((k for k, (a, b) in enumerate(zip(order_a, order_b)) if a != b), min(len(order_a), len(order_b)))
+        step = first_difference(order_a, order_b)
         check.expect(order_a == order_b,
                      f"scan chain {port} differs from revision A at link {step}: "
-                     f"{order_b[step] if step < len(order_b) else 'end'}, not "
-                     f"{order_a[step] if step < len(order_a) else 'end'}")
+                     f"{link_at(order_b, step)}, not {link_at(order_a, step)}")
     flops = sum(1 for order in chains_a.values() for link in order[:-1] if "/" not in link)
     segments = sum(1 for order in chains_a.values() for link in order if "/" in link)
     print(f"scan chains: {len(chains_a)} chains, {flops} flops and {segments} block segments in revision A")
@@ -338,18 +412,31 @@ def check_scan(check, design_a, design_b, ports, block_masters):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--revision-a", required=True, help="DEF of revision A with placed pins")
-    parser.add_argument("--revision-b", required=True, help="DEF of a revision B stage")
+    parser.add_argument("--revision-b", required=True, help="DEF of a revision B stage, or of the ECO")
+    parser.add_argument("--eco-base", help="DEF of revision B: the scan chains and registers of --revision-b "
+                                           "are checked against it instead of revision A")
+    parser.add_argument("--added", help="regular expression for the whole name of every register the ECO may "
+                                        "add, without the DEF's escapes")
+    parser.add_argument("--added-count", type=int, default=32, help="registers the ECO adds")
+    parser.add_argument("--added-chain", help="scan input port of the chain that takes the added registers")
     parser.add_argument("--slice-lef", required=True)
     parser.add_argument("--slice-gds", required=True)
     parser.add_argument("--top-gds", action="append", default=[])
     parser.add_argument("--root", default=".")
     args = parser.parse_args()
+    if args.eco_base and not args.added:
+        parser.error("--eco-base needs --added")
+    if args.added and not args.eco_base:
+        parser.error("--added needs --eco-base")
 
     root = Path(args.root)
     settings = read_settings(root / "flow" / "hollowware" / "settings.tcl")
     master = settings["level_blocks"][0]
     fraction = 1.0 - settings["north_strip_fraction"]
-    for path in [args.revision_a, args.revision_b, args.slice_lef, args.slice_gds] + args.top_gds:
+    inputs = [args.revision_a, args.revision_b, args.slice_lef, args.slice_gds] + args.top_gds
+    if args.eco_base:
+        inputs.append(args.eco_base)
+    for path in inputs:
         if not Path(path).is_file():
             print(f"FAIL missing input {path}")
             return 1
@@ -361,7 +448,13 @@ def main():
     check.expect(design_a["units"] == design_b["units"], "the DEFs use different units")
     check_outline(check, design_a, design_b, fraction)
     check_pins(check, design_a, design_b)
-    check_scan(check, design_a, design_b, (settings["scan_in_port"], settings["scan_out_port"]), {master})
+    ports = (settings["scan_in_port"], settings["scan_out_port"])
+    if args.eco_base:
+        base = read_def(args.eco_base, {master})
+        added = check_eco_registers(check, base, design_b, re.compile(args.added), args.added_count)
+        check_eco_scan(check, base, design_b, ports, {master}, added, args.added_chain)
+    else:
+        check_scan(check, design_a, design_b, ports, {master})
     if slice_size:
         check_slices(check, design_a, design_b, slice_size, settings["slice_channel_max"])
 

@@ -23,6 +23,8 @@ LIBERTY_FILES = [
 CLOCK_GATE_MODEL = "tb/cells/ICGx1_ASAP7_75t_R.v"
 MACRO_MODELS = ["tb/macro/fakeram7_64x256.v", "tb/macro/fakeregfile_64x64.v"]
 SLICE = "channel_slice"
+# Module of each level's netlist: revision B and its ECO keep the top's design name.
+MODULES = {SLICE: SLICE, "hollowware": "hollowware", "hollowware_b": "hollowware", "hollowware_b_eco": "hollowware"}
 PERIOD_NS = 10
 
 
@@ -367,7 +369,7 @@ def write_memories(work, chains, streams, values, masks, cycles):
 # ----------------------------------------------------------------------------
 def main():
     parser = argparse.ArgumentParser(description="Scan shift simulation through every chain")
-    parser.add_argument("--level", required=True, choices=[SLICE, "hollowware"])
+    parser.add_argument("--level", required=True, choices=sorted(MODULES))
     parser.add_argument("--build", default="build")
     parser.add_argument("--source", default="3_3_detail_place")
     parser.add_argument("--work")
@@ -379,6 +381,7 @@ def main():
     args = parser.parse_args()
 
     level_dir = os.path.join(args.build, args.level)
+    module = MODULES[args.level]
     work = os.path.abspath(args.work or os.path.join(level_dir, "scan_sim"))
     os.makedirs(work, exist_ok=True)
     started = time.time()
@@ -411,16 +414,16 @@ def main():
         mutate(netlists[0], args.mutate, design)
         print(f"bad case {args.mutate} applied to {design}")
 
-    ports = module_ports(netlists[0], args.level)
+    ports = module_ports(netlists[0], module)
     for name in ("scan_enable", "scan_mode", "scan_in", "scan_out"):
         if name not in ports:
-            raise SetupError(f"{args.level} has no port {name}")
+            raise SetupError(f"{module} has no port {name}")
     if ports["scan_in"][1] != len(chains) or ports["scan_out"][1] != len(chains):
         raise SetupError(f"{len(chains)} chains against {ports['scan_in'][1]} scan inputs")
     clocks = sorted(domains)
     for clock in clocks:
         if ports.get(clock, ("",))[0] != "input":
-            raise SetupError(f"clock domain {clock} is not an input port of {args.level}")
+            raise SetupError(f"clock domain {clock} is not an input port of {module}")
 
     # Testbench and memories
     longest, cycles, streams = plan(chains, args.seed)
@@ -429,7 +432,7 @@ def main():
     models = os.path.join(work, "cells.v")
     cell_models(netlists, models, work)
     bench = os.path.join(work, "scan_shift_tb.v")
-    testbench(bench, args.level, ports, clocks, chains, paths, longest, cycles, work)
+    testbench(bench, module, ports, clocks, chains, paths, longest, cycles, work)
 
     # Simulation
     sources = [bench, design] + netlists[1:] + [models] + [os.path.join(ROOT, name) for name in MACRO_MODELS]
