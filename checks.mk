@@ -7,7 +7,8 @@ CHECKS_OUT := $(BUILD)/checks
 
 .PHONY: own-checks xcheck vt-share flat-timing flat-timing-b summed-drop output-spread test-own-checks power-parts
 
-own-checks: xcheck vt-share flat-timing flat-timing-b summed-drop output-spread
+own-checks: xcheck vt-share flat-timing flat-timing-b summed-drop output-spread \
+            xcheck-b-eco flat-timing-b-eco check-revision-b-eco
 
 # ----------------------------------------------------------------------------
 # Four-state reset simulation
@@ -81,6 +82,8 @@ summed-drop:
 	  --level $(BUILD)/signoff/$(TOP)/report.json
 	$(PYTHON) scripts/summed_drop.py --level $(BUILD)/signoff/$(SLICE)/report.json \
 	  --level $(BUILD)/signoff/$(REVISION_B)/report.json
+	$(PYTHON) scripts/summed_drop.py --level $(BUILD)/signoff/$(SLICE)/report.json \
+	  --level $(BUILD)/signoff/$(ECO)/report.json
 
 # ----------------------------------------------------------------------------
 # Power by part
@@ -95,6 +98,8 @@ power-parts:
 	  --limits signoff/$(TOP).limits.toml --name $(TOP)
 	$(PYTHON) scripts/power_parts.py --run $(BUILD)/signoff/$(REVISION_B) \
 	  --limits signoff/$(TOP).limits.toml --name $(REVISION_B)
+	$(PYTHON) scripts/power_parts.py --run $(BUILD)/signoff/$(ECO) \
+	  --limits signoff/$(TOP).limits.toml --name $(ECO)
 
 # ----------------------------------------------------------------------------
 # Bad cases
@@ -124,10 +129,12 @@ test-own-checks:
 # ----------------------------------------------------------------------------
 # Full sign-off
 # ----------------------------------------------------------------------------
-# Rebuilds both levels and revision B to GDS, ECO included, runs the
-# sign-off command on each with a record row, then the project's own checks.
-# It takes hours and runs outside CI.
-SIGNOFF_JOBS ?= 6
+# Rebuilds both levels, revision B and its functional ECO to GDS, timing
+# ECOs included, runs the sign-off command on each, then the project's own
+# checks. It takes hours and runs outside CI. A release run judges the
+# record rows and writes none; SIGNOFF_FLAGS=--record renews them.
+SIGNOFF_JOBS  ?= 6
+SIGNOFF_FLAGS ?= --release
 
 .PHONY: signoff signoff-slice signoff-top
 
@@ -136,16 +143,16 @@ SIGNOFF_JOBS ?= 6
 # The own checks read the final databases and the sign-off reports, so they
 # start once the sign-off runs are done; the shift simulations run on the
 # final netlists. Both run, and either one failing fails the target.
-signoff: signoff-slice signoff-top signoff-top-b
+signoff: signoff-slice signoff-top signoff-top-b signoff-top-b-eco
 	status=0; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory scan-sim-slice scan-sim-top SCAN_SOURCE=final || status=1; \
+	$(MAKE) --no-print-directory scan-sim-slice scan-sim-top scan-sim-top-b-eco SCAN_SOURCE=final || status=1; \
 	exit $$status
 
-handoff: handoff-slice handoff-top handoff-top-b
+handoff: handoff-slice handoff-top handoff-top-b handoff-top-b-eco
 
 signoff-slice: handoff-slice
-	signoff run signoff/channel_slice.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/channel_slice
+	signoff run signoff/channel_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/channel_slice
 
 signoff-top: handoff-top signoff-slice
-	signoff run signoff/hollowware.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/hollowware
+	signoff run signoff/hollowware.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/hollowware

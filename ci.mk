@@ -5,11 +5,11 @@
 CI_OUT ?= $(BUILD)/ci-signoff
 CI_JOBS ?= 8
 
-.PHONY: ci ci-model ci-function-top ci-function-slice ci-early
+.PHONY: ci ci-model ci-function-top ci-function-slice ci-function-eco ci-early
 
 # Each step must pass; signoff exits 0 on PASS, OPEN and PARTIAL and 1 on FAIL.
-ci: ci-model ci-function-top ci-function-slice ci-flow ci-early
-	@echo "ci: 5 passed, 0 failed"
+ci: ci-model ci-function-top ci-function-slice ci-function-eco ci-flow ci-early
+	@echo "ci: 6 passed, 0 failed"
 
 ci-model:
 	$(PYTHON) model/hollowware_model.py --self-test
@@ -21,6 +21,16 @@ ci-function-top:
 ci-function-slice:
 	signoff run signoff/channel_slice.toml -j $(CI_JOBS) \
 	  --only lock,design,bench,coverage,mutants --out $(CI_OUT)/channel_slice.function
+
+# The functional ECO's patch must apply cleanly to the frozen files; the
+# proof of the new register's load rule and its bad cases, then its bench,
+# coverage and mutants run on the patched copy.
+ci-function-eco:
+	$(MAKE) --no-print-directory test-eco-patch
+	$(MAKE) --no-print-directory eco-source
+	$(MAKE) --no-print-directory test-fatal-time-proof
+	signoff run signoff/hollowware_b_eco.toml -j $(CI_JOBS) \
+	  --only lock,design,bench,coverage,mutants --out $(CI_OUT)/hollowware_b_eco.function
 
 # The slice is judged on the database that ci-flow placed, the top on its
 # synthesized netlist, since CI does not place the top.

@@ -344,3 +344,58 @@ Release 1.1 changes the synthesis, not the RTL: the flops keep the RTL's
 register names, which takes memory inference without widened words and no
 re-encoding of state machines. The same RTL then synthesizes to 28,360
 cells a slice and 15,085 at the top (sign-off runs S24 and S25).
+
+11. Functional ECO of revision B
+================================
+
+Revision B takes the read-only register ``FATAL_TIME`` (interface
+specification, section 9.3) after its sign-off, as a functional ECO on its
+final routed database. Revision A and the slice do not carry the change.
+The base RTL, bench, constraints and stage scripts stay frozen, so that make
+rebuilds revision B's databases as signed off. The change is the patch
+``eco/fatal_time.patch`` (RTL, bench and reference model), which make
+applies to a copy under ``build/hollowware_b_eco/src``. The copy is
+synthesized by the unchanged synthesis script, and that netlist is the
+ECO's reference for equivalence.
+
+The ECO stage (``flow/functional_eco.tcl``, ``make eco-top-b-eco``) runs in
+the steps listed below.
+
+====================  ========================================================
+Step                  Work
+====================  ========================================================
+registers             lists the registers of revision B's final database
+cones                 finds the new registers of the patched netlist and the
+                      registers that read them, and writes the new
+                      registers' fan-in cones
+patch                 adds the new flops and their cones, gives each register
+                      that reads a new flop a read term, places the new cells
+                      with every start cell LOCKED, stitches the new flops
+                      into chain 8 and routes the changed nets
+repair, func          hold buffers and threshold swaps in place, on the
+                      extracted wires, in functional mode
+repair, shift         the same in shift mode, for the new scan links
+====================  ========================================================
+
+A register whose cone reads a new flop keeps its own cone and takes the new
+term through one OR gate in front of its data pin (design review, finding
+Y1). For ``read_data`` the old cone gives zero at address 0x15, and the
+term is the request machine in ACCESS with address 0x15, AND the new bit.
+The select is decoded once from the state and address flops' outputs.
+
+The new flops are scan flops on one ungated ``core_clk`` leaf that already
+clocks the fence or register logic, the nearest one whose registers launch
+no path with less than 100 ps of setup slack, since the leaf gets later
+with 32 more sinks. They form one run in chain 8 at the chain link nearest
+to them, and a buffer of their own takes the scan enable from the port's
+net. Each OR gate starts at its register, because the ``read_data`` paths
+have the least setup slack of the patch, and every new cell keeps a free
+site on both sides. Only the nets of new cells and the split scan link are
+routed again.
+
+The sign-off configuration ``signoff/hollowware_b_eco.toml`` has the same
+limits as revision B and its die-area goal. Its ``[frozen]`` table starts
+from revision B's final database and keeps ports, pins, pin order, outline,
+placement and clock tree, except the added flops, which are new sinks of the
+tree. Nothing is removed. Its goals on the cells added and moved and on the
+nets routed again follow from the patch's size (run record E).

@@ -67,9 +67,15 @@ foreach {layer adjustment} [concat $route_adjustments [expr {[info exists route_
 global_route
 global_route -start_incremental
 
+# The report prints a net of a flattened module without the database's
+# escapes (g_edge[2].u_west_b.slice_flit[35] for g_edge\[2\]...), a port's
+# net as it is.
 set released {}
 foreach name [lsort -unique $nets] {
   set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+  }
   if {$net eq "NULL"} {
     utl::error FLW 125 "reroute: no net $name"
   }

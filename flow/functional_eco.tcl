@@ -1,0 +1,910 @@
+# ============================================================================
+# functional_eco.tcl : patched RTL's changed cones into a routed database
+# ============================================================================
+
+source flow/common.tcl
+set ::clock_tree_built 1
+set reports $level_dir/reports
+set step    $::env(ECO_STEP)
+
+proc is_register {master} {
+  return [regexp {^(DFF|SDF|ICG|DHL|DLL|ASYNC)} [$master getName]]
+}
+
+proc is_boundary {master} {
+  return [expr {[is_register $master] || [$master isBlock] || [$master getType] eq "BLOCK"}]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc write_list {path items} {
+  set handle [open $path w]
+  foreach item $items {
+    puts $handle $item
+  }
+  close $handle
+}
+
+proc read_list {path} {
+  set handle [open $path]
+  set items [split [string trim [read $handle]] "\n"]
+  close $handle
+  return $items
+}
+
+# The router can stop at a pin that lost its access points to a neighbour's
+# kept wires (DRT-1231). The wires of every net on that cell and on the cells
+# within a micron of it are taken out, and the router starts again.
+proc release_pin_area {pin_name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+  if {$inst eq "NULL"} {
+    utl::error FLW 220 "functional eco: no instance for pin $pin_name"
+  }
+  set margin [$block getDbUnitsPerMicron]
+  set box [$inst getBBox]
+  set released 0
+  foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    if {[$other_box xMax] < [$box xMin] - $margin || [$other_box xMin] > [$box xMax] + $margin ||
+        [$other_box yMax] < [$box yMin] - $margin || [$other_box yMin] > [$box yMax] + $margin} continue
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      incr released
+    }
+  }
+  utl::info FLW 221 "functional eco: pin $pin_name had no access point; wires of $released nets around it taken out"
+}
+
+proc route_once {} {
+  set ::route_failed [catch {
+    detailed_route -output_drc $::drc_report -droute_end_iter $::route_iterations -verbose 1
+  } ::route_error]
+}
+
+# Wires of every net that a router marker names, and of every net on the
+# cells within a micron of a marker; the router then routes them again.
+proc release_markers {report} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set nets {}
+  set handle [open $report]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach source $sources {
+        if {[regexp {^net:(.+)$} $source -> name]} {
+          set net [$block findNet $name]
+          if {$net eq "NULL"} {
+            set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+          }
+          if {$net eq "NULL"} {
+            utl::error FLW 224 "functional eco: a router marker names net $name, which is not in the database"
+          }
+          lappend nets $net
+        }
+      }
+    } elseif {[regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $line -> x0 y0 x1 y1]} {
+      set x0 [expr {round(($x0 - 1.0) * $dbu)}]
+      set y0 [expr {round(($y0 - 1.0) * $dbu)}]
+      set x1 [expr {round(($x1 + 1.0) * $dbu)}]
+      set y1 [expr {round(($y1 + 1.0) * $dbu)}]
+      foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} continue
+        foreach iterm [$inst getITerms] {
+          lappend nets [$iterm getNet]
+        }
+      }
+    }
+  }
+  close $handle
+  set released 0
+  foreach net [lsort -unique $nets] {
+    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr released
+  }
+  return $released
+}
+
+# Up to three more routes from new global routes while markers remain
+proc route_patch {report} {
+  global min_signal_layer min_clock_layer max_routing_layer route_top
+  set ::drc_report $report
+  for {set pass 0} {$pass < 4} {incr pass} {
+    if {$pass > 0} {
+      set markers [drt::detailed_route_num_drvs]
+      if {$markers == 0} break
+      set_routing_layers -signal $min_signal_layer-$route_top -clock $min_clock_layer-$route_top
+      global_route
+      global_route -start_incremental
+      set released [release_markers $report]
+      global_route -end_incremental -allow_congestion
+      utl::info FLW 223 "functional eco: $markers router markers, wires of $released nets around them taken out"
+    }
+    set_routing_layers -signal $min_signal_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+    for {set attempt 1} {1} {incr attempt} {
+      tee -variable route_output route_once
+      if {!$::route_failed} break
+      if {$attempt >= 10 || ![regexp {Pin (\S+) does not have access point} $route_output -> pin_name]} {
+        utl::error FLW 222 "functional eco: route stopped: $::route_error"
+      }
+      release_pin_area $pin_name
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Registers of the start database
+# ----------------------------------------------------------------------------
+if {$step eq "registers"} {
+  read_db $eco_start_dir/$eco_start.odb
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[is_register [$inst getMaster]]} {
+      lappend names [$inst getName]
+    }
+  }
+  write_list $reports/start_registers.txt [lsort $names]
+  utl::info FLW 200 "functional eco: [llength $names] registers in the start database"
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Changed cones of the patched netlist
+# ----------------------------------------------------------------------------
+# A register changes when it is new or when its fan-in reads a new register;
+# the patch changes no other logic, which the equivalence check proves. A cone
+# ends at registers, clock gates, macros, hardened blocks and ports. Tie cells
+# belong to the cone.
+if {$step eq "cones"} {
+  read_physical_views
+  read_verilog $level_dir/1_synth.v
+  link_design $design_name
+  set block [ord::get_db_block]
+  set start [dict create]
+  foreach name [read_list $reports/start_registers.txt] {
+    dict set start $name 1
+  }
+
+  set new_registers {}
+  foreach inst [$block getInsts] {
+    if {[is_register [$inst getMaster]] && ![dict exists $start [$inst getName]]} {
+      lappend new_registers $inst
+    }
+  }
+  if {![llength $new_registers]} {
+    utl::error FLW 201 "functional eco: the patched netlist adds no register"
+  }
+
+  # Forward from the new registers to the registers that read them
+  set changed [dict create]
+  foreach inst $new_registers {
+    dict set changed [$inst getName] $inst
+  }
+  set pending [lmap inst $new_registers {[$inst getFirstOutput] getNet}]
+  set seen [dict create]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[is_boundary [$inst getMaster]]} {
+        if {[is_register [$inst getMaster]]} {
+          dict set changed [$inst getName] $inst
+        }
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+
+  # Backward from each register's data input. A new register's cone is
+  # copied. An existing register keeps its own cone and takes the new
+  # register that it reads through one more gate (patch step), since copying
+  # its cone would replace the whole read multiplexer.
+  set cells [dict create]
+  set boundary [dict create]
+  set registers {}
+  dict for {name inst} $changed {
+    set data [[$inst findITerm D] getNet]
+    set is_new [expr {![dict exists $start $name]}]
+    set output [[$inst getFirstOutput] getNet]
+    set reads {}
+    set visited [dict create]
+    set pending [list $data]
+    while {[llength $pending]} {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      set net_name [$net getName]
+      if {[dict exists $visited $net_name]} continue
+      dict set visited $net_name 1
+      set bterms [$net getBTerms]
+      set driver [net_driver $net]
+      if {[llength $bterms] && $driver eq "NULL"} {
+        if {$is_new} {
+          dict set boundary $net_name [list port [[lindex $bterms 0] getName] -]
+        }
+        continue
+      }
+      if {$driver eq "NULL"} {
+        utl::error FLW 202 "functional eco: net $net_name in the cone of $name has no driver"
+      }
+      set source [$driver getInst]
+      set source_name [$source getName]
+      if {[is_boundary [$source getMaster]]} {
+        set source_new [expr {![dict exists $start $source_name]}]
+        if {$source_new} {
+          lappend reads $source_name
+        }
+        if {$is_new} {
+          dict set boundary $net_name [list [expr {$source_new ? "new" : "instance"}] $source_name [[$driver getMTerm] getName]]
+        }
+        continue
+      }
+      set pins {}
+      foreach iterm [$source getITerms] {
+        set pin_net [$iterm getNet]
+        if {$pin_net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        lappend pins [[$iterm getMTerm] getName] [$pin_net getName]
+        if {[$iterm isInputSignal]} {
+          lappend pending $pin_net
+        }
+      }
+      if {$is_new} {
+        dict set boundary $net_name [list cone $source_name -]
+        dict set cells $source_name [list [[$source getMaster] getName] $pins]
+      }
+    }
+    set reads [lsort -unique $reads]
+    if {!$is_new && [llength $reads] != 1} {
+      utl::error FLW 215 "functional eco: $name reads [llength $reads] new registers; the patch step adds one term"
+    }
+    lappend registers [list $name [[$inst getMaster] getName] $is_new [$data getName] \
+      [expr {$output eq "NULL" ? "" : [$output getName]}] $reads]
+  }
+
+  set handle [open $reports/patch_cones.tcl w]
+  puts $handle "# Changed cones of $level_dir/1_synth.v, written by flow/functional_eco.tcl"
+  puts $handle [list set patch_registers $registers]
+  puts $handle [list set patch_cells $cells]
+  puts $handle [list set patch_boundary $boundary]
+  close $handle
+  set new_count [llength [lsearch -all -index 2 $registers 1]]
+  utl::info FLW 203 [format "functional eco: %d new and %d changed registers, %d cone cells, %d cone nets" \
+    $new_count [expr {[llength $registers] - $new_count}] [dict size $cells] [dict size $boundary]]
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Patch
+# ----------------------------------------------------------------------------
+if {$step eq "patch"} {
+  read_timing_views [lindex $repair_corners 0]
+  read_db $eco_start_dir/$eco_start.odb
+  source $rc_tcl
+  set block [ord::get_db_block]
+  set db    [ord::get_db]
+  set dbu   [$block getDbUnitsPerMicron]
+  source $reports/patch_cones.tcl
+
+  # Launch slack of each core clock leaf, on revision B's extracted wires,
+  # before any edit
+  read_spef -corner [lindex $repair_corners 0] $eco_start_dir/final.[lindex $repair_corners 0].spef
+  read_constraints func
+  set_case_analysis 0 [get_ports $scan_controls]
+  set leaf_slack [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set leaf [[[$inst findITerm CLK] getNet] getName]
+    set slack [get_property [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] slack_max]
+    if {$slack eq "" || $slack eq "INF"} continue
+    if {![dict exists $leaf_slack $leaf] || $slack < [dict get $leaf_slack $leaf]} {
+      dict set leaf_slack $leaf $slack
+    }
+  }
+  remove_fillers
+
+  # Every net is routed globally first, since the routed database keeps no
+  # global routes, which the incremental router needs; wires stay.
+  set route_top [expr {[info exists route_guard_layer] ? $route_guard_layer : $max_routing_layer}]
+  set_routing_layers -signal $min_signal_layer-$route_top -clock $min_clock_layer-$route_top
+  foreach {layer adjustment} [concat $route_adjustments [expr {[info exists route_guard_layer] ? [list $route_guard_layer 1.0] : {}}]] {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route
+  global_route -start_incremental
+
+  set start_insts [$block getInsts]
+  set start_names [dict create]
+  foreach inst $start_insts {
+    dict set start_names [$inst getName] 1
+  }
+
+  # Nets of the patch, by their name in the patched netlist
+  set net_count 0
+  proc patch_net {name} {
+    global net_map block eco_net_prefix net_count
+    if {![dict exists $net_map $name]} {
+      dict set net_map $name [odb::dbNet_create $block ${eco_net_prefix}_$net_count]
+      incr net_count
+    }
+    return [dict get $net_map $name]
+  }
+  set net_map [dict create]
+  dict for {name entry} $patch_boundary {
+    lassign $entry kind object pin
+    switch $kind {
+      port {
+        set net [[$block findBTerm $object] getNet]
+      }
+      instance {
+        set inst [$block findInst $object]
+        if {$inst eq "NULL"} {
+          utl::error FLW 204 "functional eco: $object, which drives $name, is not in the start database"
+        }
+        set net [[$inst findITerm $pin] getNet]
+        if {$net eq "NULL"} {
+          set net [patch_net $name]
+          [$inst findITerm $pin] connect $net
+        }
+      }
+      default {
+        continue
+      }
+    }
+    dict set net_map $name $net
+  }
+
+  # New flops as scan flops, on the patch's nets
+  set enable_net [[$block findBTerm $scan_enable_port] getNet]
+  set new_flops {}
+  foreach register $patch_registers {
+    lassign $register name master is_new data output
+    if {!$is_new} continue
+    if {![regexp {^DFF([HL])QNx(\d)_ASAP7_75t_(\w+)$} $master -> edge size vt]} {
+      utl::error FLW 205 "functional eco: new register $name is a $master, which has no scan twin"
+    }
+    set flop [odb::dbInst_create $block [$db findMaster SDF${edge}x${size}_ASAP7_75t_$vt] $name]
+    [$flop findITerm D] connect [patch_net $data]
+    [$flop findITerm QN] connect [patch_net $output]
+    lappend new_flops $flop
+  }
+
+  # Cone cells
+  set cell_count 0
+  set new_cells {}
+  dict for {name entry} $patch_cells {
+    lassign $entry master pins
+    set inst [odb::dbInst_create $block [$db findMaster $master] ${eco_cell_prefix}_$cell_count]
+    incr cell_count
+    foreach {pin net} $pins {
+      [$inst findITerm $pin] connect [patch_net $net]
+    }
+    lappend new_cells $inst
+  }
+
+  # --------------------------------------------------------------------------
+  # Read term of the changed registers
+  # --------------------------------------------------------------------------
+  # Each changed register keeps its cone, which gives zero for the new
+  # register's select, and takes select AND the new register through one OR
+  # gate in front of its data pin. The select is decoded from the registers
+  # and values that the settings give, from their QN outputs.
+  proc register_bits {base} {
+    set prefix "${base}\\\["
+    set bits [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+      set name [$inst getName]
+      if {[string first $prefix $name] != 0} continue
+      if {[regexp {^(\d+)\\\]} [string range $name [string length $prefix] end] -> bit]} {
+        dict set bits $bit $inst
+      }
+    }
+    return $bits
+  }
+  proc patch_cell {master inputs output} {
+    global block db eco_cell_prefix cell_count new_cells
+    set inst [odb::dbInst_create $block [$db findMaster $master] ${eco_cell_prefix}_$cell_count]
+    incr cell_count
+    foreach {pin net} $inputs {
+      [$inst findITerm $pin] connect $net
+    }
+    set net [patch_net "read_term_$cell_count"]
+    [$inst findITerm $output] connect $net
+    lappend new_cells $inst
+    return $net
+  }
+  set literals {}
+  foreach {base value} $eco_read_select {
+    set bits [register_bits $base]
+    if {![dict size $bits]} {
+      utl::error FLW 216 "functional eco: no register $base in the start database"
+    }
+    for {set bit 0} {$bit < [dict size $bits]} {incr bit} {
+      set inverted [[[dict get $bits $bit] findITerm QN] getNet]
+      if {($value >> $bit) & 1} {
+        lappend literals [patch_cell INVx1_ASAP7_75t_L [list A $inverted] Y]
+      } else {
+        lappend literals $inverted
+      }
+    }
+  }
+  set gates {2 AND2x2_ASAP7_75t_L 3 AND3x1_ASAP7_75t_L 4 AND4x1_ASAP7_75t_L}
+  while {[llength $literals] > 3} {
+    set count [expr {min(4, [llength $literals] - 1)}]
+    set inputs {}
+    foreach pin {A B C D} net [lrange $literals 0 [expr {$count - 1}]] {
+      if {$net ne ""} {
+        lappend inputs $pin $net
+      }
+    }
+    set literals [concat [list [patch_cell [dict get $gates $count] $inputs Y]] [lrange $literals $count end]]
+  }
+  set inputs {}
+  foreach pin {A B C} net $literals {
+    if {$net ne ""} {
+      lappend inputs $pin $net
+    }
+  }
+  set select_low [patch_cell [dict get {2 NAND2x1_ASAP7_75t_L 3 NAND3x1_ASAP7_75t_L} [llength $literals]] $inputs Y]
+  set select_low [patch_cell BUFx6f_ASAP7_75t_L [list A $select_low] Y]
+
+  # Scan enable of the new flops through a buffer of their own on the port's
+  # net, which feeds one buffer. On the nearest start flop's net they made
+  # the router take up enable nets of 40 to 60 pins, and the route stalled at
+  # 160 markers there (run E3).
+  set enable_local [patch_cell BUFx4f_ASAP7_75t_L [list A $enable_net] Y]
+  foreach flop $new_flops {
+    [$flop findITerm SE] connect $enable_local
+  }
+  set extended 0
+  set anchors [dict create]
+  foreach register $patch_registers {
+    lassign $register name master is_new data output reads
+    if {$is_new} continue
+    set source [[[$block findInst [lindex $reads 0]] findITerm QN] getNet]
+    set term [patch_cell NOR2x1_ASAP7_75t_L [list A $select_low B $source] Y]
+    set pin [[$block findInst $name] findITerm D]
+    set old [$pin getNet]
+    $pin disconnect
+    $pin connect [patch_cell OR2x2_ASAP7_75t_L [list A $old B $term] Y]
+    dict set anchors [lindex $new_cells end] [$block findInst $name]
+    incr extended
+  }
+  utl::info FLW 206 [format "functional eco: %d flops and %d cells added, %d registers take the read term" \
+    [llength $new_flops] [llength $new_cells] $extended]
+
+  # --------------------------------------------------------------------------
+  # Clock leaf
+  # --------------------------------------------------------------------------
+  # The nearest ungated leaf of the core clock that already clocks the fence
+  # or register logic, and whose registers launch no path with less setup
+  # slack than the settings give. A gated leaf clocks only while its gate is
+  # open, and 32 more sinks make a leaf later.
+  proc center {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  proc ungated_root {net} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+          return [$bterm getName]
+        }
+      }
+      set driver [net_driver $net]
+      if {$driver eq "NULL"} break
+      set inst [$driver getInst]
+      if {![regexp {^(BUF|HB\d|INV)} [[$inst getMaster] getName]]} break
+      set net [[$inst findITerm A] getNet]
+    }
+    return ""
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  set points 0
+  foreach flop $new_flops {
+    foreach iterm [$flop getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || $net eq $enable_net} continue
+      foreach other [$net getITerms] {
+        set inst [$other getInst]
+        if {[dict exists $start_names [$inst getName]] && ![[$inst getMaster] isBlock]} {
+          lassign [center $inst] x y
+          set sum_x [expr {$sum_x + $x}]
+          set sum_y [expr {$sum_y + $y}]
+          incr points
+        }
+      }
+    }
+  }
+  foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        if {[dict exists $start_names [$other_inst getName]] && ![[$other_inst getMaster] isBlock]} {
+          lassign [center $other_inst] x y
+          set sum_x [expr {$sum_x + $x}]
+          set sum_y [expr {$sum_y + $y}]
+          incr points
+        }
+      }
+    }
+  }
+  set patch_x [expr {round($sum_x / $points)}]
+  set patch_y [expr {round($sum_y / $points)}]
+
+  set leaves [dict create]
+  foreach inst $start_insts {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set owned 0
+    foreach pattern $eco_clock_owners {
+      if {[string match $pattern [$inst getName]]} {
+        set owned 1
+        break
+      }
+    }
+    if {!$owned} continue
+    set clock [[$inst findITerm CLK] getNet]
+    if {[dict exists $leaves [$clock getName]] || [ungated_root $clock] ne $eco_scan_domain} continue
+    if {![dict exists $leaf_slack [$clock getName]] || [dict get $leaf_slack [$clock getName]] < $eco_leaf_launch_slack} continue
+    set driver [net_driver $clock]
+    lassign [center [$driver getInst]] x y
+    dict set leaves [$clock getName] [list $clock [expr {abs($x - $patch_x) + abs($y - $patch_y)}]]
+  }
+  if {![dict size $leaves]} {
+    utl::error FLW 207 "functional eco: no ungated $eco_scan_domain leaf clocks the fence or register logic"
+  }
+  set leaf [lindex [lsort -real -index 1 [dict values $leaves]] 0 0]
+  foreach flop $new_flops {
+    [$flop findITerm CLK] connect $leaf
+  }
+  set leaf_driver [[net_driver $leaf] getInst]
+  utl::info FLW 208 [format "functional eco: new flops on leaf %s of %s, %.1f um from the patch's centre, launch slack %.1f ps (%d leaves)" \
+    [$leaf getName] [$leaf_driver getName] [expr {[lindex [dict get $leaves [$leaf getName]] 1] / double($dbu)}] \
+    [dict get $leaf_slack [$leaf getName]] [dict size $leaves]]
+
+  # --------------------------------------------------------------------------
+  # Placement of the new cells
+  # --------------------------------------------------------------------------
+  # Each new cell starts at the mean of the cells it connects to. The OR
+  # gate in front of a changed register's data pin starts at that register,
+  # since a wire between them lengthens a path that had 40.6 ps of setup
+  # slack (run E2: the driver's load went from 0.6 to 3.7 fF, and
+  # read_data[28] read -38.9 ps at SS before repair). Start
+  # cells are LOCKED, so only new cells move in legalisation, and each new
+  # cell keeps a site free on both sides, so that its pins can be reached
+  # (run E2 ended its route with 194 markers among packed new cells).
+  set new_insts [concat $new_flops $new_cells]
+  foreach inst $new_insts {
+    $inst setLocation $patch_x $patch_y
+  }
+  dict for {gate register} $anchors {
+    $gate setLocation {*}[$register getLocation]
+  }
+  for {set pass 0} {$pass < 8} {incr pass} {
+    foreach inst $new_insts {
+      if {[dict exists $anchors $inst]} continue
+      set xs {}
+      set ys {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || $net eq $enable_net || [$net getSigType] in {POWER GROUND}} continue
+        if {[llength [$net getITerms]] > 40} continue
+        foreach other [$net getITerms] {
+          set other_inst [$other getInst]
+          if {$other_inst eq $inst || [[$other_inst getMaster] isBlock]} continue
+          lassign [center $other_inst] x y
+          lappend xs $x
+          lappend ys $y
+        }
+      }
+      if {![llength $xs]} continue
+      set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+      set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+      $inst setLocation $x $y
+    }
+  }
+  foreach inst $new_insts {
+    $inst setPlacementStatus PLACED
+  }
+  foreach inst $start_insts {
+    if {[$inst getPlacementStatus] in {PLACED}} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  set_placement_padding -instances [get_cells ${eco_cell_prefix}_*] -left 1 -right 1
+  detailed_placement
+  set_placement_padding -instances [get_cells ${eco_cell_prefix}_*] -left 0 -right 0
+  foreach inst $start_insts {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement -verbose
+
+  # --------------------------------------------------------------------------
+  # Scan
+  # --------------------------------------------------------------------------
+  # The new flops join the core clock chain as one run, at the link between
+  # two chain neighbours nearest to them, and in nearest-neighbour order
+  # from that link. Revision B keeps revision A's chains and their report.
+  set chain_report $eco_chain_dir/reports/scan_chains.txt
+  set handle [open $chain_report]
+  set report_lines [split [read $handle] "\n"]
+  close $handle
+  set chain ""
+  set order {}
+  set in_chain ""
+  foreach line $report_lines {
+    if {[regexp {^(\d+)\s+(\S+)\s+\d+\s} $line -> number domain] && $domain eq $eco_scan_domain} {
+      set chain $number
+    }
+    if {[regexp {^chain (\d+)$} $line -> number]} {
+      set in_chain $number
+      continue
+    }
+    if {$in_chain ne "" && $in_chain eq $chain && [string trim $line] ne ""} {
+      lappend order [string trim $line]
+    }
+  }
+  if {$chain eq "" || ![llength $order]} {
+    utl::error FLW 209 "functional eco: no $eco_scan_domain chain in $chain_report"
+  }
+  set flop_x 0.0
+  set flop_y 0.0
+  foreach flop $new_flops {
+    lassign [center $flop] x y
+    set flop_x [expr {$flop_x + $x / double([llength $new_flops])}]
+    set flop_y [expr {$flop_y + $y / double([llength $new_flops])}]
+  }
+  set best ""
+  for {set k 0} {$k < [llength $order] - 1} {incr k} {
+    set first  [$block findInst [lindex $order $k]]
+    set second [$block findInst [lindex $order [expr {$k + 1}]]]
+    if {$first eq "NULL" || $second eq "NULL"} {
+      utl::error FLW 210 "functional eco: chain $chain names [lindex $order $k] or its successor, not in the database"
+    }
+    lassign [center $first] x0 y0
+    lassign [center $second] x1 y1
+    set distance [expr {abs($x0 - $flop_x) + abs($y0 - $flop_y) + abs($x1 - $flop_x) + abs($y1 - $flop_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $k
+      set best_distance $distance
+    }
+  }
+  set before [$block findInst [lindex $order $best]]
+  set after  [$block findInst [lindex $order [expr {$best + 1}]]]
+  lassign [center $before] x y
+  set left $new_flops
+  set run {}
+  while {[llength $left]} {
+    set nearest 0
+    set nearest_distance ""
+    for {set k 0} {$k < [llength $left]} {incr k} {
+      lassign [center [lindex $left $k]] px py
+      set distance [expr {abs($px - $x) + abs($py - $y)}]
+      if {$nearest_distance eq "" || $distance < $nearest_distance} {
+        set nearest $k
+        set nearest_distance $distance
+      }
+    }
+    set flop [lindex $left $nearest]
+    set left [lreplace $left $nearest $nearest]
+    lappend run $flop
+    lassign [center $flop] x y
+  }
+  set scan_input [$after findITerm SI]
+  set previous [$scan_input getNet]
+  set link_net $previous
+  $scan_input disconnect
+  foreach flop $run {
+    [$flop findITerm SI] connect $previous
+    set previous [[$flop findITerm QN] getNet]
+  }
+  $scan_input connect $previous
+  utl::info FLW 211 "functional eco: [llength $run] flops join chain $chain after [$before getName]"
+
+  # Chain report with the new run in place
+  set handle [open $reports/scan_chains.txt w]
+  puts $handle "# Scan chains of [$block getName] after the functional ECO, written by flow/functional_eco.tcl"
+  set in_chain ""
+  foreach line [lrange $report_lines 1 end] {
+    if {[regexp {^chain (\d+)$} $line -> number]} {
+      set in_chain $number
+    }
+    if {[regexp {^(\d+)(\s+)(\S+)(\s+)(\d+)(\s.*)$} $line -> number gap1 domain gap2 length rest] && $number eq $chain} {
+      set line [format "%-6d %-10s %7d%s" $number $domain [expr {$length + [llength $run]}] $rest]
+    }
+    puts $handle $line
+    if {$in_chain eq $chain && $line eq [$before getName]} {
+      foreach flop $run {
+        puts $handle [$flop getName]
+      }
+    }
+  }
+  close $handle
+
+  # --------------------------------------------------------------------------
+  # Lists for the frozen comparison
+  # --------------------------------------------------------------------------
+  write_list $reports/patch_added_flops.txt [lsort [lmap flop $new_flops {$flop getName}]]
+  write_list $reports/patch_added_cells.txt [lmap inst $new_cells {$inst getName}]
+
+  # --------------------------------------------------------------------------
+  # Routing
+  # --------------------------------------------------------------------------
+  # The nets of new cells and the scan link that the run splits lose their
+  # wires and are routed again. Only these nets change.
+  set changed [dict create]
+  foreach inst $new_insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set changed [$net getName] $net
+      }
+    }
+  }
+  dict set changed [$link_net getName] $link_net
+  foreach net [dict values $changed] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  write_list $reports/patch_rerouted.txt [lsort [dict keys $changed]]
+  utl::info FLW 212 "functional eco: [dict size $changed] nets to route"
+  tee -variable route_output {
+    global_route -end_incremental -allow_congestion -verbose
+  }
+  if {[regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_output -> overflow]} {
+    utl::info FLW 213 "functional eco: global route overflow $overflow"
+  }
+  global_connect
+  save_checkpoint 5_1_patch_placed
+
+  route_patch $reports/patch_route.drc.rpt
+  set markers [drt::detailed_route_num_drvs]
+  utl::info FLW 214 "functional eco: route DRC markers $markers"
+  report_stage patch "drc=$markers"
+  save_checkpoint 5_1_patch
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Extracted parasitics
+# ----------------------------------------------------------------------------
+# One repair round for each mode, the first on the patch's routed database.
+# Extraction drops the router's patches from the database in memory, so it
+# runs in a session of its own.
+set eco_mode   $::env(ECO_MODE)
+set eco_source [expr {$eco_mode eq [lindex $eco_repair_modes 0] ? "5_1_patch" : "5_3_eco"}]
+if {$step eq "extract"} {
+  open_checkpoint $eco_source [lindex $repair_corners 0]
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $level_dir/eco.spef
+  file delete -force $design_name.totCap
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Hold repair
+# ----------------------------------------------------------------------------
+# Hold buffers and threshold swaps in place only. Every cell of the database
+# is LOCKED through legalisation, so that only the new buffers are placed.
+open_checkpoint $eco_source $repair_corners
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+set route_top [expr {[info exists route_guard_layer] ? $route_guard_layer : $max_routing_layer}]
+set_routing_layers -signal $min_signal_layer-$route_top -clock $min_clock_layer-$route_top
+foreach {layer adjustment} [concat $route_adjustments [expr {[info exists route_guard_layer] ? [list $route_guard_layer 1.0] : {}}]] {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route
+global_route -start_incremental
+estimate_parasitics -placement
+foreach corner $repair_corners {
+  read_spef -corner $corner $level_dir/eco.spef
+}
+read_constraints $eco_mode
+if {$eco_mode eq "func"} {
+  set_case_analysis 0 [get_ports $scan_controls]
+}
+
+proc corner_slacks {stage} {
+  global repair_corners eco_mode
+  foreach corner $repair_corners {
+    utl::info FLW 230 [format "%s %s %-6s setup %7.1f ps (%9.1f), hold %7.1f ps (%9.1f)" $stage $eco_mode $corner \
+      [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
+      [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
+  }
+}
+corner_slacks before
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+
+unset_dont_use [get_lib_cells [lmap cell $hold_cells {string cat */ $cell}]]
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_limit \
+  -max_utilization $max_utilization
+if {[worst_slack -max] < $eco_setup_margin} {
+  unset_dont_use [get_lib_cells $slvt_cells]
+  repair_timing -setup -sequence vt_swap -setup_margin $eco_setup_margin -max_utilization $max_utilization
+  set_dont_use [get_lib_cells $slvt_cells]
+}
+corner_slacks repaired
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+# Wires of the new buffers' nets; a threshold swap in place keeps its wires,
+# since the flavours of a cell share their layout.
+proc cell_family {master} {
+  regsub {_ASAP7_75t_(R|L|SL)$} $master {} family
+  return $family
+}
+set changed [dict create]
+set added 0
+set swapped 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [$inst getLocation] [[$inst getMaster] getName]]
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] was_location was_master
+    if {$was_master eq [lindex $now 1] && $was_location eq [lindex $now 0]} continue
+    if {$was_location ne [lindex $now 0] || [cell_family $was_master] ne [cell_family [lindex $now 1]]} {
+      utl::error FLW 231 "functional eco: repair moved or resized $name"
+    }
+    incr swapped
+    continue
+  }
+  incr added
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $changed] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::info FLW 232 "functional eco: $eco_mode repair added $added cells and swapped $swapped in place, [dict size $changed] nets to route"
+global_route -end_incremental -allow_congestion
+global_connect
+route_patch $reports/eco_route_$eco_mode.drc.rpt
+set markers [drt::detailed_route_num_drvs]
+utl::info FLW 233 "functional eco: $eco_mode repair route DRC markers $markers"
+report_stage eco_$eco_mode "drc=$markers"
+save_checkpoint 5_3_eco
