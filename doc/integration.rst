@@ -51,15 +51,16 @@ release 1.1's outlines are 0.16 um narrower and 0.27 um lower than release
 Each level is handed off by the make targets below. The files land in the
 level's folder under ``build/``, or under the folder given as ``BUILD``.
 
-=======================  ====================  ======================================
-Target                   Folder                Files
-=======================  ====================  ======================================
-``make handoff-slice``   ``channel_slice/``    all files of the next table
-``make handoff-top``     ``hollowware/``       all files of the next table
-``make handoff-top-b``   ``hollowware_b/``     all files of the next table
-``make views-slice``     ``channel_slice/``    LEF and Liberty views only
-``make views-top``       ``hollowware/``       LEF and Liberty views only
-=======================  ====================  ======================================
+===========================  =====================  ======================================
+Target                       Folder                 Files
+===========================  =====================  ======================================
+``make handoff-slice``       ``channel_slice/``     all files of the next table
+``make handoff-top``         ``hollowware/``        all files of the next table
+``make handoff-top-b``       ``hollowware_b/``      all files of the next table
+``make handoff-top-b-eco``   ``hollowware_b_eco/``  GDS, netlist, SPEF and SDC (section 8)
+``make views-slice``         ``channel_slice/``     LEF and Liberty views only
+``make views-top``           ``hollowware/``        LEF and Liberty views only
+===========================  =====================  ======================================
 
 A hand-off target brings its level up to date through the ECO stage, the
 final database, the corner reports, the GDS and the views, and ends by
@@ -487,7 +488,40 @@ revision B and revision A. Sign-off run S26 gives SIGNOFF PASS: setup
 +30.4 ps at SS, hold +7.5 ps at FF, port skew 38.3 ps at SS,
 drop 1.037% (VDD) and 0.995% (VSS), DRC and LVS, and no router marker.
 
-8. Estimates
+8. Revision B with the fatal-time change
+========================================
+
+Revision B with the fatal-time change (``hollowware_b_eco``) is revision B
+with one register more, ``FATAL_TIME`` at 0x15 (interface specification,
+section 9.3), made by a functional ECO on revision B's final routed database.
+Revision A does not carry the change, and neither does revision B as
+released in 1.1. The block's ports, pins, outline, slices and placement are
+revision B's, and its clock tree is revision B's with 32 more sinks on one
+leaf.
+
+=====================================  =========================================
+Item                                   Change against revision B
+=====================================  =========================================
+Register map                           ``FATAL_TIME`` (0x15, read-only, reset 0);
+                                       0x15 read zero before
+Ports, pins, outline, slices           none
+Placement, clock tree                  none, but 32 new flops on one
+                                       ``core_clk`` leaf
+Scan                                   chain 8 is 32 flops longer (5,156)
+Netlist, GDS, SPEF, SDC                new files; take all four again
+Timing views and LEF                   revision B's LEF holds; the ECO writes
+                                       no Liberty model of its own
+=====================================  =========================================
+
+``make handoff-top-b-eco`` (also part of ``make handoff``) builds the ECO
+from revision B's final database and writes ``final.gds``, ``final.v``,
+``final.CORNER.spef`` and ``final.MODE.sdc`` to
+``build/hollowware_b_eco/``. Its sign-off configuration is
+``signoff/hollowware_b_eco.toml``. An integrator who took revision B of
+release 1.1 takes the four files again, and updates the register map and
+the scan chain length of the test program.
+
+9. Estimates
 ============
 
 The figures below rest on a typical-only or abstract memory model, or on the
@@ -501,8 +535,8 @@ slice's abstract model, and are estimates:
 * the top's timing and Liberty models, which read the slice through its
   Liberty model
 
-9. Open items
-=============
+10. Open items
+==============
 
 None. Release 1.1 (run R2) is SIGNOFF PASS at the slice (S24), at revision
 A (S25) and at revision B (S26), with ``signoff/pending`` empty, and the

@@ -402,6 +402,47 @@ after detailed placement. Area is the placed standard-cell and macro area.
      - 52,551
      - 29,748
 
+   * - E1
+     - functional ECO (FATAL_TIME) on R2's revision B, new flops on leaf 19
+     - patch, first repair round
+     - -52.2 before repair
+     - -0.17
+     - -17.1 (FF) before repair
+     - 0
+     - 0 (router)
+     - \-
+     - 29,997
+   * - E2
+     - E1 with the leaf rule (launch slack 100 ps)
+     - patch, first repair round
+     - -38.9 before repair
+     - -0.13
+     - +2.1 (FF) before repair
+     - 0
+     - 194 (router)
+     - \-
+     - \-
+   * - E3
+     - E2 with each OR gate at its register and a free site around new cells
+     - patch, stopped
+     - \-
+     - \-
+     - \-
+     - 0
+     - 160 (router)
+     - \-
+     - \-
+   * - E4
+     - E3 with the new flops' scan enable from a buffer of their own
+     - final, sign-off without record
+     - +15.2
+     - 0
+     - +9.6 (FF)
+     - 0
+     - 0 (router)
+     - 52,590
+     - 30,084
+
 2. Records
 ==========
 

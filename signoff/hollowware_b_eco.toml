@@ -92,3 +92,29 @@ reason = "the patch removes no cell; the 32 flops of FATAL_TIME (fatal_time[0] t
 [[goal]]
 figure = "die_area_um2"
 max    = 71470
+
+# The patch's own size (run record E): 250 cells (32 flops, 144 cells of
+# their cones, 74 of the read term, its select and the scan enable) and up
+# to 100 hold buffers (86 in run E4); no cell removed or moved, and threshold
+# swaps in place only, at most one for each read_data path; the nets of the
+# new cells and the split scan link (339 in E4), of the hold buffers (172)
+# and those the router took up around its pin-access stops (73).
+[[goal]]
+figure = "cells_added"
+max    = 350
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 32
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 650

@@ -83,7 +83,8 @@ databases. Figures of earlier runs are in `runs/`.
 
 The project needs the tools installed on the `chip` machine: Yosys (with
 `read_slang`), OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout's
-Python module, Python 3 and the ASAP7 platform of OpenROAD-flow-scripts in
+Python module, SymbiYosys with Yices (the proof of the fatal-time register),
+Python 3 and the ASAP7 platform of OpenROAD-flow-scripts in
 `/opt/orfs/flow/platforms/asap7`. Sign-off is the machine's `signoff` command;
 only its `SIGNOFF PASS` counts as signed off. No item of the command is
 listed as pending. `make model` installs the Debian package `rumur` when it
@@ -93,9 +94,12 @@ is missing.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-test, function checks of both levels (lock, design, bench, coverage, mutants), the slice flow to global placement with the floorplan check and the flop-name check (and each check's bad case), and `signoff --early` at both levels |
-| `make handoff` | every level and revision to its GDS, netlist, SPEF, SDC, LEF and Liberty models (ECO stage included); also `handoff-slice`, `handoff-top`, `handoff-top-b` |
-| `make signoff` | both levels and revision B from a clean checkout, `signoff run --record` on each, then the project's own checks and the shift simulations of the final netlists; 2 h 27 min at `-j2 THREADS=8` (run R2), outside CI |
+| `make ci` | the test command (`.ci/run` runs it at `-j2`): model self-test, function checks of both levels and of the ECO's patched copy (lock, design, bench, coverage, mutants), the ECO patch's clean application and the proof of its register, the slice flow to global placement with the floorplan check and the flop-name check (and each check's bad case), and `signoff --early` at both levels |
+| `make handoff` | every level and revision to its GDS, netlist, SPEF, SDC, LEF and Liberty models (timing ECO stage included), and revision B's functional ECO to its GDS, netlist, SPEF and SDC; also `handoff-slice`, `handoff-top`, `handoff-top-b`, `handoff-top-b-eco` |
+| `make signoff` | both levels, revision B and its functional ECO from a clean checkout, `signoff run --release` on each (`SIGNOFF_FLAGS=--record` renews the record rows), then the project's own checks and the shift simulations of the final netlists; outside CI |
+| `make eco-source`, `make test-eco-patch` | the patched copy of the RTL, bench and model under `build/hollowware_b_eco/src`; the patch must apply without offset or fuzz |
+| `make eco-top-b-eco` | the functional ECO stage on revision B's final database (`flow/functional_eco.tcl`) |
+| `make test-fatal-time-proof` | k-induction proof of FATAL_TIME's load rule on the patched `fence_control` with a free 32-bit TIMESTAMP, and four mutated copies that must fail |
 | `make own-checks` | four-state reset simulation, SLVT share, flat timing of both revisions, the drop of both levels added per rail, and the slice outputs' earliest paths against the top's early derate (`make output-spread`); `make test-own-checks` runs each on its bad input |
 | `make power-parts` | each sign-off run's power split into standard cells, memory Liberty power, the specified memory power and the slices (integration notes, section 4.3); the parts must add up to the run's power |
 | `make test-flop-names-check` | the flop-name check (`scripts/check_flop_names.py`, which also ends every synthesis) on its bad case, a netlist whose array flops are named as widened words |
@@ -114,7 +118,9 @@ rerun when the content of their sources changes.
 | `rtl/` | SystemVerilog: `slice/`, `top/`, and `lib/` wrappers for SRAMs, clock gates and synchronizers |
 | `tb/` | self-checking top-level testbench, SRAM models, a clock-gate model for direct simulation |
 | `model/` | Python reference model, directed-case generator, Murphi models of the copy protocol |
-| `tests/cases/` | generated directed cases and the bad inputs of the project's own checks |
+| `tests/cases/` | generated directed cases, the bad inputs of the project's own checks, and the proof of the fatal-time register |
+| `eco/` | the fatal-time patch (RTL, bench, model) of revision B's functional ECO |
+| `designs/` | design descriptions of the slice and of the ECO's patched copy |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, with per-level settings, floorplans, pins and grids |
 | `signoff/` | sign-off configurations and the locked limits |
