@@ -270,5 +270,5 @@ test-scan-check: $(BUILD)/$(SLICE)/$(SCAN_SOURCE).odb
 	  echo "scan_shift.py failed its bad case $$name, as it must"; \
 	done
 include revision_b.mk
-include eco.mk
 include checks.mk
+include eco.mk
