@@ -40,7 +40,7 @@ B           254.23 x 280.69      north strip removed for a neighbouring cluster
 ==========  ===================  ===============================================
 
 Revision A has a die area of 77,566 um2 and revision B 71,361 um2
-(sign-off runs S25 and S26 of release 1.1). Each slice is 228.10 um wide
+(sign-off runs S29 and S28 of release 1.2, as in release 1.1). Each slice is 228.10 um wide
 and 49.95 um tall. The slice's width follows its synthesized cell area, so
 release 1.1's outlines are 0.16 um narrower and 0.27 um lower than release
 1.0's (254.39 x 305.37 um and 254.39 x 280.9 um, slice 228.26 um).
@@ -279,11 +279,13 @@ drops are listed below.
 =============  ==========  ==========  ==========  ======
 Level          VDD         VSS         Share       Run
 =============  ==========  ==========  ==========  ======
-Slice          0.420%      0.562%      1%          S24
-Top, rev. A    1.030%      1.072%      2%          S25
-Top, rev. B    1.037%      0.995%      2%          S26
-Sum, rev. A    1.450%      1.634%      3%          S24, S25
-Sum, rev. B    1.457%      1.557%      3%          S24, S26
+Slice          0.420%      0.562%      1%          S27
+Top, rev. A    1.026%      1.066%      2%          S29
+Top, rev. B    1.037%      0.995%      2%          S28
+Top, ECO       1.037%      0.995%      2%          S31
+Sum, rev. A    1.446%      1.628%      3%          S27, S29
+Sum, rev. B    1.457%      1.557%      3%          S27, S28
+Sum, ECO       1.457%      1.557%      3%          S27, S31
 =============  ==========  ==========  ==========  ======
 
 The top's analysis reads a slice through its LEF abstract and takes the
@@ -482,11 +484,12 @@ The slices are reused without change. At the final stage
 is identical to the slice's own GDS. It also checks that the outline keeps
 revision A's width and that the channels stay within the 12 um limit of the
 implementation specification. Revision B's timing, clock latency and drop
-are its own. Run R2 (release 1.1) built revision B to final, GDS and views from a
-clean checkout. ``make check-revision-b`` gives 2284 of 2284 checks pass; outline 0.920 of A's height, die 71,361 um2 on R2's
-revision B and revision A. Sign-off run S26 gives SIGNOFF PASS: setup
-+30.4 ps at SS, hold +7.5 ps at FF, port skew 38.3 ps at SS,
-drop 1.037% (VDD) and 0.995% (VSS), DRC and LVS, and no router marker.
+are its own. Run R3 (release 1.2) built revision B to final, GDS and views in
+a clean clone. ``make check-revision-b`` gives 2284 of 2284 checks pass,
+outline 0.920 of A's height and die 71,361 um2, on R3's revision B and
+revision A. Sign-off run S28 gives SIGNOFF PASS: setup +30.4 ps at SS, hold
++7.5 ps at FF, port skew 38.3 ps at SS, drop 1.037% (VDD) and 0.995% (VSS),
+DRC and LVS, and no router marker, the figures of release 1.1 (S26).
 
 8. Revision B with the fatal-time change
 ========================================
@@ -538,12 +541,15 @@ slice's abstract model, and are estimates:
 10. Open items
 ==============
 
-None. Release 1.1 (run R2) is SIGNOFF PASS at the slice (S24), at revision
-A (S25) and at revision B (S26), with ``signoff/pending`` empty, and the
-project's own checks pass on the same build: flat timing of both
-revisions (pass: revision A setup +26.0 ps at SS, hold +6.7 ps at FF; revision B +26.0 ps, +9.4 ps), the summed drop, the slice outputs' earliest paths,
-the four-state reset simulation, the SLVT share and the shift simulation of
-every scan chain on the final netlists.
+None. Release 1.2 (run R3) is SIGNOFF PASS at the slice (S27), at revision
+A (S29), at revision B (S28) and at revision B with the fatal-time ECO
+(S31), with ``signoff/pending`` empty and ``lock`` and ``record`` judged in
+each run. The project's own checks pass on the same build: flat timing of
+revision A (setup +26.0 ps at SS, hold +6.5 ps at FF), revision B
+(+26.0 ps, +9.4 ps) and the ECO (+15.2 ps, +9.2 ps at SS), the summed drop,
+the slice outputs' earliest paths, the four-state reset simulation, the
+SLVT share, both revision checks and the shift simulation of every scan
+chain on the final netlists.
 
 Release 1.0 (run R1) was SIGNOFF OPEN on the slice's ``rtl`` check, which
 its pending list put down to the sign-off command. The cause was the flow's
@@ -553,6 +559,6 @@ carry the RTL's register names, and a check at the end of synthesis holds
 them to it. A chip team that kept release 1.0's netlist should not use its
 flop names of ``u_scoreboard.signature`` for equivalence checks or ECOs.
 
-The top's hold at FF is +4.1 ps in revision A (S25); the chip's own hold
+The top's hold at FF is +6.5 ps in revision A (S29); the chip's own hold
 checks at the block's ports should read the block's final netlist and SPEF
 (section 5.3).

@@ -78,3 +78,12 @@ its last pass. Its functional repair round read::
   [INFO FLW-0230] repaired func slow   setup    14.6 ps (      0.0), hold    14.2 ps (      0.0)
   [INFO FLW-0230] repaired func fast   setup   269.8 ps (      0.0), hold    10.0 ps (      0.0)
   [INFO FLW-0232] functional eco: func repair added 86 cells and swapped 3 in place, 172 nets to route
+
+Its shift round added nothing (hold +10.1 ps at FF in shift mode). A
+sign-off run on E4's database without ``--record`` passed 30 checks, among
+them ``frozen`` (32 changes, all allowed by ``except``), ``equiv``, ``rtl``,
+``slack`` (setup +15.2 ps at SS, hold +9.6 ps at FF) and ``drc``; ``record``
+had no row for the configuration yet. Its frozen figures gave the
+configuration's goals: 336 cells added, none removed, 3 resized (the
+threshold swaps), none moved, 584 nets routed again. Run R3's ECO, on R3's
+revision B, gave the same figures (candidate S30, release S31).

@@ -443,7 +443,39 @@ after detailed placement. Area is the placed standard-cell and macro area.
      - 52,590
      - 30,084
 
+   * - R3
+     - clean build and sign-off of release 1.2 (reroute step finds escaped names)
+     - sign-off S27, S29
+     - slice +26.0, top +36.0; flat +26.0
+     - 0
+     - slice +7.6, top +6.5 (FF); flat +6.5 (FF)
+     - 0
+     - 0 (router)
+     - 52,561
+     - 29,911
+   * - R3, B
+     - top revision B of run R3
+     - sign-off S28
+     - +30.4; flat +26.0
+     - 0
+     - +7.5 (FF); flat +9.4 (FF)
+     - 0
+     - 0 (router)
+     - 52,551
+     - 29,748
+   * - R3, ECO
+     - revision B with the fatal-time ECO (run E4's stage) on R3's revision B
+     - sign-off S30 (record), S31
+     - +15.2; flat +15.2
+     - 0
+     - +9.6 (FF); flat +9.2 (SS)
+     - 0
+     - 0 (router)
+     - 52,590
+     - 30,084
+
 2. Records
 ==========
 
 Each run of the table has a record in this folder, named after the run.
+Runs E1 to E4 share one record (``e_fatal_time_eco.rst``).
