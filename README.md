@@ -15,8 +15,9 @@ hardened once and placed four times, and the top (`hollowware`).
 (`hollowware_b_eco`): a read-only register, `FATAL_TIME` at 0x15, made as a
 functional ECO on revision B's signed-off routed database (interface
 specification, section 9.3; integration notes, section 8). Revision A does
-not carry the change, and the slice, revision A and revision B are built by
-the same stage scripts as in release 1.1. The release is cut from run R3
+not carry the change. The slice, revision A and revision B are built by
+release 1.1's stage scripts with one fix, in the timing ECO's reroute step
+(R3's record, section 2). The release is cut from run R3
 (record `runs/r3_release_1_2.rst`), a clean build in a clone beside the
 locked files, so that `lock` and `record` are judged in every sign-off run.
 Release 1.2 is the commit that adds R3's record. The sign-off runs read
