@@ -353,14 +353,14 @@ review, and Y1 to Y6 came from it.
      - Serious
      - The register loads whenever a divergence finds the fault clear or
        meets the clear (section 9.3).
-     - bench case X4
+     - bench case ``fatal_time_clear_meets_divergence``
    * - X5
      - The nearest clock leaf can be gated (the log window's gate opens only
        for a window load), so the new flops would miss the fault.
      - Serious
      - The new flops hang on an ungated ``core_clk`` leaf that already
        clocks the fence or register logic.
-     - ``equiv``, bench capture case
+     - ``equiv``, bench cases ``fatal_time_capture_channel_0`` to ``_3``
    * - Y1
      - Every ``read_data`` bit reads the new register, so copying the
        changed registers' cones copies the whole read multiplexer: about
@@ -380,9 +380,12 @@ review, and Y1 to Y6 came from it.
        clear lands in exactly one cycle.
      - Serious
      - Added cases: divergences in consecutive cycles, a read after a lone
-       clear, a clear one cycle too late, a sweep of the clear against the
-       divergence and a capture with the upper bits set.
-     - bench cases Y2
+       clear, a clear one cycle too late and one too early. No bench run
+       reaches TIMESTAMP bit 16, so a proof with a free 32-bit TIMESTAMP
+       covers the upper bits.
+     - bench cases ``fatal_time_consecutive_slices``,
+       ``fatal_time_clear_keeps_channel_N``,
+       ``fatal_time_clear_meets_divergence``; ``make test-fatal-time-proof``
    * - Y3
      - The stitching rule does not name the chain (chain 9 is the register
        clock's), the cut of a link through shift hold buffers or the scan
@@ -390,8 +393,9 @@ review, and Y1 to Y6 came from it.
        hold repair.
      - Minor
      - Chain 8 only, cut at the successor's SI pin behind its buffers, scan
-       enable from the nearest start flop's net, and a second repair round
-       in shift mode.
+       enable through a buffer of the patch on the port's net (on a start
+       flop's enable net the router took up nets of 40 to 60 pins, run
+       E3), and a second repair round in shift mode.
      - scan shift simulation, shift hold at FF
    * - Y4
      - No register request can be executed in the first cycle after the core

@@ -389,7 +389,7 @@ no path with less than 100 ps of setup slack, since the leaf gets later
 with 32 more sinks. They form one run in chain 8 at the chain link nearest
 to them, and a buffer of their own takes the scan enable from the port's
 net. Each OR gate starts at its register, because the ``read_data`` paths
-have the least setup slack of the patch, and every new cell keeps a free
+have the least setup slack of the patch, and every new gate keeps a free
 site on both sides. Only the nets of new cells and the split scan link are
 routed again.
 
