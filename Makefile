@@ -83,8 +83,9 @@ VIEW_CORNERS  := slow typical fast
 ABSTRACT_SOURCE ?= final
 
 define backend_rules
-$(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/3_3_detail_place.odb $(call sum,flow/cts.tcl)
+$(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/3_3_detail_place.odb $(call sum,flow/cts.tcl) $(call sum,flow/cts_mirror.tcl)
 	LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) $(OPENROAD_RUN) -log $(BUILD)/$(1)/logs/4_cts.log flow/cts.tcl
+	LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) $(OPENROAD_RUN) -log $(BUILD)/$(1)/logs/4_cts_mirror.log flow/cts_mirror.tcl
 
 $(BUILD)/$(1)/reports/clock.txt: $(BUILD)/$(1)/4_cts.odb $(call sum,scripts/clock_report.tcl)
 	for corner in $(CLOCK_CORNERS); do \
@@ -248,6 +249,11 @@ SCAN_SHIFT   = $(PYTHON) scripts/scan_shift.py --build $(BUILD) --source $(SCAN_
 .PHONY: scan-sim-slice scan-sim-top test-scan-check
 
 $(BUILD)/$(SLICE)/3_1_global_place.odb $(BUILD)/$(TOP)/3_1_global_place.odb: $(call sum,flow/scan_stitch.tcl)
+
+# Spares are inserted after global placement. Revision B moves revision A's
+# spares onto its own grid.
+$(BUILD)/$(SLICE)/3_1_global_place.odb: $(call sum,flow/spares.tcl) $(call sum,flow/$(SLICE)/spares.txt)
+$(BUILD)/$(TOP)/3_1_global_place.odb: $(call sum,flow/spares.tcl) $(call sum,flow/$(TOP)/spares.txt)
 
 scan-sim-slice: $(BUILD)/$(SLICE)/$(SCAN_SOURCE).odb
 	$(SCAN_SHIFT) --level $(SLICE)

@@ -31,7 +31,8 @@ $(BUILD)/$(REVISION_B)/2_floorplan.odb: $(BUILD)/sums/$(REVISION_B)/3_1_global_p
 # The chains come with revision A's netlist, so the scan stitch script is
 # not a source of this stage.
 $(BUILD)/$(REVISION_B)/3_1_global_place.odb: $(BUILD)/$(REVISION_B)/2_floorplan.odb $(call sum,flow/global_place.tcl) \
-    $(call sum,flow/$(REVISION_B)/pins.tcl) $(call sum,flow/$(REVISION_B)/groups.tcl) $(call sum,flow/$(TOP)/groups.tcl)
+    $(call sum,flow/$(REVISION_B)/pins.tcl) $(call sum,flow/$(REVISION_B)/groups.tcl) $(call sum,flow/$(TOP)/groups.tcl) \
+    $(call sum,flow/spares.tcl) $(call sum,flow/$(TOP)/spares.txt)
 	LEVEL=$(REVISION_B) LEVEL_DIR=$(BUILD)/$(REVISION_B) $(OPENROAD_RUN) -log $(BUILD)/$(REVISION_B)/logs/3_1_global_place.log flow/global_place.tcl
 
 $(BUILD)/$(REVISION_B)/3_2_repair_design.odb: $(BUILD)/$(REVISION_B)/3_1_global_place.odb $(call sum,flow/repair_design.tcl)

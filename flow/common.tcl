@@ -10,6 +10,8 @@ source flow/$level/settings.tcl
 file mkdir $level_dir/reports
 set_thread_count $threads
 suppress_message STA 1212
+# Held spare cells are already connected to the supplies.
+suppress_message ODB 383
 
 # ----------------------------------------------------------------------------
 # Views

@@ -503,6 +503,11 @@ if {$step eq "patch"} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
   }
+  proc manhattan {first second} {
+    lassign [center $first] x0 y0
+    lassign [center $second] x1 y1
+    expr {abs($x1 - $x0) + abs($y1 - $y0)}
+  }
   proc ungated_root {net} {
     for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
       foreach bterm [$net getBTerms] {
@@ -657,7 +662,8 @@ if {$step eq "patch"} {
   set order {}
   set in_chain ""
   foreach line $report_lines {
-    if {[regexp {^(\d+)\s+(\S+)\s+\d+\s} $line -> number domain] && $domain eq $eco_scan_domain} {
+    if {[regexp {^(\d+)\s+(\S+)\s+\d+\s+\S+\s+\S+\s+\S+\s+(\S+)\s} $line -> number domain owner]
+        && $domain eq $eco_scan_domain && $owner eq "-"} {
       set chain $number
     }
     if {[regexp {^chain (\d+)$} $line -> number]} {
@@ -723,7 +729,16 @@ if {$step eq "patch"} {
     set previous [[$flop findITerm QN] getNet]
   }
   $scan_input connect $previous
-  utl::info FLW 211 "functional eco: [llength $run] flops join chain $chain after [$before getName]"
+
+  # Wire of the new links, in place of the link that the run splits
+  set links [concat [list $before] $run [list $after]]
+  set added_wire [expr {-[manhattan $before $after]}]
+  foreach first [lrange $links 0 end-1] second [lrange $links 1 end] {
+    set added_wire [expr {$added_wire + [manhattan $first $second]}]
+  }
+  set added_wire [expr {$added_wire / double([$block getDbUnitsPerMicron])}]
+  utl::info FLW 211 [format "functional eco: %d flops join chain %s after %s, %+.1f um of chain" \
+    [llength $run] $chain [$before getName] $added_wire]
 
   # Chain report with the new run in place
   set handle [open $reports/scan_chains.txt w]
@@ -733,8 +748,10 @@ if {$step eq "patch"} {
     if {[regexp {^chain (\d+)$} $line -> number]} {
       set in_chain $number
     }
-    if {[regexp {^(\d+)(\s+)(\S+)(\s+)(\d+)(\s.*)$} $line -> number gap1 domain gap2 length rest] && $number eq $chain} {
-      set line [format "%-6d %-10s %7d%s" $number $domain [expr {$length + [llength $run]}] $rest]
+    if {[regexp {^(\d+)\s+(\S+)\s+(\d+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(.*)$} $line \
+           -> number domain length wire scan_in scan_out owner ends] && $number eq $chain} {
+      set line [format "%-6d %-10s %7d %9.1f %-12s %-12s %-12s %s" $number $domain [expr {$length + [llength $run]}] \
+        [expr {$wire + $added_wire}] $scan_in $scan_out $owner $ends]
     }
     puts $handle $line
     if {$in_chain eq $chain && $line eq [$before getName]} {

@@ -34,6 +34,9 @@ foreach inst $held_cells {
 if {![info exists scan_chains_kept] || !$scan_chains_kept} {
   source flow/scan_stitch.tcl
 }
+if {[info exists spare_mix_file]} {
+  source flow/spares.tcl
+}
 global_connect
 estimate_parasitics -placement
 check_supplies floorplan

@@ -223,6 +223,76 @@ proc location_walk {points x y bin} {
 
 set bin [expr {round(3.0 * $scale)}]
 set chains {}
+
+# ----------------------------------------------------------------------------
+# Runs behind the blocks' chains
+# ----------------------------------------------------------------------------
+# A run of the top's flops follows a block's chain, from the block's scan
+# output to the port. It never goes ahead of the block, whose scan input
+# the RTL drives from the port. Each block chain takes the flops nearest to
+# its block's scan output pin.
+proc end_at_port {members block port} {
+  lassign [port_center $block $port] out_x out_y
+  set nearest 0
+  set nearest_distance {}
+  for {set k 0} {$k < [llength $members]} {incr k} {
+    lassign [lindex $members $k] inst px py
+    set distance [expr {abs($px - $out_x) + abs($py - $out_y)}]
+    if {$nearest_distance eq "" || $distance < $nearest_distance} {
+      set nearest $k
+      set nearest_distance $distance
+    }
+  }
+  set end [lindex $members $nearest]
+  return [end_off_synchronizer [concat [lreplace $members $nearest $nearest] [list $end]]]
+}
+
+# No chain may end on a synchronizer's first stage: it would drive the
+# scan output straight from a flop that can go metastable.
+proc end_off_synchronizer {members} {
+  global scan_first_stages
+  set last [expr {[llength $members] - 1}]
+  if {[matches_any [[lindex $members $last 0] getName] $scan_first_stages]} {
+    for {set k [expr {$last - 1}]} {$k >= 0} {incr k -1} {
+      if {![matches_any [[lindex $members $k 0] getName] $scan_first_stages]} break
+    }
+    if {$k < 0} {
+      utl::error FLW 91 "scan stitch: a chain holds only synchronizer first stages"
+    }
+    set moved [lindex $members $last]
+    lset members $last [lindex $members $k]
+    lset members $k $moved
+  }
+  return $members
+}
+
+set runs {}
+if {[info exists scan_block_runs]} {
+  lassign $scan_block_runs run_domain run_length
+  if {![dict exists $flops $run_domain]} {
+    utl::error FLW 89 "scan stitch: no scan flop in domain $run_domain"
+  }
+  set pool [dict get $flops $run_domain]
+  foreach chain [lsort -integer [dict keys $chain_owner]] {
+    lassign [dict get $chain_owner $chain] instance local
+    set out_pin [[$block findInst $instance] findITerm ${scan_out_port}\[$local\]]
+    set box [$out_pin getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set ranked [lsort -integer -index 0 [lmap point $pool {
+      list [expr {abs([lindex $point 1] - $pin_x) + abs([lindex $point 2] - $pin_y)}] $point
+    }]]
+    if {[llength $ranked] <= $run_length} {
+      utl::error FLW 97 "scan stitch: $run_domain has too few flops for runs of $run_length"
+    }
+    set members [lmap entry [lrange $ranked 0 [expr {$run_length - 1}]] {lindex $entry 1}]
+    set pool [lmap entry [lrange $ranked $run_length end] {lindex $entry 1}]
+    set members [end_at_port [location_walk $members $pin_x $pin_y $bin] $block ${scan_out_port}\[$chain\]]
+    dict set runs $chain [list $run_domain $members $out_pin $pin_x $pin_y]
+  }
+  dict set flops $run_domain $pool
+}
+
 dict for {domain domain_chains} $scan_domains {
   if {![dict exists $flops $domain]} {
     utl::error FLW 89 "scan stitch: no scan flop in domain $domain"
@@ -245,34 +315,9 @@ dict for {domain domain_chains} $scan_domains {
     # A level whose scan outputs are timed in functional mode ends each chain
     # on the flop nearest its scan output, since the walk can end anywhere.
     if {[info exists scan_end_at_port] && $scan_end_at_port} {
-      lassign [port_center $block ${scan_out_port}\[$chain\]] out_x out_y
-      set nearest 0
-      set nearest_distance {}
-      for {set k 0} {$k < [llength $members]} {incr k} {
-        lassign [lindex $members $k] inst px py
-        set distance [expr {abs($px - $out_x) + abs($py - $out_y)}]
-        if {$nearest_distance eq "" || $distance < $nearest_distance} {
-          set nearest $k
-          set nearest_distance $distance
-        }
-      }
-      set end [lindex $members $nearest]
-      set members [concat [lreplace $members $nearest $nearest] [list $end]]
-    }
-
-    # No chain may end on a synchronizer's first stage: it would drive the
-    # scan output straight from a flop that can go metastable.
-    set last [expr {[llength $members] - 1}]
-    if {[matches_any [[lindex $members $last 0] getName] $scan_first_stages]} {
-      for {set k [expr {$last - 1}]} {$k >= 0} {incr k -1} {
-        if {![matches_any [[lindex $members $k 0] getName] $scan_first_stages]} break
-      }
-      if {$k < 0} {
-        utl::error FLW 91 "scan stitch: chain $chain holds only synchronizer first stages"
-      }
-      set moved [lindex $members $last]
-      lset members $last [lindex $members $k]
-      lset members $k $moved
+      set members [end_at_port $members $block ${scan_out_port}\[$chain\]]
+    } else {
+      set members [end_off_synchronizer $members]
     }
     dict set chains $chain [list $domain $members]
   }
@@ -351,16 +396,68 @@ dict for {chain entry} $chains {
   set wire_total [expr {$wire_total + $wire / $scale}]
 }
 
+# A run takes the block's scan output from the port. Buffers that placement
+# put between the block pin and the port are taken out, and the port gets a
+# buffer of its own.
+dict for {chain entry} $runs {
+  lassign $entry domain members out_pin px py
+  set port [port_net $block ${scan_out_port}\[$chain\]]
+  set previous [$out_pin getNet]
+  set net $previous
+  set buffers {}
+  while {$net ne $port} {
+    set loads [lmap iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {set iterm} else continue
+    }]
+    set inst [[lindex $loads 0] getInst]
+    if {[llength $loads] != 1 || ![string match BUF* [[$inst getMaster] getName]]} {
+      utl::error FLW 98 "scan stitch: [$out_pin getName] reaches ${scan_out_port}\[$chain\] through more than buffers"
+    }
+    lappend buffers $inst
+    set net [[$inst getFirstOutput] getNet]
+  }
+  foreach inst $buffers {
+    set output [[$inst getFirstOutput] getNet]
+    odb::dbInst_destroy $inst
+    if {$output ne $port} {
+      odb::dbNet_destroy $output
+    }
+  }
+  if {$previous eq $port} {
+    $out_pin disconnect
+    set previous [odb::dbNet_create $block scan_run$chain]
+    $out_pin connect $previous
+  }
+  set wire 0
+  foreach member $members {
+    lassign $member inst x y
+    set si [$inst findITerm SI]
+    $si disconnect
+    $si connect $previous
+    set qn [$inst findITerm QN]
+    set previous [$qn getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block scan_chain${chain}_[$inst getId]]
+      $qn connect $previous
+    }
+    incr wire [expr {abs($x - $px) + abs($y - $py)}]
+    set px $x
+    set py $y
+  }
+  lassign [port_center $block ${scan_out_port}\[$chain\]] x y
+  incr wire [expr {abs($x - $px) + abs($y - $py)}]
+  drive_scan_out $block [port_net $block ${scan_out_port}\[$chain\]] $previous $chain
+  dict set runs $chain [list $domain $members $out_pin [expr {$wire / $scale}]]
+  set wire_total [expr {$wire_total + $wire / $scale}]
+}
+
 # ----------------------------------------------------------------------------
 # Trace
 # ----------------------------------------------------------------------------
 # Each chain is followed again from its scan input through the SI pins, so
 # that a flop left out, met twice or reached from elsewhere fails here.
-set seen {}
-dict for {chain entry} $chains {
-  lassign $entry domain members
-  set net [port_net $block ${scan_in_port}\[$chain\]]
-  set out_driver [net_driver [port_net $block ${scan_out_port}\[$chain\]]]
+proc trace_chain {net out_driver} {
+  upvar seen seen
   set traced {}
   while {1} {
     set next {}
@@ -370,14 +467,14 @@ dict for {chain entry} $chains {
       }
     }
     if {[llength $next] > 1} {
-      utl::error FLW 93 "scan stitch: chain $chain forks at net [$net getName]"
+      utl::error FLW 93 "scan stitch: a chain forks at net [$net getName]"
     }
     if {![llength $next]} break
     set inst [lindex $next 0]
     if {[dict exists $seen [$inst getName]]} {
       utl::error FLW 93 "scan stitch: [$inst getName] is met twice"
     }
-    dict set seen [$inst getName] $chain
+    dict set seen [$inst getName] 1
     lappend traced $inst
     set net [[$inst findITerm QN] getNet]
   }
@@ -387,8 +484,26 @@ dict for {chain entry} $chains {
       set reached 1
     }
   }
-  if {!$reached || $traced ne [lmap member $members {lindex $member 0}]} {
+  if {!$reached} {
+    return {}
+  }
+  return $traced
+}
+
+set seen {}
+dict for {chain entry} $chains {
+  lassign $entry domain members
+  set traced [trace_chain [port_net $block ${scan_in_port}\[$chain\]] \
+    [net_driver [port_net $block ${scan_out_port}\[$chain\]]]]
+  if {$traced ne [lmap member $members {lindex $member 0}]} {
     utl::error FLW 94 "scan stitch: chain $chain traces [llength $traced] flops, not its [llength $members]"
+  }
+}
+dict for {chain entry} $runs {
+  lassign $entry domain members out_pin
+  set traced [trace_chain [$out_pin getNet] [net_driver [port_net $block ${scan_out_port}\[$chain\]]]]
+  if {$traced ne [lmap member $members {lindex $member 0}]} {
+    utl::error FLW 94 "scan stitch: the run of chain $chain traces [llength $traced] flops, not its [llength $members]"
   }
 }
 set left_out 0
@@ -407,23 +522,26 @@ if {$left_out} {
 set report $level_dir/reports/scan_chains.txt
 set handle [open $report w]
 puts $handle "# Scan chains of [$block getName], written by flow/scan_stitch.tcl"
-puts $handle [format "%-6s %-10s %7s %9s %-12s %-12s %s" chain domain length wire_um scan_in scan_out "first / last"]
+puts $handle [format "%-6s %-10s %7s %9s %-12s %-12s %-12s %s" chain domain length wire_um scan_in scan_out block "first / last"]
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  set ports [list ${scan_in_port}\[$chain\] ${scan_out_port}\[$chain\]]
   if {[dict exists $chains $chain]} {
     lassign [dict get $chains $chain] domain members wire
-    puts $handle [format "%-6d %-10s %7d %9.1f %-12s %-12s %s / %s" $chain $domain [llength $members] $wire \
-      ${scan_in_port}\[$chain\] ${scan_out_port}\[$chain\] \
-      [[lindex $members 0 0] getName] [[lindex $members end 0] getName]]
+    puts $handle [format "%-6d %-10s %7d %9.1f %-12s %-12s %-12s %s / %s" $chain $domain [llength $members] $wire \
+      {*}$ports - [[lindex $members 0 0] getName] [[lindex $members end 0] getName]]
+  } elseif {[dict exists $runs $chain]} {
+    lassign [dict get $runs $chain] domain members out_pin wire
+    puts $handle [format "%-6d %-10s %7d %9.1f %-12s %-12s %-12s %s / %s" $chain $domain [llength $members] $wire \
+      {*}$ports [join [dict get $chain_owner $chain] :] [[lindex $members 0 0] getName] [[lindex $members end 0] getName]]
   } elseif {[dict exists $chain_owner $chain]} {
-    lassign [dict get $chain_owner $chain] instance local
-    puts $handle [format "%-6d %-10s %7s %9s %-12s %-12s %s" $chain block - - \
-      ${scan_in_port}\[$chain\] ${scan_out_port}\[$chain\] "$instance chain $local"]
+    puts $handle [format "%-6d %-10s %7s %9s %-12s %-12s %-12s %s" $chain block - - \
+      {*}$ports [join [dict get $chain_owner $chain] :] -]
   } else {
     utl::error FLW 90 "scan stitch: chain $chain has no flops and no block"
   }
 }
-dict for {chain entry} $chains {
-  lassign $entry domain members
+foreach chain [lsort -integer [concat [dict keys $chains] [dict keys $runs]]] {
+  set members [lindex [expr {[dict exists $chains $chain] ? [dict get $chains $chain] : [dict get $runs $chain]}] 1]
   puts $handle ""
   puts $handle "chain $chain"
   foreach member $members {
@@ -432,4 +550,4 @@ dict for {chain entry} $chains {
 }
 close $handle
 utl::info FLW 96 [format "scan stitch: %d flops on %d chains, %.1f um of chain, see %s" \
-  [dict size $seen] [dict size $chains] $wire_total $report]
+  [dict size $seen] [expr {[dict size $chains] + [dict size $runs]}] $wire_total $report]

@@ -103,6 +103,16 @@ set sdc_func           constraints/channel_slice.func.sdc
 set sdc_shift          constraints/channel_slice.shift.sdc
 
 # ----------------------------------------------------------------------------
+# Spares
+# ----------------------------------------------------------------------------
+set spare_mix_file     flow/channel_slice/spares.txt
+set spare_grid         core
+set spare_grid_rows    2
+set spare_pitch_x      44.0
+set spare_tie_fanout   12
+set spare_clock_port   core_clk
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 set scan_chain_count   2

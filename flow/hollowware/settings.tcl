@@ -127,6 +127,15 @@ set sdc_func             constraints/hollowware.func.sdc
 set sdc_shift            constraints/hollowware.shift.sdc
 
 # ----------------------------------------------------------------------------
+# Spares
+# ----------------------------------------------------------------------------
+set spare_mix_file       flow/hollowware/spares.txt
+set spare_grid           stack
+set spare_pitch_x        52.0
+set spare_tie_fanout     12
+set spare_clock_port     core_clk
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 # Chains 0 to 7 run through the slices. The top's own flops form one chain
@@ -138,5 +147,9 @@ set scan_enable_port     scan_enable
 set scan_domains         {core_clk {8} reg_clk {9}}
 set scan_end_at_port     1
 set scan_block_chains    {u_slice0 {0 1} u_slice1 {2 3} u_slice2 {4 5} u_slice3 {6 7}}
+
+# Each slice chain (2,665 flops) is followed by 274 of the top's core_clk
+# flops, and chain 8 keeps the other 2,932 (2,964 with the fatal-time ECO).
+set scan_block_runs      {core_clk 274}
 set scan_first_stages    {*u_core_reset_sync.meta* *u_reg_reset_sync.meta*
                           *u_request_sync.meta* *u_acknowledge_sync.meta*}
