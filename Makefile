@@ -209,6 +209,7 @@ ci-flow:
 	rm -rf $(CI_DIR)/$(SLICE)
 	$(MAKE) --no-print-directory BUILD=$(CI_DIR) $(CI_DIR)/$(SLICE)/3_1_global_place.odb
 	$(PYTHON) scripts/check_floorplan.py --level $(SLICE) --unlegalized --def $(CI_DIR)/$(SLICE)/3_1_global_place.def
+	$(MAKE) --no-print-directory check-spares-slice-placed test-spares-check
 	$(MAKE) --no-print-directory test-floorplan-check
 	$(MAKE) --no-print-directory test-flop-names-check
 
@@ -276,5 +277,7 @@ test-scan-check: $(BUILD)/$(SLICE)/$(SCAN_SOURCE).odb
 	  echo "scan_shift.py failed its bad case $$name, as it must"; \
 	done
 include revision_b.mk
+include spares.mk
+include chains.mk
 include checks.mk
 include eco.mk

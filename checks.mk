@@ -8,7 +8,7 @@ CHECKS_OUT := $(BUILD)/checks
 .PHONY: own-checks xcheck vt-share flat-timing flat-timing-b summed-drop output-spread test-own-checks power-parts
 
 own-checks: xcheck vt-share flat-timing flat-timing-b summed-drop output-spread \
-            xcheck-b-eco flat-timing-b-eco check-revision-b-eco
+            xcheck-b-eco flat-timing-b-eco check-revision-b-eco check-spares check-chain-bound
 
 # ----------------------------------------------------------------------------
 # Four-state reset simulation
@@ -136,7 +136,7 @@ test-own-checks:
 SIGNOFF_JOBS  ?= 6
 SIGNOFF_FLAGS ?= --release
 
-.PHONY: signoff signoff-slice signoff-top
+.PHONY: signoff signoff-slice signoff-top stage-figures
 
 .PHONY: handoff
 
@@ -147,7 +147,16 @@ signoff: signoff-slice signoff-top signoff-top-b signoff-top-b-eco
 	status=0; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory scan-sim-slice scan-sim-top scan-sim-top-b-eco SCAN_SOURCE=final || status=1; \
+	$(MAKE) --no-print-directory stage-figures || status=1; \
 	exit $$status
+
+# Stage figures and final DEF checksums of every level. STAGE_REFERENCE names
+# an earlier run's figures, which this build must equal.
+STAGE_REFERENCE ?=
+
+stage-figures:
+	$(PYTHON) scripts/stage_figures.py --build $(BUILD) --out $(CHECKS_OUT)/stage_figures.txt \
+	  $(if $(STAGE_REFERENCE),--compare $(STAGE_REFERENCE))
 
 handoff: handoff-slice handoff-top handoff-top-b handoff-top-b-eco
 

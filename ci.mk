@@ -5,11 +5,11 @@
 CI_OUT ?= $(BUILD)/ci-signoff
 CI_JOBS ?= 8
 
-.PHONY: ci ci-model ci-function-top ci-function-slice ci-function-eco ci-early
+.PHONY: ci ci-model ci-function-top ci-function-slice ci-function-eco ci-early ci-chains
 
 # Each step must pass; signoff exits 0 on PASS, OPEN and PARTIAL and 1 on FAIL.
-ci: ci-model ci-function-top ci-function-slice ci-function-eco ci-flow ci-early
-	@echo "ci: 6 passed, 0 failed"
+ci: ci-model ci-function-top ci-function-slice ci-function-eco ci-flow ci-early ci-chains
+	@echo "ci: 7 passed, 0 failed"
 
 ci-model:
 	$(PYTHON) model/hollowware_model.py --self-test
@@ -40,6 +40,11 @@ ci-early: ci-flow
 	  --early $(CI_DIR)/$(SLICE)/3_1_global_place.odb --out $(CI_OUT)/channel_slice.early
 	signoff run signoff/hollowware.toml -j $(CI_JOBS) -D slice_views=$(CI_DIR)/no_views \
 	  --early $(CI_DIR)/$(TOP)/1_synth.v --out $(CI_OUT)/hollowware.early
+
+# The chain bound on the top's synthesized netlist, for the stitch settings
+# and with the ECO's flops, and its bad cases.
+ci-chains: ci-early
+	$(MAKE) --no-print-directory check-chain-bound-synth test-chain-bound-check
 
 # ----------------------------------------------------------------------------
 # Protocol models, outside CI

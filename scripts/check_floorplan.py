@@ -13,6 +13,7 @@ from pathlib import Path
 PLATFORM = Path("/opt/orfs/flow/platforms/asap7")
 ORIENT = {"N": "R0", "FN": "MY", "FS": "MX", "S": "R180"}
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
+SPARE_PREFIX = "spare_"
 
 
 # ----------------------------------------------------------------------------
@@ -199,14 +200,25 @@ def check_common(check, design, settings, sizes, limits):
     check.expect(not high, f"power grid on {sorted(high)}, above {supply_top}")
 
     # Scan
-    plain = [name for name, c in components.items() if re.match(r"DFF[HL]QN", c["master"])]
+    spares = {name for name, c in components.items()
+              if name.startswith(SPARE_PREFIX) and re.match(r"DFF[HL]QN|SDF", c["master"])}
+    plain = [name for name, c in components.items() if re.match(r"DFF[HL]QN", c["master"]) and name not in spares]
     check.expect(not plain, f"{len(plain)} flops without scan, first {plain[:1]}")
-    scan = [name for name, c in components.items() if c["master"].startswith("SDF")]
+    scan = [name for name, c in components.items() if c["master"].startswith("SDF") and name not in spares]
     if settings.get("scan_stitched", 0.0):
         loose = [name for name in scan if len(design["si_nets"].get(name, [])) <= 2
                  and any(t[1] == "QN" and t[0] == name for t in design["si_nets"].get(name, []))]
         check.expect(not loose, f"{len(loose)} scan flops still feed themselves, first {loose[:1]}")
     print(f"scan flops: {len(scan)}")
+
+    # Spare flops stay off the chains, with SI on a spare tie's net.
+    chained = [name for name in sorted(spares) if components[name]["master"].startswith("SDF") and not any(
+        instance.startswith(SPARE_PREFIX) and re.match(r"TIE(LO|HI)", components.get(instance, {}).get("master", ""))
+        for instance, _ in design["si_nets"].get(name, []))]
+    check.expect(not chained, f"{len(chained)} spare flops on a scan chain (SI not on a spare tie net), "
+                              f"first {chained[:1]}")
+    print(f"spare flops: {len(spares)} named {SPARE_PREFIX}*, not counted as scan flops, "
+          + (f"{len(chained)} of them on a chain" if chained else "spares on no chain"))
     return core
 
 

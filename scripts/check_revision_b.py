@@ -14,6 +14,7 @@ from check_floorplan import Checker, read_settings
 EDGES = ("west", "east", "south", "north")
 BUFFER = re.compile(r"^(BUF|HB\d)")
 REGISTER = re.compile(r"^(DFF|SDF|ASYNC_DFF|DHL|DLL)")
+SPARE_PREFIX = "spare_"
 
 
 # ----------------------------------------------------------------------------
@@ -310,6 +311,8 @@ def check_eco_scan(check, design_b, design_eco, ports, block_masters, added, add
         return
     chains_b = scan_chains(design_b, ports, block_masters)
     chains_eco = scan_chains(design_eco, ports, block_masters)
+    check_spare_links(check, chains_b, "revision B")
+    check_spare_links(check, chains_eco, "the ECO")
     check.expect(len(chains_b) > 0, "revision B has no scan input port")
     check.expect(chains_b.keys() == chains_eco.keys(),
                  f"ECO scan chain inputs {sorted(chains_eco)}, not revision B's {sorted(chains_b)}")
@@ -354,9 +357,39 @@ def check_eco_scan(check, design_b, design_eco, ports, block_masters, added, add
     print(f"scan chains: {len(chains_b)} chains, {flops} flops and {segments} block segments in revision B")
 
 
+def registers(design):
+    return {name for name, master in design["masters"].items()
+            if REGISTER.match(master) and not name.startswith(SPARE_PREFIX)}
+
+
+def spare_cells(design):
+    return {name.replace("\\", ""): master for name, master in design["masters"].items()
+            if name.startswith(SPARE_PREFIX)}
+
+
+def check_spare_cells(check, design_base, design, base, revised):
+    spares_base, spares = spare_cells(design_base), spare_cells(design)
+    missing = sorted(spares_base.keys() - spares.keys())
+    added = sorted(spares.keys() - spares_base.keys())
+    retyped = sorted(name for name in spares_base.keys() & spares.keys() if spares_base[name] != spares[name])
+    check.expect(not missing, f"spares of {base} missing from {revised}: {len(missing)}, first {missing[:1]}")
+    check.expect(not added, f"spares added in {revised}: {len(added)}, first {added[:1]}")
+    first = f", first {retyped[0]} {spares_base[retyped[0]]} to {spares[retyped[0]]}" if retyped else ""
+    check.expect(not retyped, f"spares retyped in {revised}: {len(retyped)}{first}")
+    flops = sum(1 for master in spares.values() if REGISTER.match(master))
+    print(f"spares: {len(spares_base)} in {base}, {len(spares)} in {revised} ({flops} spare flops, "
+          f"not counted as registers)")
+
+
+def check_spare_links(check, chains, revision):
+    for port, order in chains.items():
+        linked = [link for link in order if link.startswith(SPARE_PREFIX)]
+        check.expect(not linked, f"spare flops on scan chain {port} of {revision}: {len(linked)}, first {linked[:1]}")
+
+
 def check_eco_registers(check, design_b, design_eco, pattern, count):
-    registers_b = {name for name, master in design_b["masters"].items() if REGISTER.match(master)}
-    registers_eco = {name for name, master in design_eco["masters"].items() if REGISTER.match(master)}
+    registers_b = registers(design_b)
+    registers_eco = registers(design_eco)
     missing = sorted(name.replace("\\", "") for name in registers_b - registers_eco)
     new = {name.replace("\\", ""): design_eco["masters"][name] for name in registers_eco - registers_b}
     added = {name for name in new if pattern.fullmatch(name)}
@@ -385,6 +418,8 @@ def check_scan(check, design_a, design_b, ports, block_masters):
         return
     chains_a = scan_chains(design_a, ports, block_masters)
     chains_b = scan_chains(design_b, ports, block_masters)
+    check_spare_links(check, chains_a, "revision A")
+    check_spare_links(check, chains_b, "revision B")
     check.expect(len(chains_a) > 0, "revision A has no scan input port")
     check.expect(chains_a.keys() == chains_b.keys(), f"scan chain inputs {sorted(chains_b)}, not {sorted(chains_a)}")
     for port, order_a in chains_a.items():
@@ -397,8 +432,8 @@ def check_scan(check, design_a, design_b, ports, block_masters):
     segments = sum(1 for order in chains_a.values() for link in order if "/" in link)
     print(f"scan chains: {len(chains_a)} chains, {flops} flops and {segments} block segments in revision A")
 
-    registers_a = {name for name, master in design_a["masters"].items() if REGISTER.match(master)}
-    registers_b = {name for name, master in design_b["masters"].items() if REGISTER.match(master)}
+    registers_a = registers(design_a)
+    registers_b = registers(design_b)
     check.expect(registers_a == registers_b,
                  f"register names differ: {len(registers_a - registers_b)} only in A, "
                  f"{len(registers_b - registers_a)} only in B, first "
@@ -452,9 +487,11 @@ def main():
     if args.eco_base:
         base = read_def(args.eco_base, {master})
         added = check_eco_registers(check, base, design_b, re.compile(args.added), args.added_count)
+        check_spare_cells(check, base, design_b, "revision B", "the ECO")
         check_eco_scan(check, base, design_b, ports, {master}, added, args.added_chain)
     else:
         check_scan(check, design_a, design_b, ports, {master})
+        check_spare_cells(check, design_a, design_b, "revision A", "revision B")
     if slice_size:
         check_slices(check, design_a, design_b, slice_size, settings["slice_channel_max"])
 

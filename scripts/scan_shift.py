@@ -35,25 +35,33 @@ class SetupError(Exception):
 # ----------------------------------------------------------------------------
 # Chain report
 # ----------------------------------------------------------------------------
-OWN_ROW = re.compile(r"^(\d+)\s+(\S+)\s+(\d+)\s+([\d.]+)\s+(\S+)\s+(\S+)\s+(\S+) / (\S+)$")
-BLOCK_ROW = re.compile(r"^(\d+)\s+block\s+-\s+-\s+(\S+)\s+(\S+)\s+(\S+) chain (\d+)$")
-HEADER = re.compile(r"^chain\s+domain\s+length\s+wire_um\s+scan_in\s+scan_out\s+first / last$")
+# Reports from release 1.3 carry a block column: '-' on an own chain, or
+# INSTANCE:CHAIN on a block chain, whose row then gives the run of the
+# level's flops behind the block's chain. Older reports name the block at
+# the end of its row and have no runs.
+OWN_ROW = re.compile(r"^(\d+)\s+(\S+)\s+(\d+)\s+([\d.]+)\s+(\S+)\s+(\S+)\s+(?:(\S+)\s+)?(\S+) / (\S+)$")
+BLOCK_ROW = re.compile(r"^(\d+)\s+block\s+-\s+-\s+(\S+)\s+(\S+)\s+(?:([^\s:]+):(\d+)\s+-|(\S+) chain (\d+))$")
+HEADER = re.compile(r"^chain\s+domain\s+length\s+wire_um\s+scan_in\s+scan_out\s+(block\s+)?first / last$")
 
 
 def read_chains(path):
-    """Chains of one level: {chain: {domain, length, flops}} and {chain: (instance, chain)}."""
+    """Chains of one level: {chain: {domain, length, flops}} for the level's own flops
+    (own chains and runs) and {chain: (instance, chain)} for the block chains."""
     if not os.path.isfile(path):
         raise SetupError(f"{path}: no chain report")
     own, blocks = {}, {}
     with open(path) as handle:
         lines = handle.read().splitlines()
     section = None
+    block_column = False
     for number, line in enumerate(lines, 1):
         if number == 1 and line.startswith("#"):
             continue
         if number == 2:
-            if not HEADER.match(line):
+            header = HEADER.match(line)
+            if not header:
                 raise SetupError(f"{path}:{number}: unexpected header")
+            block_column = bool(header.group(1))
             continue
         if not line.strip():
             section = None
@@ -70,14 +78,22 @@ def read_chains(path):
             own[section]["flops"].append(line)
             continue
         match = OWN_ROW.match(line)
-        if match:
+        if match and (match.group(7) is not None) == block_column:
             chain = int(match.group(1))
             own[chain] = {"domain": match.group(2), "length": int(match.group(3)),
-                          "first": match.group(7), "last": match.group(8), "flops": []}
+                          "first": match.group(8), "last": match.group(9), "flops": []}
+            if match.group(7) not in (None, "-"):
+                owner = re.match(r"^([^\s:]+):(\d+)$", match.group(7))
+                if not owner:
+                    raise SetupError(f"{path}:{number}: unparsed block {match.group(7)}")
+                blocks[chain] = (owner.group(1), int(owner.group(2)))
             continue
         match = BLOCK_ROW.match(line)
         if match:
-            blocks[int(match.group(1))] = (match.group(4), int(match.group(5)))
+            if match.group(4):
+                blocks[int(match.group(1))] = (match.group(4), int(match.group(5)))
+            else:
+                blocks[int(match.group(1))] = (match.group(6), int(match.group(7)))
             continue
         raise SetupError(f"{path}:{number}: unparsed line")
     for chain, entry in own.items():
@@ -86,9 +102,9 @@ def read_chains(path):
             raise SetupError(f"{path}: chain {chain} lists {len(flops)} flops, not {entry['length']}")
         if flops[0] != entry["first"] or flops[-1] != entry["last"]:
             raise SetupError(f"{path}: chain {chain} first or last flop disagrees with its list")
-    count = len(own) + len(blocks)
-    if sorted(list(own) + list(blocks)) != list(range(count)):
-        raise SetupError(f"{path}: chains are not numbered 0 to {count - 1}")
+    numbers = sorted(set(own) | set(blocks))
+    if numbers != list(range(len(numbers))):
+        raise SetupError(f"{path}: chains are not numbered 0 to {len(numbers) - 1}")
     return own, blocks
 
 
@@ -404,8 +420,10 @@ def main():
         for chain, (instance, local) in blocks.items():
             if local not in slice_own:
                 raise SetupError(f"chain {chain}: {instance} has no chain {local}")
-            chains[chain] = slice_own[local]["flops"]
-            paths[chain] = [f"{instance}.{verilog_name(flop)}" for flop in chains[chain]]
+            # A run of the level's own flops follows the block's chain.
+            block_flops = slice_own[local]["flops"]
+            chains[chain] = block_flops + chains.get(chain, [])
+            paths[chain] = [f"{instance}.{verilog_name(flop)}" for flop in block_flops] + paths.get(chain, [])
             domains.add(slice_own[local]["domain"])
 
     design = netlists[0]
