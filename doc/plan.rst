@@ -399,3 +399,146 @@ from revision B's final database and keeps ports, pins, pin order, outline,
 placement and clock tree, except the added flops, which are new sinks of the
 tree. Nothing is removed. Its goals on the cells added and moved and on the
 nets routed again follow from the patch's size (run record E).
+
+12. Spare cells
+===============
+
+12.1 Mix
+--------
+
+Every level carries clusters of spare cells, so that a fix after tapeout
+can change metal only. The mix follows the fixes that the design has needed.
+The fatal-time patch (section 11) took buffers, inverters, NAND2, NOR2,
+OR2, OA211 and AO21 gates and scan flops, the timing ECOs took hold
+buffers, and the slices hold the CRC and compare logic, where a fix needs
+XOR2 and XNOR2 gates. The library has no MUX2, so an AO22 gate with an
+inverter stands in for one. Gates are RVT, as most repair cells are, and
+the flops are the design's LVT scan flop. The mixes of one cluster are
+listed below.
+
+==================  =====  =====  ==========================================
+Cell                Slice  Top    Use
+==================  =====  =====  ==========================================
+INVx2               2      1      inversion, mux select
+BUFx2               2      2      hold and drive fixes
+NAND2x1, NOR2x1     2, 2   1, 1   gating terms
+AOI21x1, OAI21x1    1, 1   1, 1   and-or terms
+AOI22x1, OAI22x1    1, 1   \-     and-or terms
+AO22x1              2      1      MUX2 with an inverter
+XOR2x1              2      1      CRC and compare fixes
+XNOR2x1             2      \-     CRC and compare fixes
+SDFHx1              2      1      register fixes
+TIELOx1             4      2      input ties, at most 12 inputs each
+Cells               24     12
+==================  =====  =====  ==========================================
+
+The mixes are in ``flow/channel_slice/spares.txt`` and
+``flow/hollowware/spares.txt``. Revision B and the fatal-time ECO carry the
+top's spares.
+
+12.2 Grid and count
+-------------------
+
+Clusters lie on a regular grid over each level's standard-cell rows, so that
+no row point is more than 25 um from the nearest complete cluster. Each grid
+row is cut into the row segments at its height, and each segment gets
+evenly spaced points no more than a pitch apart. The grids are listed below.
+
+=========  ===============================================  ========  ========
+Level      Grid rows                                        Pitch     Clusters
+=========  ===============================================  ========  ========
+Slice      2, at a quarter and three quarters of the core   44 um     14
+Top        channel centres and slice middles, every half    52 um     48
+           slice pitch (27.97 um); every quarter pitch in
+           the south and north bands
+=========  ===============================================  ========  ========
+
+The slice's upper grid row crosses the six SRAMs, whose segments get a point
+each, so the slice has 14 clusters and 336 spare cells, 0.93% of its 36,164
+placed cells in run R3. At the top, a plain 25 um grid would miss whole
+channels, which are 3.5 to 6.5 um of rows between slices 55.9 um apart. The
+grid rows therefore lie on the channel centres. The slice middles meet only
+the edge columns. The south band is 55 um deep, so its rows come every
+quarter pitch. The top has 48 clusters and 576 spare cells, 2.3% of its
+24,574 placed cells in run R3. Revision B's north band keeps the row at
+277.6 um, so its grid has the same 48 points.
+
+Each cluster is laid in one row, centred on its point and kept inside its
+segment, so a channel's clusters sit on its middle row, between the slice
+pin front above it and the pinless edge of the slice below. In the edge
+columns a cluster takes one row of the 11 um column at a slice middle,
+beside the column's port and link registers.
+
+12.3 Insertion
+--------------
+
+``flow/spares.tcl`` inserts the clusters after global placement and the
+scan stitch, and the detailed placer legalises them with the rest. Cells
+are named ``spare_cNN_MM`` and the tie cells ``spare_cNN_tieK``, where
+``cNN`` is the cluster. Every gate input and the flops' D, SI and SE pins
+are tied low through the cluster's tie cells, on nets ``spare_cNN_lowK``.
+Outputs are left open. Gates, ties and tie nets are dont_touch, which the
+supply connection skips, so they are connected to the supplies first.
+
+The spare flops stay free, because a dont_touch flop stops the tree builder.
+As sinks of their own they gave the top's tree an east tap at slice 0 and a
+longer north tap for spares alone, so the tree stage holds them off the
+clock and then hangs each on the nearest ungated register leaf. A flop with
+its clock tied off would be an unclocked register. The spare flops join no
+chain, and the floorplan, scan and revision checks count them as spares by
+their prefix.
+
+Revision B keeps revision A's spare instances, with their names and types.
+Its global placement moves them onto its own grid and inserts none, so its
+frozen ``logic`` comparison with revision A holds. The fatal-time ECO locks
+every start cell, spares included, and uses no spare.
+
+13. Scan chains
+===============
+
+The top's ``core_clk`` flops used to form one chain of 5,124 flops, against
+2,665 in each slice chain. The longest chain now holds at most 3,000 flops,
+with the ports unchanged. Each slice chain is followed by a run of 274 of
+the top's ``core_clk`` flops, from the slice's ``scan_out`` pin to the
+port, and chain 8 keeps the rest. A run ahead of a slice's chain would drive
+the slice's ``scan_in`` pin from a flop, where the RTL drives it from the
+port, and ``equiv`` and ``rtl`` compare a macro's inputs. The run length
+follows from the counts below.
+
+=================================  ==========================================
+Item                               Value
+=================================  ==========================================
+Slice chains                       8 x 2,665
+Top ``core_clk`` flops             5,124 (5,156 with the fatal-time ECO)
+Run length                         (5,124 - 2,665) / 9 = 273.2, so 274
+Chains 0 to 7                      2,665 + 274 = 2,939
+Chain 8                            5,124 - 8 x 274 = 2,932 (2,964 with the ECO)
+Chain 9 (``reg_clk``)              63
+=================================  ==========================================
+
+Each run takes the 274 flops nearest to its slice's ``scan_out`` pin, in
+chain order, and the stitch walks them from the pin and ends on the flop
+nearest the port. Buffers that placement put between the slice pin and the
+port are taken out, and the port gets a buffer of its own. Revision B keeps
+revision A's chains. The fatal-time ECO adds its 32 flops to chain 8 as one
+run.
+
+The bound is held on the top's synthesized netlist in CI, counted per clock
+domain and split as the stitch settings split it, and on the placed chain
+reports of revision A and of the ECO in ``make signoff``.
+
+14. Repeatable build
+====================
+
+A build from an empty folder at a fixed thread count must give the same
+stage figures and the same final DEF every time. Runs R2 and R3 of revision
+A gave identical tree stage logs from identical inputs up to
+``optimize_mirroring``, which mirrored 7,740 cells in R2 and 7,741 in R3.
+Repeated trials from one database gave both counts, with address space
+randomisation on and off and at one and eight threads, while the same
+command on the saved database in a fresh session gave 7,740 every time. The
+result therefore depends on the state of the session that built the tree,
+not on its input. The tree stage now saves its database before mirroring,
+and ``flow/cts_mirror.tcl`` mirrors in a session of its own.
+``scripts/stage_figures.py`` writes the stage figures and final DEF
+checksums of a build, and compares them with another run's.

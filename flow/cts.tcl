@@ -54,6 +54,24 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# Spare flops off the net
+# ----------------------------------------------------------------------------
+# As sinks of their own, the spare flops in the top's edge columns and north
+# band gave the tree taps and feed length that no register needed (an east
+# tap for one spare flop at slice 0 put 250 ps of buffers on the east feed).
+# They are held off the tree and hung on the nearest ungated register leaf
+# once it is built.
+set held_spares {}
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]] || ![string match SDF* [[$inst getMaster] getName]]} continue
+  set iterm [$inst findITerm CLK]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} continue
+  lappend held_spares $iterm [$net getName]
+  $iterm disconnect
+}
+
+# ----------------------------------------------------------------------------
 # Tree
 # ----------------------------------------------------------------------------
 # A level with hardened blocks builds its tree in a script of its own.
@@ -169,6 +187,68 @@ foreach {iterm net_name} $held_pins {
   $iterm connect [dict get $macro_nets $macro]
 }
 utl::info FLW 61 "[expr {[llength $held_pins] / 2}] SRAM clock pins on [dict size $macro_nets] leaf buffers of their own"
+
+# ----------------------------------------------------------------------------
+# Spare flops onto register leaves
+# ----------------------------------------------------------------------------
+# A leaf below the clock's source through buffers only is ungated.
+proc ungated_leaves {net} {
+  set leaves {}
+  set pending [list $net]
+  set seen {}
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[string match BUF* $master] || [string match HB* $master]} {
+        set output [[$iterm getInst] getFirstOutput]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      } elseif {[string match {[DS]DF*} $master] && ![string match spare_* [[$iterm getInst] getName]]} {
+        set leaf 1
+      }
+    }
+    if {$leaf} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+set spare_leaves {}
+foreach {iterm net_name} $held_spares {
+  if {![dict exists $spare_leaves $net_name]} {
+    dict set spare_leaves $net_name [lmap leaf [ungated_leaves [$block findNet $net_name]] {
+      list $leaf {*}[driver_location $leaf]
+    }]
+  }
+  set box   [$iterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best {}
+  set best_distance {}
+  foreach entry [dict get $spare_leaves $net_name] {
+    lassign $entry leaf x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 74 "no ungated register leaf below $net_name for [[$iterm getInst] getName]"
+  }
+  $iterm connect $best
+}
+if {[llength $held_spares]} {
+  utl::info FLW 75 "[expr {[llength $held_spares] / 2}] spare flops on ungated register leaves"
+}
 
 foreach {iterm net_name} $held_blocks {
   $iterm connect [$block findNet $net_name]
