@@ -251,6 +251,10 @@ SCAN_SHIFT   = $(PYTHON) scripts/scan_shift.py --build $(BUILD) --source $(SCAN_
 
 $(BUILD)/$(SLICE)/3_1_global_place.odb $(BUILD)/$(TOP)/3_1_global_place.odb: $(call sum,flow/scan_stitch.tcl)
 
+# The stitch writes each level's chain report in global placement.
+$(BUILD)/$(SLICE)/reports/scan_chains.txt: $(BUILD)/$(SLICE)/3_1_global_place.odb
+$(BUILD)/$(TOP)/reports/scan_chains.txt: $(BUILD)/$(TOP)/3_1_global_place.odb
+
 # Spares are inserted after global placement. Revision B moves revision A's
 # spares onto its own grid.
 $(BUILD)/$(SLICE)/3_1_global_place.odb: $(call sum,flow/spares.tcl) $(call sum,flow/$(SLICE)/spares.txt)
