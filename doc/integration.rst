@@ -431,23 +431,29 @@ files and the SDC of each mode:
 6. Scan
 =======
 
-The block has ten scan chains, listed below. Chain ``n`` runs from
-``scan_in[n]`` to ``scan_out[n]``, and slice ``c`` holds chains ``2c`` and
-``2c+1``.
+The block has ten scan chains, listed below from the chain report of run
+R4. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``, and slice
+``c`` holds chains ``2c`` and ``2c+1``. Each slice chain is followed by a
+run of the top's ``core_clk`` flops, from the slice's ``scan_out`` pin to
+the port.
 
-=======  ============  =============================  ==========================
-Chain    Clock         Flops                          Length
-=======  ============  =============================  ==========================
-0, 1     core_clk      ``u_slice0``                   2,665 each (run P9)
-2 to 7   core_clk      ``u_slice1`` to ``u_slice3``   as chains 0 and 1
-8        core_clk      the top's ``core_clk`` flops   scan chain report
-9        reg_clk       the top's ``reg_clk`` flops    scan chain report
-=======  ============  =============================  ==========================
+=======  ============  ==========================================  =========
+Chain    Clock         Flops                                       Length
+=======  ============  ==========================================  =========
+0, 1     core_clk      ``u_slice0`` chain 0 or 1, then 274 top     2,939
+                       flops nearest its ``scan_out`` pins
+2 to 7   core_clk      ``u_slice1`` to ``u_slice3``, the same way  2,939
+8        core_clk      the other 2,932 top ``core_clk`` flops      2,932
+9        reg_clk       the top's ``reg_clk`` flops                 63
+=======  ============  ==========================================  =========
 
-The slices are one hardened cell, and chains 2 to 7 repeat chains 0 and 1. No
-committed run gives the lengths of chains 8 and 9. Global placement writes
-them to ``reports/scan_chains.txt`` in the level's folder. Chains 8 and 9 end
-on the flop nearest their scan output.
+Revision B has the same chains. In revision B with the fatal-time change,
+chain 8 holds 2,964 flops, with the 32 new flops as one run. The longest
+chain holds 2,939 flops (2,964 with the change), against 5,124 in chain 8
+of release 1.2, so the shift takes 2,964 cycles where it took 5,156. The
+members of each chain, in shift order, are in ``reports/scan_chains.txt``
+of the level's build folder (``hollowware_b_eco`` for the change). Spare
+flops (section 9) are on no chain.
 
 Shift runs both clocks at 10 ns (100 MHz) with ``scan_enable`` and
 ``scan_mode`` at 1. Chain 9 shifts on ``reg_clk``, and the chip's test
@@ -510,7 +516,7 @@ Register map                           ``FATAL_TIME`` (0x15, read-only, reset 0)
 Ports, pins, outline, slices           none
 Placement, clock tree                  none, but 32 new flops on one
                                        ``core_clk`` leaf
-Scan                                   chain 8 is 32 flops longer (5,156)
+Scan                                   chain 8 is 32 flops longer (2,964)
 Netlist, GDS, SPEF, SDC                new files; take all four again
 Timing views and LEF                   revision B's LEF holds; the ECO writes
                                        no Liberty model of its own
@@ -524,8 +530,56 @@ from revision B's final database and writes ``final.gds``, ``final.v``,
 release 1.1 takes the four files again, and updates the register map and
 the scan chain length of the test program.
 
-9. Estimates
-============
+9. Spare cells
+==============
+
+Every level carries spare cells for a metal-only change after tapeout. The
+count by level is listed below (run R4).
+
+=================================  ========  ==============  =============
+Level                              Clusters  Cells a cluster  Spare cells
+=================================  ========  ==============  =============
+Slice (each of the four)           14        24              336
+Revision A, B and the ECO          48        12              576
+=================================  ========  ==============  =============
+
+A slice cluster holds two each of INVx2, BUFx2, NAND2x1, NOR2x1, AO22x1,
+XOR2x1, XNOR2x1 and SDFHx1, one each of AOI21x1, OAI21x1, AOI22x1 and
+OAI22x1, and four TIELOx1. A top cluster holds INVx2, two BUFx2, NAND2x1,
+NOR2x1, AOI21x1, OAI21x1, AO22x1, XOR2x1, SDFHx1 and two TIELOx1. The
+library has no MUX2, and an AO22x1 with an inverter serves as one. Cells
+are named ``spare_cNN_MM`` and ties ``spare_cNN_tieK``, where ``cNN`` is
+the cluster. No point of a standard-cell row is more than 25 um from a
+complete cluster. The grid is derived in the implementation specification,
+section 12.
+
+Every spare input is tied low through its cluster's tie cells (nets
+``spare_cNN_lowK``), and every output is open. Each spare flop's clock pin
+is already on an ungated ``core_clk`` leaf of the tree, beside registers of
+its area, and its clock load is part of the signed-off timing and power. A
+metal-only change follows the steps listed below.
+
+1. Choose the nearest complete cluster, and within it the cells that the
+   fix needs.
+2. Cut each used input from its tie net and wire it to its new driver.
+   Unused inputs stay tied.
+3. Wire each used output to its loads. A spare flop keeps its clock leaf,
+   and its SE and SI pins stay tied, so it joins no chain and shift is
+   unchanged. A fix that must put the flop on a chain cuts a chain link
+   and makes that chain one flop longer.
+4. Route the changed nets on M1 to M7 at the top, or on M1 to M6 in the
+   slice, and their vias. Cells, taps, fill and the base layers stay as
+   they are, and so does the wiring inside every cell.
+5. Run timing, drop and the checks again on the changed level. A change
+   inside the slice changes the slice's views, and the top must be timed
+   again with them.
+
+Gates, ties and tie nets are dont_touch in the databases, so that no repair
+removes or resizes them. The spare flops are not, since the tree builder
+must be free to reach them.
+
+10. Estimates
+=============
 
 The figures below rest on a typical-only or abstract memory model, or on the
 slice's abstract model, and are estimates:
@@ -538,7 +592,7 @@ slice's abstract model, and are estimates:
 * the top's timing and Liberty models, which read the slice through its
   Liberty model
 
-10. Open items
+11. Open items
 ==============
 
 None. Release 1.2 (run R3) is SIGNOFF PASS at the slice (S27), at revision

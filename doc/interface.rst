@@ -685,7 +685,18 @@ held at 1 in the test modes and 0 in functional mode. The ``shift`` mode runs
 both clocks at 10 ns with ``scan_enable`` high. Clock gates are transparent
 while ``scan_enable`` is high.
 
-Chains 0 to 7 run through the slices, two in each. The top's own flops form
-chain 8 on ``core_clk`` and chain 9 on ``reg_clk``. Chain 8 holds 5,124 flops
-in both revisions (run R2), and 5,156 in revision B with the fatal-time
-change, whose 32 new flops are one run inside it. Chain 9 holds 63 flops.
+The chains are listed below (run R4). Chains 0 to 7 run through the slices,
+two in each, and on through a run of the top's ``core_clk`` flops to their
+scan outputs. Revision B has the same chains. In revision B with the
+fatal-time change, chain 8 holds 32 more flops, as one run.
+
+=======  ==========  =================================================  ======
+Chain    Clock       Members                                            Length
+=======  ==========  =================================================  ======
+0 to 7   core_clk    slice chain of 2,665 flops, then 274 top flops     2,939
+8        core_clk    the other top ``core_clk`` flops                   2,932
+8, ECO   core_clk    as above, with the 32 ``FATAL_TIME`` flops         2,964
+9        reg_clk     the top's ``reg_clk`` flops                        63
+=======  ==========  =================================================  ======
+
+Spare flops are on no chain.
