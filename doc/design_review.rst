@@ -417,3 +417,126 @@ review, and Y1 to Y6 came from it.
      - Every rule is tied to t + 2 of the slice's pulse, the late clear is
        listed, and section 12 gives the chain lengths.
      - interface specification, sections 9.3, 10 and 12
+
+6. Review of the spare cells and scan chains
+============================================
+
+Release 1.3 adds spare cells at every level, balances the top's chains and
+makes the build repeat. The plan was reviewed against the statement of
+work, the project's scan, placement and ECO scripts and the sign-off
+command's documentation before the flow changed, and findings Z1 to Z5 were
+folded into it. A second review, by someone with no part in the plan, read
+the plan and the first trial databases and gave V1 to V6. Findings T1 and
+T2 came from the trials and the candidate run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Z1
+     - A run of top flops ahead of a slice's chain drives the slice's
+       ``scan_in`` pin from a flop, where the RTL drives it from the port,
+       so ``equiv`` and ``rtl``, which compare a macro's inputs, fail.
+     - Serious
+     - Top runs join a slice's chain only behind it, from the slice's
+       ``scan_out`` pin to the port.
+     - ``equiv`` and ``rtl`` of both revisions and the ECO in the candidate
+       run
+   * - Z2
+     - The bound held on the slice's placed DEF proves nothing, since the
+       slice's chains are 2,665 flops by construction, and chain 8 would
+       keep 5,124 flops with every check passing.
+     - Serious
+     - CI holds the bound on the top's synthesized netlist, per domain and
+       split by the stitch settings, and ``make signoff`` on the placed
+       chain reports.
+     - ``make ci-chains`` with its bad cases ``no_runs`` and
+       ``long_runs``, ``make check-chain-bound``
+   * - Z3
+     - Revision B with its own spares fails ``frozen`` (new cells with new
+       names), and revision A's north-band clusters above B's core stop its
+       placement.
+     - Serious
+     - Revision B keeps revision A's spares, with their names and types,
+       and moves them onto its own grid.
+     - ``frozen`` of revision B, ``make check-revision-b`` (spare sets)
+   * - Z4
+     - About 1% of the top's cells cannot give 25 um coverage, and a plain
+       25 um grid misses whole channels.
+     - Serious
+     - The top's grid rows lie on the channel centres at half the slice
+       pitch, and the count follows from the grid (2.3%).
+     - ``make check-spares`` at every level, CI on the slice
+   * - Z5
+     - A spare flop with its clock tied off is an unclocked register, and
+       ``constrained`` fails.
+     - Serious
+     - Spare flops hang on ungated ``core_clk`` leaves, with D, SI and SE
+       tied.
+     - ``constrained`` at every level in the candidate run
+   * - V1
+     - The top's grid took the log SRAMs for slices, anchored its rows at
+       the SRAMs' middle and left every channel without a cluster (worst row
+       point 120.9 um from a cluster).
+     - Serious
+     - The grid reads only the hardened slices' positions.
+     - ``make check-spares`` (23.1 um at revision A's placement)
+   * - V2
+     - The top's stitch stopped, since timing-driven placement had put
+       buffers between a slice's ``scan_out`` pin and its port.
+     - Serious
+     - The stitch takes those buffers out, and the port gets one of its
+       own.
+     - the stitch's own trace, the shift simulation
+   * - V3
+     - The shift simulation rejected the new chain report, and a run row read
+       as a chain of its own would shift only 274 flops. The floorplan and
+       revision checks counted spare flops as scan flops and registers
+       without naming them.
+     - Moderate
+     - The shift simulation reads a run as the slice chain followed by the
+       run, and the checks name spare flops by their prefix.
+     - ``make scan-sim-top SCAN_SOURCE=final``, ``make
+       test-revision-b-check``
+   * - V4
+     - The report's length column gives a run's length, so a bound check on
+       it passes with runs of 340 flops, whose chains hold 3,005.
+     - Moderate
+     - The check adds the slice chain to each run.
+     - bad case ``long_runs``
+   * - V5
+     - The spare check does not know how many clusters a level must have,
+       so it judges only the clusters it finds.
+     - Minor
+     - A lost cluster fails on coverage (36.0 um in the bad case), and the
+       revision checks hold revision B's and the ECO's spare sets to
+       revision A's. A level that lost a cluster and kept its coverage
+       would still pass (open).
+     - bad case ``missing_cluster``
+   * - V6
+     - Two runs cannot show that a one-in-7,740 difference is gone unless
+       its cause is found.
+     - Moderate
+     - The cause was traced to the tree stage's session, and mirroring runs
+       in a session of its own (implementation specification, section 14).
+     - the candidate and release runs' stage figures
+   * - T1
+     - Spare flops as sinks of the top's tree gave it an east tap at slice 0
+       for one spare and a longer north tap, and the trial's hold at FF
+       read -80 ps at the tree stage.
+     - Serious
+     - The tree stage holds spare flops off the clock and hangs each on
+       the nearest ungated register leaf.
+     - tree taps of the candidate run, ``make check-spares``
+   * - T2
+     - A clean ``make signoff`` stopped before the ECO's patch step, since
+       no rule made ``build/hollowware/reports/scan_chains.txt``, which
+       run R3 had from an earlier command.
+     - Serious
+     - The chain reports follow their global placement in the Makefile.
+     - the candidate run
