@@ -527,8 +527,9 @@ T2 came from the trials and the candidate run.
      - the candidate and release runs' stage figures
    * - T1
      - Spare flops as sinks of the top's tree gave it an east tap at slice 0
-       for one spare and a longer north tap, and the trial's hold at FF
-       read -80 ps at the tree stage.
+       for one spare and a longer north tap. The trial's global route read
+       -54.8 ps of setup at SS and +0.1 ps of hold at FF, against -7.7 and
+       +7.1 ps with the spares held off.
      - Serious
      - The tree stage holds spare flops off the clock and hangs each on
        the nearest ungated register leaf.
