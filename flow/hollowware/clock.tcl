@@ -365,3 +365,83 @@ foreach group [dict keys $tap_pins] {
 utl::info FLW 69 "$pad_count delay cells in the core_clk tree"
 detailed_placement
 estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Spare flops
+# ----------------------------------------------------------------------------
+# The channels and bands have few register leaves. Hung straight on the
+# nearest leaf, a spare flop took up to 76 um of wire from its driver (113
+# ps of clock slew at TT), and the east column's spares made two port
+# registers 70 ps late (trial on R3's views). Each spare flop gets buffers of
+# its own instead: the first beside the nearest leaf's driver, so that the
+# leaf sees one more input pin, then one every 20 um.
+proc spare_leaf {source x y} {
+  set best {}
+  set best_distance {}
+  set pending [list $source]
+  set seen {}
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master] || [string match HB* $master]} {
+        set output [$inst getFirstOutput]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      } elseif {[string match {[DS]DF*} $master]} {
+        set leaf 1
+      }
+    }
+    if {!$leaf} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [[$iterm getInst] getLocation] dx dy
+        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best [list $net $dx $dy]
+          set best_distance $distance
+        }
+      }
+    }
+  }
+  return $best
+}
+
+set spare_clock_buffer BUFx2_ASAP7_75t_L
+set spare_clock_reach  20.0
+set reach [expr {round($spare_clock_reach * $scale)}]
+set spare_buffers 0
+foreach {iterm net_name} $held_spares {
+  lassign [[$iterm getInst] getLocation] x y
+  set leaf [spare_leaf [$block findNet $net_name] $x $y]
+  if {$leaf eq ""} {
+    utl::error FLW 76 "no ungated register leaf below $net_name for [[$iterm getInst] getName]"
+  }
+  lassign $leaf net dx dy
+  set steps [expr {max(1, int(ceil(double(abs($x - $dx) + abs($y - $dy)) / $reach)))}]
+  set name [[$iterm getInst] getName]
+  for {set k 0} {$k < $steps} {incr k} {
+    set along [expr {$k * (abs($x - $dx) + abs($y - $dy)) / $steps}]
+    set bx [expr {$dx + ($x > $dx ? 1 : -1) * min($along, abs($x - $dx))}]
+    set by [expr {$dy + ($y > $dy ? 1 : -1) * max(0, $along - abs($x - $dx))}]
+    set buffer [place_cell $spare_clock_buffer clkbuf_${name}_$k $bx $by]
+    set next [odb::dbNet_create $block clknet_${name}_$k]
+    $next setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $next
+    set net $next
+    incr spare_buffers
+  }
+  $iterm connect $net
+}
+utl::info FLW 77 "[expr {[llength $held_spares] / 2}] spare flops on $spare_buffers buffers of their own from register leaves"
+set held_spares {}
+detailed_placement
+estimate_parasitics -placement
