@@ -875,6 +875,14 @@ if {[worst_slack -max] < $eco_setup_margin} {
   set_dont_use [get_lib_cells $slvt_cells]
 }
 corner_slacks repaired
+
+# A threshold swap leaves its cell PLACED, and the legaliser then moved one
+# (hold8145 in run R4), so the start cells are locked again first.
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
 detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
@@ -899,7 +907,7 @@ foreach inst [$block getInsts] {
     lassign [dict get $before $name] was_location was_master
     if {$was_master eq [lindex $now 1] && $was_location eq [lindex $now 0]} continue
     if {$was_location ne [lindex $now 0] || [cell_family $was_master] ne [cell_family [lindex $now 1]]} {
-      utl::error FLW 231 "functional eco: repair moved or resized $name"
+      utl::error FLW 231 "functional eco: repair moved or resized $name ($was_master at $was_location, now $now)"
     }
     incr swapped
     continue
