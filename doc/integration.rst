@@ -555,8 +555,13 @@ section 12.
 
 Every spare input is tied low through its cluster's tie cells (nets
 ``spare_cNN_lowK``), and every output is open. Each spare flop's clock pin
-is already on an ungated ``core_clk`` leaf of the tree, beside registers of
-its area, and its clock load is part of the signed-off timing and power. A
+is already on the ungated ``core_clk`` tree, and its clock load is part of
+the signed-off timing and power. In the slice it hangs on the nearest
+register leaf. At the top it has clock buffers of its own
+(``clkbuf_spare_cNN_MM_K``) from the nearest register leaf, one every
+20 um, so its clock arrives one buffer delay or more after that leaf's
+registers. A fix that times a path into or out of a top spare flop takes
+that latency from the final SPEF. A
 metal-only change follows the steps listed below.
 
 1. Choose the nearest complete cluster, and within it the cells that the

@@ -454,14 +454,16 @@ Top        channel centres and slice middles, every half    52 um     48
 =========  ===============================================  ========  ========
 
 The slice's upper grid row crosses the six SRAMs, whose segments get a point
-each, so the slice has 14 clusters and 336 spare cells, 0.93% of its 36,164
-placed cells in run R3. At the top, a plain 25 um grid would miss whole
+each, so the slice has 14 clusters and 336 spare cells, 0.93% of its 36,213
+placed cells in run R4 (sign-off run S32). At the top, a plain 25 um grid would miss whole
 channels, which are 3.5 to 6.5 um of rows between slices 55.9 um apart. The
 grid rows therefore lie on the channel centres. The slice middles meet only
 the edge columns. The south band is 55 um deep, so its rows come every
-quarter pitch. The top has 48 clusters and 576 spare cells, 2.3% of its
-24,574 placed cells in run R3. Revision B's north band keeps the row at
-277.6 um, so its grid has the same 48 points.
+quarter pitch. The top has 48 clusters and 576 spare cells, 2.4% of revision
+A's 24,308 placed cells in run R4 (S33). Revision B's north band keeps the row at
+277.6 um, so its grid has the same 48 points. In R4's final databases the
+worst row point lies 18.0 um from a complete cluster in the slice and
+23.1 um at revision A (``make check-spares``).
 
 Each cluster is laid in one row, centred on its point and kept inside its
 segment, so a channel's clusters sit on its middle row, between the slice
@@ -483,7 +485,13 @@ supply connection skips, so they are connected to the supplies first.
 The spare flops stay free, because a dont_touch flop stops the tree builder.
 As sinks of their own they gave the top's tree an east tap at slice 0 and a
 longer north tap for spares alone, so the tree stage holds them off the
-clock and then hangs each on the nearest ungated register leaf. A flop with
+clock and then gives each an ungated register leaf. In the slice a spare
+flop hangs on the nearest leaf. At the top, where the channels and bands
+have few leaves, each spare flop gets clock buffers of its own, the first
+beside the nearest leaf's driver and one every 20 um, so that the leaf
+sees one more input pin. The worst clock slew at TT is then a spare flop's
+in both levels, 43.8 ps in the slice and 32.4 ps at revision A against the
+60 ps limit (S32, S33). A flop with
 its clock tied off would be an unclocked register. The spare flops join no
 chain, and the floorplan, scan and revision checks count them as spares by
 their prefix.

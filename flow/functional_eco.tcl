@@ -869,15 +869,29 @@ foreach inst [$block getInsts] {
 unset_dont_use [get_lib_cells [lmap cell $hold_cells {string cat */ $cell}]]
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_limit \
   -max_utilization $max_utilization
+# The swap counts a buffer of the delay cell's footprint as its faster twin
+# (hold8145 became BUFx4_ASAP7_75t_SL in run R4), which changes its layout,
+# so the start cells' delay cells are held through it.
 if {[worst_slack -max] < $eco_setup_margin} {
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && [string match HB* [[$inst getMaster] getName]]
+        && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
   unset_dont_use [get_lib_cells $slvt_cells]
   repair_timing -setup -sequence vt_swap -setup_margin $eco_setup_margin -max_utilization $max_utilization
   set_dont_use [get_lib_cells $slvt_cells]
+  foreach inst $held {
+    $inst setDoNotTouch 0
+  }
 }
 corner_slacks repaired
 
-# A threshold swap leaves its cell PLACED, and the legaliser then moved one
-# (hold8145 in run R4), so the start cells are locked again first.
+# The start cells are locked again before legalisation, in case a repair
+# left one PLACED.
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
