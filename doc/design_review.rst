@@ -426,8 +426,8 @@ makes the build repeat. The plan was reviewed against the statement of
 work, the project's scan, placement and ECO scripts and the sign-off
 command's documentation before the flow changed, and findings Z1 to Z5 were
 folded into it. A second review, by someone with no part in the plan, read
-the plan and the first trial databases and gave V1 to V6. Findings T1 and
-T2 came from the trials and the candidate run.
+the plan and the first trial databases and gave V1 to V6. Findings T1 to
+T3 came from the trials and the candidate run.
 
 .. list-table::
    :header-rows: 1
@@ -541,3 +541,10 @@ T2 came from the trials and the candidate run.
      - Serious
      - The chain reports follow their global placement in the Makefile.
      - the candidate run
+   * - T3
+     - The ECO's threshold swap on revision B of run R4 took BUFx4 (SLVT)
+       as a delay cell's faster twin, which changes the cell's layout, and
+       the stage stopped on it.
+     - Serious
+     - The start cells' delay cells are held through the swap.
+     - the ECO stage of the candidate run, ``frozen`` and ``goals`` of S35
