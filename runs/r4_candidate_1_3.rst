@@ -170,10 +170,93 @@ Global route       -92.0, 38,223    0.0, 29,311          -0.8, 29,560
 Detailed route     0 markers        0 markers            0 markers
 ECO rounds         3, 0 markers     3, 18 then 0         3, 51 then 0
                    each             markers              markers
-Cells after ECO    38,296           29,645               31,192               {{ECO_CELLS}}
+Cells after ECO    38,296           29,645               31,192               
 =================  ===============  ===================  ===================  ===================
 
 The tree stage's own report reads the SDC in the mirroring session, which
 chooses the port budgets' reference register again, so its figures differ
 from those of the repair before it. Revision B's timing ECO added 1,632
 cells in three rounds, against 334 at revision A.
+
+5. Sign-off
+===========
+
+The sign-off runs of R4 are listed below, against release 1.2's (run R3).
+
+=======================  ===============  ===============  ===============  ===============
+Figure                   Slice S32 (S27)  Rev. A S33 (S29)  Rev. B S34 (S28)  ECO S35 (S31)
+=======================  ===============  ===============  ===============  ===============
+Verdict                  PASS             PASS             FAIL    FAIL
+Setup at SS              +31.2 (+26.0)    +41.9 (+36.0)    -9.4 (+30.4)     +11.1 ps (+15.2)
+Hold at FF               +8.1 (+7.6)      +8.9 (+6.5)      +2.3 ps (+7.5)  +9.7 ps (+9.6)
+Port skew at SS          19.1 (42.5)      28.9 (34.8)      48.0 (38.3)      44.8 ps (37.7)
+Clock slew at TT         43.8 (29.2)      32.4 (24.5)      47.6 ps (41.8)  47.6 ps (42.0)
+Drop VDD, VSS (%)        0.479, 0.511     1.040, 1.098     1.036%, 1.136%         1.037%, 1.136%
+Power (mW)               61.52 (61.59)    271.12 (271.57)  271.45 mW (271.50)  271.52 mW (271.58)
+Placed cells             36,213 (36,164)  24,308 (24,574)  25,888 (24,444)  26,198 (24,780)
+=======================  ===============  ===============  ===============  ===============
+
+Times are in ps. Revision B misses three items (section 6), which stand in
+``signoff/pending``. The clock slew of every level is now a spare flop's.
+
+6. Misses
+=========
+
+Revision B misses three items of S34 and its flat timing, each by a few
+picoseconds, and each stands in ``signoff/pending``:
+
+* setup at SS in func, -9.4 ps on one endpoint, ``plane_b_flit[627]`` to
+  ``g_edge[3].u_west_b.slice_flit[99]``, through the hold cell ``hold8145``
+  at the west edge. Flat timing reads -22.8 ps on a path of the same kind
+  (``plane_a_flit[593]`` to ``g_edge[3].u_west_a.slice_flit[65]``);
+* port registers' skew at SS, 47.98 ps against 47.15 ps, four west
+  registers over;
+* slew at SS at one slice input, ``u_slice3/plane_b_flit[79]``, 80.56 ps
+  against 80 ps.
+
+Revision B's timing ECO added 1,632 cells in its three rounds, where
+revision A's added 334, and its placed cells rose from 24,444 (R3) to
+25,888. Revision B's placement now starts from revision A's global
+placement with the runs and spares in it, and the spares are moved onto its
+grid after its own global placement. The misses lie at the west edge,
+where the edge columns' spare clusters sit beside the port registers, and
+were not traced further in this run. No fix was tried.
+
+7. Fatal-time ECO
+=================
+
+The ECO stage ran on R4's revision B with its script as in release 1.2 but
+for the chain report's new links (+124.1 um of chain 8) and the two repair
+fixes of section 1. Its figures against the goals of
+``signoff/hollowware_b_eco.toml`` are listed below (S35). The goals, derived
+from the patch in run record E, hold without change: the patch is the same
+250 cells, and the hold buffers came to 60 (86 in R3).
+
+=================  ======  ======  ====
+Figure             R3      R4      Goal
+=================  ======  ======  ====
+Cells added        336     310     350
+Cells resized      3       4       32
+Cells removed      0       0       0
+Cells moved        0       0       0
+Nets routed again  584     547     650
+=================  ======  ======  ====
+
+The ECO's setup at SS is +11.1 ps. Its worst paths are revision B's own, the
+west input path that misses at revision B (-9.4 ps in S34, +11.1 ps after
+the ECO's threshold swaps) and four west registers' paths into
+``u_slice3`` (+16.7 to +23.4 ps). The ``read_data`` paths behind the read
+term, which set R3's +15.2 ps, are not among the report's worst paths. So
+the ECO's margin in R4 is set by revision B, and R3's loss of 15.2 ps on
+the ``read_data`` paths was not measured again.
+
+8. Not run
+==========
+
+* The release run, and so the stage-by-stage comparison. R4's stage
+  figures are in ``runs/r4_stage_figures.txt`` (written by
+  ``scripts/stage_figures.py``), for ``make signoff
+  STAGE_REFERENCE=runs/r4_stage_figures.txt``. Since revision B must
+  change to close its misses, a new candidate run will be needed first.
+* A repeat of any stage of R4 at eight threads.
+* ``make test-own-checks`` on R4's databases.

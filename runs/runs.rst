@@ -474,8 +474,40 @@ after detailed placement. Area is the placed standard-cell and macro area.
      - 52,590
      - 30,084
 
+   * - R4
+     - candidate build of release 1.3 (spares, balanced chains, mirroring in its own session)
+     - sign-off S32, S33 (record)
+     - slice +31.2, top +41.9; flat +32.5
+     - 0
+     - slice +8.1, top +8.9 (FF); flat +9.5 (FF)
+     - 0
+     - 0 (router)
+     - 52,552
+     - 29,645
+   * - R4, B
+     - top revision B of run R4
+     - sign-off S34 (record), FAIL
+     - -9.4; flat -22.8
+     - -0.009
+     - +2.3 (FF); flat +7.4 (FF)
+     - 0
+     - 0 (router)
+     - 52,698
+     - 31,192
+   * - R4, ECO
+     - revision B with the fatal-time ECO on R4's revision B
+     - sign-off S35 (record), FAIL (slew)
+     - +11.1; flat -1.6
+     - 0
+     - +9.7 (FF); flat +10.0 (FF)
+     - 0
+     - 0 (router)
+     - 52,733
+     - 31,502
+
 2. Records
 ==========
 
 Each run of the table has a record in this folder, named after the run.
-Runs E1 to E4 share one record (``e_fatal_time_eco.rst``).
+Runs E1 to E4 share one record (``e_fatal_time_eco.rst``). Run R4's record is
+``r4_candidate_1_3.rst``.

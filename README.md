@@ -28,7 +28,7 @@ run yet.
 release: `signoff run --release` gave SIGNOFF PASS at every level with
 `lock` and `record` judged. R4's sign-off runs S32 to S35 ran with
 `--record`, which writes the record rows and does not judge them, so they
-are candidates, not a release. Their verdicts are {{VERDICTS}}.
+are candidates, not a release. Their verdicts are SIGNOFF PASS at the slice (S32) and revision A (S33), and SIGNOFF FAIL at revision B (S34: setup, port skew and one slew, each by a few picoseconds) and at the ECO (S35: the slew miss that it keeps from revision B).
 
 ## Targets and results
 
@@ -43,37 +43,37 @@ Release 1.2's figures (run R3) are in `runs/r3_release_1_2.rst`.
 | Core clock at SS, slice | 943 ps, setup slack >= 0 | +31.2 ps | S32 |
 | Hold at every corner, slice | no violation | +8.1 ps (FF) | S32 |
 | Port registers' skew, slice | within 47.15 ps of the mean | 19.1 ps at SS | S32 |
-| Clock slew at TT | 60 ps | slice 43.8 ps, revision A 32.4 ps, revision B {{B_SLEW}}, ECO {{E_SLEW}} (each at a spare flop) | S32 to S35 |
+| Clock slew at TT | 60 ps | slice 43.8 ps, revision A 32.4 ps, revision B 47.6 ps, ECO 47.6 ps (each at a spare flop) | S32 to S35 |
 | Static IR drop, slice | 1% share of 3% | VDD 0.479%, VSS 0.511% | S32 |
 | Slew, capacitance, port buffers, DRC, LVS, slice | as limited | pass | S32 |
 | RTL against the final netlist, slice | proved | pass, 5330 of 5330 registers | S32 |
-| Core clock at SS, top | 943 ps, setup slack >= 0 | revision A +41.9 ps, revision B {{B_SETUP}}, ECO {{E_SETUP}} | S33, S34, S35 |
-| Hold, top | no violation | revision A +8.9 ps, revision B {{B_HOLD}}, ECO {{E_HOLD}} (FF) | S33, S34, S35 |
-| Port registers' skew, top | within 47.15 ps of the mean | revision A 28.9 ps, revision B {{B_SKEW}}, ECO {{E_SKEW}} at SS | S33, S34, S35 |
-| Static IR drop, top | 2% share of 3% | revision A VDD 1.040%, VSS 1.098%; revision B {{B_IR}}; ECO {{E_IR}} | S33, S34, S35 |
-| Summed drop of both levels | 3% per rail | {{SUMMED}} | `make summed-drop` on S32 to S35 |
-| Routing, DRC, LVS, power, top | as limited | pass at every top, no router marker; revision A 271.12 mW, revision B {{B_POWER}}, ECO {{E_POWER}} | S33, S34, S35 |
-| Spare cells | a complete cluster within 25 um of every row point | slice 14 clusters, 336 cells, worst 18.0 um; revision A, B and ECO 48 clusters, 576 cells, worst {{SPARE_WORST}} | `make check-spares`, R4 |
+| Core clock at SS, top | 943 ps, setup slack >= 0 | revision A +41.9 ps, revision B -9.4 ps, ECO +11.1 ps | S33, S34, S35 |
+| Hold, top | no violation | revision A +8.9 ps, revision B +2.3 ps, ECO +9.7 ps (FF) | S33, S34, S35 |
+| Port registers' skew, top | within 47.15 ps of the mean | revision A 28.9 ps, revision B 48.0 ps, ECO 44.8 ps at SS | S33, S34, S35 |
+| Static IR drop, top | 2% share of 3% | revision A VDD 1.040%, VSS 1.098%; revision B 1.036%, 1.136%; ECO 1.037%, 1.136% | S33, S34, S35 |
+| Summed drop of both levels | 3% per rail | revision A VDD 1.519%, VSS 1.609%; revision B 1.515%, 1.647%; ECO 1.516%, 1.647% | `make summed-drop` on S32 to S35 |
+| Routing, DRC, LVS, power, top | as limited | pass at every top, no router marker; revision A 271.12 mW, revision B 271.45 mW, ECO 271.52 mW | S33, S34, S35 |
+| Spare cells | a complete cluster within 25 um of every row point | slice 14 clusters, 336 cells, worst 18.0 um; revision A, B and ECO 48 clusters, 576 cells, worst 23.14 um | `make check-spares`, R4 |
 | Longest scan chain | at most 3,000 flops | 2,939 (chains 0 to 7) at revisions A and B, 2,964 (chain 8) in the ECO, against 5,156 in R3 | `make check-chain-bound`, R4; `make ci-chains` |
-| ECO: frozen design | ports, pins, pin order, outline, placement and clock tree kept, but the 32 added flops | {{E_FROZEN}} | S35 |
-| ECO: patch size | goals from the patch | {{E_SIZE}} | S35 |
-| ECO against its patched synthesis and RTL | proved | {{E_EQUIV}} | S35 |
-| Flat timing, both levels | no violation at any corner or mode | {{FLAT}} | `make flat-timing`, `make flat-timing-b`, `make flat-timing-b-eco`, R4 |
-| Slice outputs' earliest paths | covered by the top's early derate | {{SPREAD}} | `make output-spread`, R4 |
-| Revision B against revision A | pins, order, slices, chains, spares, channels | {{REVB}} | `make check-revision-b`, R4 |
-| ECO against revisions A and B | pins, order, outline, slices against A; chains, registers and spares against B with exactly the 32 added flops | {{REVB_ECO}} | `make check-revision-b-eco`, R4 |
+| ECO: frozen design | ports, pins, pin order, outline, placement and clock tree kept, but the 32 added flops | pass: no change to ports, pins, pin order, outline or placement; the clock tree's only change is its 32 new sinks; revision B's spares kept | S35 |
+| ECO: patch size | goals from the patch | 310 cells added (32 flops, 218 cells of the patch, 60 hold buffers; at most 350), none removed or moved, 4 threshold swaps in place (at most 32), 547 nets routed again (at most 650) | S35 |
+| ECO against its patched synthesis and RTL | proved | pass: 5219 of 5219 registers against the patched synthesis (`equiv`) and against the patched RTL (`rtl`) | S35 |
+| Flat timing, both levels | no violation at any corner or mode | revision A setup +32.5 ps at SS, hold +9.5 ps at FF; revision B -22.8 ps (fails, pending), +7.4 ps; ECO -1.6 ps (fails, pending), +10.0 ps | `make flat-timing`, `make flat-timing-b`, `make flat-timing-b-eco`, R4 |
+| Slice outputs' earliest paths | covered by the top's early derate | widest 7.24% at SS (log_valid), derate 0.85 against at most 0.881 | `make output-spread`, R4 |
+| Revision B against revision A | pins, order, slices, chains, spares, channels | 2307 of 2307 checks pass; 576 spares in A and B, same names and types; channels 5.922 to 6.114 um | `make check-revision-b`, R4 |
+| ECO against revisions A and B | pins, order, outline, slices against A; chains, registers and spares against B with exactly the 32 added flops | 2310 of 2310 checks pass; the 32 added flops are one run at links 653 to 684 of chain 8 (2,964 flops); 576 spares in B and the ECO | `make check-revision-b-eco`, R4 |
 | FATAL_TIME load rule | interface specification, section 9.3 | proved by k-induction with a free 32-bit TIMESTAMP; four mutated copies fail | `make test-fatal-time-proof` |
 | Payload | 542.5 Gb/s or more | 542.95 Gb/s | S32 bench |
 | Latency, west pin to east pin | at most 9 cycles | 7 cycles | bench and pipeline |
 | Cells per slice | about 25,000 | 28,360 synthesized (TAGS = 48) | S32 |
 | Cells at the top | about 14,000 | 15,085 synthesized; ECO's patched RTL 15,554 | S33, S35 |
 | Outline | aspect 1.2, channels at most 12 um | 254.23 x 305.10 um, 6 um channels; revision B and ECO 254.23 x 280.69 um | S33, S34, S35 |
-| SLVT share | at most 35% | {{SLVT}} | `make vt-share`, R4 |
-| Four-state reset simulation | no unknown control output | {{XCHECK}} | `make xcheck`, `make xcheck-b-eco`, R4 |
-| Mutants caught (all / control) | 26 of 30 / 14 of 20 | slice 30 / 20, revision A 30 / 18, ECO {{E_MUT}} | S32, S33, S35 |
-| Coverage (lines, branches) | 90% | slice 100% / 98.7%, top 99.2% / 98.5%, ECO {{E_COV}} | S32, S33, S35 |
-| Scan shift through every chain | all chains | {{SCAN}} | `make scan-sim-slice scan-sim-top scan-sim-top-b-eco SCAN_SOURCE=final`, R4 |
-| Power by part | statement of work's memory estimates | {{PARTS}} | `make power-parts` on S32 to S35 |
+| SLVT share | at most 35% | slice 2.9%, revision A 0.0% (10 cells) | `make vt-share`, R4 |
+| Four-state reset simulation | no unknown control output | revision A 163 cycles, ECO 163 cycles, pass | `make xcheck`, `make xcheck-b-eco`, R4 |
+| Mutants caught (all / control) | 26 of 30 / 14 of 20 | slice 30 / 20, revision A 30 / 18, ECO 30 / 19 | S32, S33, S35 |
+| Coverage (lines, branches) | 90% | slice 100% / 98.7%, top 99.2% / 98.5%, ECO 99.2% / 98.5% | S32, S33, S35 |
+| Scan shift through every chain | all chains | slice 2 of 2 chains (2,665 each), revision A 10 of 10 (chains 0 to 7 of 2,939, chain 8 of 2,932), ECO 10 of 10 (chain 8 of 2,964) on the final netlists | `make scan-sim-slice scan-sim-top scan-sim-top-b-eco SCAN_SOURCE=final`, R4 |
+| Power by part | statement of work's memory estimates | slice: 17.51 mW of standard cells, 35.00 mW of register-file Liberty power, 9.00 mW specified; top standard cells 13.09 mW (A), 13.41 mW (B), 13.49 mW (ECO); integration notes, section 4.3 | `make power-parts` on S32 to S35 |
 
 ## Tools
 
@@ -133,7 +133,7 @@ S29 revision A, S28 revision B and S31 revision B with the fatal-time ECO
 gave SIGNOFF PASS with `--release`, `lock` and `record` judged, and
 `signoff/pending` empty.
 
-Release 1.3 is at its candidate run. R4 gave {{VERDICTS}} with `--record`,
+Release 1.3 is at its candidate run. R4 gave SIGNOFF PASS at the slice (S32) and revision A (S33), and SIGNOFF FAIL at revision B (S34: setup, port skew and one slew, each by a few picoseconds) and at the ECO (S35: the slew miss that it keeps from revision B) with `--record`,
 and its record rows are committed. Against release 1.2 the changes are
 listed below (R3 and R4 figures).
 
@@ -141,8 +141,8 @@ listed below (R3 and R4 figures).
 |---|---|---|
 | Slice setup at SS, hold at FF | +26.0 ps, +7.6 ps | +31.2 ps, +8.1 ps |
 | Revision A setup, hold | +36.0 ps, +6.5 ps | +41.9 ps, +8.9 ps |
-| Revision B setup, hold | +30.4 ps, +7.5 ps | {{B_SETUP}}, {{B_HOLD}} |
-| ECO setup, hold | +15.2 ps, +9.6 ps | {{E_SETUP}}, {{E_HOLD}} |
+| Revision B setup, hold | +30.4 ps, +7.5 ps | -9.4 ps, +2.3 ps |
+| ECO setup, hold | +15.2 ps, +9.6 ps | +11.1 ps, +9.7 ps |
 | Spare cells, slice and top | none | 336 and 576 |
 | Longest chain | 5,156 | 2,964 |
 | Revision A placed cells | 24,574 | 24,308 |
@@ -155,7 +155,7 @@ Open items, each with its record:
   R4 itself stopped twice and was finished by separate commands (R4's
   record, section 1), so the repeatability of the build is shown only for
   the tree stage's mirroring (implementation specification, section 14).
-* {{ECO_MARGIN}}
+* Revision B misses setup by 9.4 ps (S34) and 22.8 ps flat, port skew by 0.8 ps and one slew by 0.56 ps; the ECO keeps the slew miss (S35) and misses flat setup by 1.6 ps. Each stands in `signoff/pending` (R4's record, section 6). The ECO's worst setup paths are now revision B's west input paths (+11.1 ps after its threshold swaps), not the `read_data` paths of R3
 * The spare check does not know how many clusters a level must have; a lost
   cluster fails on coverage, and the revision checks hold revision B's and
   the ECO's spares to revision A's (design review, V5).
