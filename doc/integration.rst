@@ -600,15 +600,15 @@ slice's abstract model, and are estimates:
 11. Open items
 ==============
 
-None. Release 1.2 (run R3) is SIGNOFF PASS at the slice (S27), at revision
-A (S29), at revision B (S28) and at revision B with the fatal-time ECO
-(S31), with ``signoff/pending`` empty and ``lock`` and ``record`` judged in
-each run. The project's own checks pass on the same build: flat timing of
-revision A (setup +26.0 ps at SS, hold +6.5 ps at FF), revision B
-(+26.0 ps, +9.4 ps) and the ECO (+15.2 ps, +9.2 ps at SS), the summed drop,
-the slice outputs' earliest paths, the four-state reset simulation, the
-SLVT share, both revision checks and the shift simulation of every scan
-chain on the final netlists.
+Release 1.2 (run R3) is SIGNOFF PASS at the slice (S27), at revision A
+(S29), at revision B (S28) and at revision B with the fatal-time ECO (S31),
+and stays the release to integrate. Release 1.3's candidate run R4 gives
+SIGNOFF PASS at the slice (S32) and at revision A (S33). Revision B misses
+setup by 9.4 ps on one west input path, the port registers' skew by
+0.8 ps and the slew limit at one slice input by 0.56 ps (S34), and the ECO
+keeps that slew miss (S35). These items stand in ``signoff/pending``, and
+release 1.3 is not cut until they close and one clean ``make signoff`` of
+the release commit passes.
 
 Release 1.0 (run R1) was SIGNOFF OPEN on the slice's ``rtl`` check, which
 its pending list put down to the sign-off command. The cause was the flow's
