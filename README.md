@@ -15,12 +15,13 @@ hardened once and placed four times, and the top (`hollowware`).
 **Release 1.3, candidate.** Main carries release 1.3's changes: spare
 cells at every level (implementation specification, section 12;
 integration notes, section 9), top chains of at most 3,000 flops
-(implementation specification, section 13), and a tree stage that repeats
-(section 14). Candidate run R4 (record `runs/r4_candidate_1_3.rst`) built
+(implementation specification, section 13), and the tree stage's
+mirroring in a session of its own, which repeats (section 14). Candidate run R4 (record `runs/r4_candidate_1_3.rst`) built
 every level in a clone beside the locked files with `make signoff
-SIGNOFF_FLAGS=--record`, at commits 02c37e1 and d5eb6d4 (the second changes
-only the top's tree script; the record gives what each step kept), and its
-record rows are committed. Release 1.3's release run, one clean `make
+SIGNOFF_FLAGS=--record`, at commits 02c37e1, d5eb6d4, e39fc70 and 54b85b8
+(the later ones change only the top's tree script and the ECO's repair
+step; it stopped twice and was finished by separate commands, and the
+record gives what each step kept), and its record rows are committed. Release 1.3's release run, one clean `make
 signoff` of the release commit compared stage by stage with R4, has not
 run yet.
 
@@ -32,8 +33,8 @@ are candidates, not a release. Their verdicts are SIGNOFF PASS at the slice (S32
 
 ## Targets and results
 
-Every figure below comes from candidate run R4 at commits 02c37e1, d5eb6d4
-and e39fc70 (record `runs/r4_candidate_1_3.rst`): S32, S33, S34 and S35 are
+Every figure below comes from candidate run R4 at commits 02c37e1 to 54b85b8
+(record `runs/r4_candidate_1_3.rst`): S32, S33, S34 and S35 are
 its `signoff run --record` on the slice, revision A, revision B and revision
 B with the fatal-time ECO, and the own checks ran on the same databases.
 Release 1.2's figures (run R3) are in `runs/r3_release_1_2.rst`.
