@@ -17,18 +17,17 @@ SPARES_CASES   = $(BUILD)/checks
 # CI places the slice only to global placement, where the spares already
 # stand on their grid points. SPARES_PLACED may name the detailed placement.
 check-spares-slice-placed:
-	$(SPARES_CHECK) --def $(SPARES_PLACED) --mix flow/$(SLICE)/spares.txt
+	$(SPARES_CHECK) --def $(SPARES_PLACED) --settings flow/$(SLICE)/settings.tcl
 
 # ----------------------------------------------------------------------------
 # Final levels
 # ----------------------------------------------------------------------------
 # Every level is checked, and any one failing fails the target. Revision B
-# and the ECO carry the top's mix.
+# and the ECO read the top's mix and cluster count through their settings.
 check-spares:
 	@status=0; \
-	$(SPARES_CHECK) --def $(BUILD)/$(SLICE)/final.def --mix flow/$(SLICE)/spares.txt || status=1; \
-	for level in $(TOP) $(REVISION_B) $(SPARES_ECO); do \
-	  $(SPARES_CHECK) --def $(BUILD)/$$level/final.def --mix flow/$(TOP)/spares.txt || status=1; \
+	for level in $(SLICE) $(TOP) $(REVISION_B) $(SPARES_ECO); do \
+	  $(SPARES_CHECK) --def $(BUILD)/$$level/final.def --settings flow/$$level/settings.tcl || status=1; \
 	done; \
 	exit $$status
 
@@ -36,9 +35,11 @@ check-spares:
 # Bad cases
 # ----------------------------------------------------------------------------
 # Argument 1 names a bad case and 2 is its message. The check must exit 1
-# with that message, which the good DEF must not give.
+# with that message, which the good DEF must not give. Where argument 3
+# names a check, that check must pass and the message must be the only
+# failure.
 define spares_failing
-	@$(SPARES_CHECK) --def $(SPARES_CASES)/spares_$(1).def --mix flow/$(SLICE)/spares.txt \
+	@$(SPARES_CHECK) --def $(SPARES_CASES)/spares_$(1).def --settings flow/$(SLICE)/settings.tcl \
 	  > $(SPARES_CASES)/spares_$(1).txt 2>&1; status=$$?; \
 	cat $(SPARES_CASES)/spares_$(1).txt; \
 	if [ $$status -eq 0 ]; then \
@@ -47,16 +48,23 @@ define spares_failing
 	  echo "check_spares.py failed its bad case $(1) for another reason (exit $$status)"; exit 1; \
 	elif grep -q "^FAIL $(2)" $(SPARES_CASES)/spares_good.txt; then \
 	  echo "check_spares.py gives the message of its bad case $(1) on the good DEF too"; exit 1; \
+	elif [ -n "$(3)" ] && grep "^FAIL" $(SPARES_CASES)/spares_$(1).txt | grep -qv "^FAIL $(2)"; then \
+	  echo "check_spares.py failed its bad case $(1) on more than $(2)"; exit 1; \
+	elif [ -n "$(3)" ] && ! grep -q "^PASS $(3)" $(SPARES_CASES)/spares_$(1).txt; then \
+	  echo "check_spares.py did not pass $(3) on its bad case $(1)"; exit 1; \
 	else \
 	  echo "check_spares.py failed its bad case $(1), as it must"; \
 	fi
 endef
 
-# One copy of the good placement loses cluster c05, the other has the output
-# of spare_c02_00 on a signal net.
+# One copy of the good placement loses the cells of cluster c05, one has the
+# output of spare_c02_00 on a signal net, and one loses a whole cluster with
+# its nets, the clusters above renumbered. For the last, make_bad_cases.py
+# picks the cluster whose loss keeps every row point within the limit. That
+# copy must fail on the cluster count alone, with coverage passing.
 test-spares-check:
 	@mkdir -p $(SPARES_CASES)
-	@$(SPARES_CHECK) --def $(SPARES_PLACED) --mix flow/$(SLICE)/spares.txt > $(SPARES_CASES)/spares_good.txt 2>&1; \
+	@$(SPARES_CHECK) --def $(SPARES_PLACED) --settings flow/$(SLICE)/settings.tcl > $(SPARES_CASES)/spares_good.txt 2>&1; \
 	  if [ $$? -eq 2 ]; then \
 	    cat $(SPARES_CASES)/spares_good.txt; echo "check_spares.py cannot read the good DEF"; exit 1; \
 	  fi
@@ -64,3 +72,4 @@ test-spares-check:
 	  --cluster c05 --spare spare_c02_00 --pin Y
 	$(call spares_failing,missing_cluster,cluster c05 incomplete)
 	$(call spares_failing,connected_output,output spare_c02_00/Y drives net)
+	$(call spares_failing,one_fewer,cluster count,coverage)

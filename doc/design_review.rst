@@ -513,11 +513,12 @@ T3 came from the trials and the candidate run.
      - The spare check does not know how many clusters a level must have,
        so it judges only the clusters it finds.
      - Minor
-     - A lost cluster fails on coverage (36.0 um in the bad case), and the
-       revision checks hold revision B's and the ECO's spare sets to
-       revision A's. A level that lost a cluster and kept its coverage
-       would still pass (open).
-     - bad case ``missing_cluster``
+     - Each level's settings give its cluster count (``spare_clusters``,
+       14 in the slice, 48 at the top). The spare stage stops when its grid
+       has another number of points, and the check fails a level whose
+       complete clusters differ from that count.
+     - bad case ``one_fewer`` (one cluster removed, coverage still within
+       25 um), ``missing_cluster``
    * - V6
      - Two runs cannot show that a one-in-7,740 difference is gone unless
        its cause is found.

@@ -90,6 +90,9 @@ foreach y $grid_y {
 if {![llength $points]} {
   utl::error FLW 141 "spares: the grid meets no row"
 }
+if {[llength $points] != $spare_clusters} {
+  utl::error FLW 145 "spares: the grid has [llength $points] points, the settings expect $spare_clusters clusters"
+}
 
 # ----------------------------------------------------------------------------
 # Cluster cells

@@ -15,6 +15,10 @@ LEF_TAGS = ("L", "R", "SL")
 TIE = re.compile(r"^TIE(LO|HI)")
 CLUSTER = re.compile(r"^(c\d+)_(\d+|tie\d+)$")
 TIE_NET = re.compile(r"^(c\d+)_low\d+$")
+SOURCE = re.compile(r"^source\s+(.*)$")
+SETTING = re.compile(r"^set\s+(\w+)\s+(.*)$")
+FILE_NAME = re.compile(r"^[\w./+-]+$")
+LITERALS = {"spare_clusters": re.compile(r"^\d+$"), "spare_mix_file": FILE_NAME}
 
 
 class Unreadable(Exception):
@@ -24,6 +28,58 @@ class Unreadable(Exception):
 # ----------------------------------------------------------------------------
 # Readers
 # ----------------------------------------------------------------------------
+def platform_lefs():
+    platform = Path(os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
+    return [platform / "lef" / f"asap7sc7p5t_28_{tag}_1x_220121a.lef" for tag in LEF_TAGS]
+
+
+def read_settings(path, values=None, stack=()):
+    values = {} if values is None else values
+    if not Path(path).is_file():
+        raise Unreadable(f"missing input {path}")
+    if Path(path).resolve() in stack:
+        raise Unreadable(f"{path} sources itself")
+    depth = 0
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        line = re.sub(r";\s*#.*$", "", line).strip()
+        if not line or line.startswith("#"):
+            continue
+        where = f"{path} line {number}"
+        source = SOURCE.match(line)
+        setting = SETTING.match(line)
+        if source:
+            target = source.group(1)
+            if depth or not FILE_NAME.match(target):
+                raise Unreadable(f"{where}: cannot follow source {target}")
+            read_settings(target, values, stack + (Path(path).resolve(),))
+        elif setting and setting.group(1) in LITERALS:
+            # A set inside a block or of a computed value leaves the value
+            # unknown, even after an earlier literal.
+            name, value = setting.groups()
+            if len(value) > 1 and value[0] + value[-1] in ("{}", '""'):
+                value = value[1:-1].strip()
+            if depth:
+                values[name] = (None, f"set inside a block at {where}")
+            elif not LITERALS[name].match(value):
+                values[name] = (None, f"not a plain literal at {where}: {setting.group(2)}")
+            else:
+                values[name] = (value, where)
+        depth += line.count("{") - line.count("}")
+    return values
+
+
+def spare_settings(path):
+    values = read_settings(path)
+    for name in LITERALS:
+        if name not in values:
+            raise Unreadable(f"{path} sets no {name}")
+        value, where = values[name]
+        if value is None:
+            raise Unreadable(f"{name} {where}")
+        print(f"{name} {value} ({where})")
+    return int(values["spare_clusters"][0]), values["spare_mix_file"][0]
+
+
 def read_mix(path):
     mix = []
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
@@ -241,11 +297,15 @@ def check_clusters(findings, design, named, strays, counts, mix, prefix):
     return complete
 
 
-def check_coverage(findings, design, masters, named, complete, limit, every):
-    cells = [name for cluster in complete for name in named[cluster]]
-    if not cells:
-        findings.record("coverage", False, "coverage: no complete cluster, so no row point is covered")
-        return
+def check_count(findings, complete, expected):
+    if len(complete) == expected:
+        findings.record("count", True, f"cluster count: {len(complete)} complete clusters, spare_clusters {expected}")
+    else:
+        findings.record("count", False, f"cluster count: {len(complete)} complete clusters, "
+                                        f"but spare_clusters is {expected}")
+
+
+def worst_row_point(design, masters, cells, every):
     boxes = numpy.array([cell_box(design["components"][name], masters) for name in cells])
     worst = (-1.0, None, None, None)
     points = 0
@@ -264,7 +324,15 @@ def check_coverage(findings, design, masters, named, complete, limit, every):
         index = int(nearest.argmax())
         if nearest[index] > worst[0]:
             worst = (float(nearest[index]), float(xs[index]), y, cells[int(distance[index].argmin())])
-    span, x, y, cell = worst
+    return worst, points
+
+
+def check_coverage(findings, design, masters, named, complete, limit, every):
+    cells = [name for cluster in complete for name in named[cluster]]
+    if not cells:
+        findings.record("coverage", False, "coverage: no complete cluster, so no row point is covered")
+        return
+    (span, x, y, cell), points = worst_row_point(design, masters, cells, every)
     passed = span <= limit
     findings.record("coverage", passed,
                     f"coverage: worst row point ({x:.3f}, {y:.3f}) um is {span:.2f} um from the nearest "
@@ -378,7 +446,7 @@ def check_ties(findings, tie_loads, prefix, fanout):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
-    parser.add_argument("--mix", required=True)
+    parser.add_argument("--settings", required=True, help="the level's settings.tcl")
     parser.add_argument("--max-distance", type=float, default=25.0, help="um")
     parser.add_argument("--prefix", default="spare_")
     parser.add_argument("--lef", action="append", default=[], help="cell LEF, in place of the platform's")
@@ -386,14 +454,14 @@ def main():
     parser.add_argument("--every-second-row", action="store_true")
     args = parser.parse_args()
 
-    platform = Path(os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
-    lefs = args.lef or [platform / "lef" / f"asap7sc7p5t_28_{tag}_1x_220121a.lef" for tag in LEF_TAGS]
-    print(f"spares of {args.def_path}, mix {args.mix}, prefix {args.prefix}")
+    lefs = args.lef or platform_lefs()
+    print(f"spares of {args.def_path}, settings {args.settings}, prefix {args.prefix}")
     try:
-        for path in [args.def_path, args.mix] + lefs:
+        expected, mix_path = spare_settings(args.settings)
+        for path in [args.def_path, mix_path] + lefs:
             if not Path(path).is_file():
                 raise Unreadable(f"missing input {path}")
-        mix = read_mix(args.mix)
+        mix = read_mix(mix_path)
         masters = read_lef(lefs)
         design = read_def(args.def_path)
         spares = sorted(name for name in design["components"] if name.startswith(args.prefix))
@@ -423,6 +491,7 @@ def main():
 
     findings = Findings()
     complete = check_clusters(findings, design, named, strays, counts, mix, args.prefix)
+    check_count(findings, complete, expected)
     check_coverage(findings, design, masters, named, complete, args.max_distance,
                    2 if args.every_second_row else 1)
     tie_loads = check_pins(findings, design, masters, spares, args.prefix)

@@ -106,6 +106,7 @@ set sdc_shift          constraints/channel_slice.shift.sdc
 # Spares
 # ----------------------------------------------------------------------------
 set spare_mix_file     flow/channel_slice/spares.txt
+set spare_clusters     14
 set spare_grid         core
 set spare_grid_rows    2
 set spare_pitch_x      44.0

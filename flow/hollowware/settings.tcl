@@ -130,6 +130,7 @@ set sdc_shift            constraints/hollowware.shift.sdc
 # Spares
 # ----------------------------------------------------------------------------
 set spare_mix_file       flow/hollowware/spares.txt
+set spare_clusters       48
 set spare_grid           stack
 set spare_pitch_x        52.0
 set spare_tie_fanout     12

@@ -103,7 +103,7 @@ is missing.
 | `make scan-sim-slice`, `make scan-sim-top` | shift simulation through every scan chain (Verilator, cell models from the Liberty functions; `SCAN_SOURCE=final` for the final netlists); `scripts/scan_shift.py` also takes `--level hollowware_b` and `hollowware_b_eco`, each with the chain report in its own build folder |
 | `make check-revision-b`, `make test-revision-b-check` | revision B's pins, outline, slices, chains and channels against revision A, and its bad cases |
 | `make check-revision-b-eco` | the functional ECO of revision B (`build/hollowware_b_eco`): pins, outline, slices and channels against revision A; chains and registers against revision B, with only the 32 flops of FATAL_TIME added, as one run in chain 8 (its bad cases are in `make test-revision-b-check`) |
-| `make check-spares`, `make test-spares-check` | `scripts/check_spares.py` on every level's final DEF: spare count by type and cluster, complete clusters, the largest distance from a row point to a complete cluster (at most 25 um), tied inputs and open outputs; its bad cases are a missing cluster and a connected output |
+| `make check-spares`, `make test-spares-check` | `scripts/check_spares.py` on every level's final DEF: spare count by type and cluster, complete clusters, the largest distance from a row point to a complete cluster (at most 25 um), tied inputs and open outputs, and the number of complete clusters against the level's `spare_clusters` setting; its bad cases are a missing cluster, a connected output and a level one cluster short whose coverage still passes |
 | `make check-chain-bound`, `make check-chain-bound-synth`, `make test-chain-bound-check` | the 3,000-flop chain bound on the placed chain reports, on the synthesized netlists (per clock domain, split by the stitch settings, with the ECO's 32 flops), and its bad cases |
 | `make stage-figures` | `scripts/stage_figures.py`: each level's stage figures and final DEF checksum, compared with `STAGE_REFERENCE` when given |
 | `make model` | the Murphi models (outside CI) |
