@@ -322,7 +322,24 @@ set_dont_use [get_lib_cells $slvt_cells]
 repair_timing -hold -hold_margin $eco_hold_margin \
   -max_buffer_percent $hold_buffer_limit -max_utilization $max_utilization
 corner_slacks repaired
+
+# Cells that the repair left alone are locked while the new and resized ones
+# are legalised, so that no kept cell moves and its wires stay. In run R4
+# the legalisation moved 509 kept hold cells at revision A and 892 at
+# revision B, up to 11 um, and the west tap's delay chain by up to 3.9 um.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+  if {[dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+utl::info FLW 114 "[llength $locked] kept cells locked through the legalisation"
 check_placement -verbose
 
 # ----------------------------------------------------------------------------

@@ -90,18 +90,51 @@ proc sink_region {x y} {
 # Sinks onto region taps
 # ----------------------------------------------------------------------------
 # Clock gates get taps of their own, since the tree behind a gate adds its
-# depth to every register that it clocks.
+# depth to every register that it clocks. A gate joins the region of its
+# registers, wherever the placer left it. In run R4's revision B three east
+# spill gates stood a few um inside channel mouths, got channel taps on the
+# west feed, and shared only the root with the east column's output gates:
+# 54 ps of skew from spill to output registers and 306 hold misses at FF
+# after routing.
+proc gate_registers_centre {inst} {
+  set output [$inst getFirstOutput]
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+    foreach iterm [[$output getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+  }
+  if {!$count} {
+    return [$inst getLocation]
+  }
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
 set groups [dict create]
+set regrouped 0
 foreach iterm [$source getITerms] {
   if {![$iterm isInputSignal]} continue
   set inst [$iterm getInst]
   lassign [$inst getLocation] x y
-  set group [sink_region $x $y]
   if {[string match ICG* [[$inst getMaster] getName]]} {
+    set group [sink_region {*}[gate_registers_centre $inst]]
+    if {$group ne [sink_region $x $y]} {
+      utl::info FLW 78 "clock gate [$inst getName] at [sink_region $x $y] joins its registers at $group"
+      incr regrouped
+    }
     append group _gated
+  } else {
+    set group [sink_region $x $y]
   }
   dict lappend groups $group $iterm
 }
+utl::info FLW 79 "$regrouped clock gates grouped with their registers' region"
 
 # ----------------------------------------------------------------------------
 # Roots at the clock pin
