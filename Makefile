@@ -68,8 +68,9 @@ $(BUILD)/$(1)/3_2_repair_design.odb: $(BUILD)/$(1)/3_1_global_place.odb $(call s
 $(BUILD)/$(1)/reports/func.summary.txt: $(BUILD)/$(1)/3_3_detail_place.odb $(call sum,flow/report_place.tcl) $(call sum,flow/path_summary.tcl)
 	LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) $(OPENROAD_RUN) -log $(BUILD)/$(1)/logs/3_5_report.log flow/report_place.tcl
 
-$(BUILD)/$(1)/3_3_detail_place.odb: $(BUILD)/$(1)/3_2_repair_design.odb $(call sum,flow/detail_place.tcl) $(call sum,flow/crossings.tcl) $(call sum,flow/congestion.tcl)
+$(BUILD)/$(1)/3_3_detail_place.odb: $(BUILD)/$(1)/3_2_repair_design.odb $(call sum,flow/detail_place.tcl) $(call sum,flow/place_mirror.tcl) $(call sum,flow/crossings.tcl) $(call sum,flow/congestion.tcl)
 	LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) $(OPENROAD_RUN) -log $(BUILD)/$(1)/logs/3_3_detail_place.log flow/detail_place.tcl
+	LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) $(OPENROAD_RUN) -log $(BUILD)/$(1)/logs/3_3_place_mirror.log flow/place_mirror.tcl
 	LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) $(OPENROAD_RUN) -log $(BUILD)/$(1)/logs/3_4_congestion.log flow/congestion.tcl
 endef
 

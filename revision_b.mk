@@ -38,9 +38,10 @@ $(BUILD)/$(REVISION_B)/3_1_global_place.odb: $(BUILD)/$(REVISION_B)/2_floorplan.
 $(BUILD)/$(REVISION_B)/3_2_repair_design.odb: $(BUILD)/$(REVISION_B)/3_1_global_place.odb $(call sum,flow/repair_design.tcl)
 	LEVEL=$(REVISION_B) LEVEL_DIR=$(BUILD)/$(REVISION_B) $(OPENROAD_RUN) -log $(BUILD)/$(REVISION_B)/logs/3_2_repair_design.log flow/repair_design.tcl
 
-$(BUILD)/$(REVISION_B)/3_3_detail_place.odb: $(BUILD)/$(REVISION_B)/3_2_repair_design.odb $(call sum,flow/detail_place.tcl) \
+$(BUILD)/$(REVISION_B)/3_3_detail_place.odb: $(BUILD)/$(REVISION_B)/3_2_repair_design.odb $(call sum,flow/detail_place.tcl) $(call sum,flow/place_mirror.tcl) \
     $(call sum,flow/crossings.tcl) $(call sum,flow/congestion.tcl)
 	LEVEL=$(REVISION_B) LEVEL_DIR=$(BUILD)/$(REVISION_B) $(OPENROAD_RUN) -log $(BUILD)/$(REVISION_B)/logs/3_3_detail_place.log flow/detail_place.tcl
+	LEVEL=$(REVISION_B) LEVEL_DIR=$(BUILD)/$(REVISION_B) $(OPENROAD_RUN) -log $(BUILD)/$(REVISION_B)/logs/3_3_place_mirror.log flow/place_mirror.tcl
 	LEVEL=$(REVISION_B) LEVEL_DIR=$(BUILD)/$(REVISION_B) $(OPENROAD_RUN) -log $(BUILD)/$(REVISION_B)/logs/3_4_congestion.log flow/congestion.tcl
 
 $(BUILD)/$(REVISION_B)/reports/func.summary.txt: $(BUILD)/$(REVISION_B)/3_3_detail_place.odb $(call sum,flow/report_place.tcl) \

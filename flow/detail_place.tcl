@@ -1,5 +1,5 @@
 # ============================================================================
-# detail_place.tcl : legal placement and placed timing at the slow corner
+# detail_place.tcl : legal placement
 # ============================================================================
 
 source flow/common.tcl
@@ -8,28 +8,5 @@ open_checkpoint 3_2_repair_design $place_corners
 read_constraints func
 
 detailed_placement
-optimize_mirroring
-global_connect
-set violations [check_placement -verbose]
-estimate_parasitics -placement
-
-# ----------------------------------------------------------------------------
-# Placed timing
-# ----------------------------------------------------------------------------
-set reports $level_dir/reports
-report_wns > $reports/place.wns.txt
-report_tns > $reports/place.tns.txt
-report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
-  -format full_clock_expanded -fields {slew cap fanout input_pin} -digits 1 \
-  > $reports/place.worst_paths.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place.electrical.txt
-
-if {[info exists crossing_patterns]} {
-  source flow/crossings.tcl
-  report_crossings $reports/crossings.txt $crossing_patterns $max_crossing_use
-}
-check_macros
-check_supplies
-report_stage detail_place
-save_checkpoint 3_3_detail_place
-write_def $level_dir/3_3_detail_place.def
+save_checkpoint 3_3_legal
+exit

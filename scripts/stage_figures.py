@@ -13,7 +13,7 @@ LEVELS = ["channel_slice", "hollowware", "hollowware_b", "hollowware_b_eco"]
 # Logs in the order the stages run; the tree stage's corner lines and the
 # ECO stages' rounds come with their logs.
 STAGE_LOGS = [
-    "2_floorplan", "3_1_global_place", "3_2_repair_design", "3_3_detail_place", "4_cts", "4_cts_mirror",
+    "2_floorplan", "3_1_global_place", "3_2_repair_design", "3_3_detail_place", "3_3_place_mirror", "4_cts", "4_cts_mirror",
     "5_1_global_route", "5_2_detail_route",
     "5_3_eco_1", "5_3_eco_2", "5_3_eco_3", "5_3_eco_reroute",
     "7_3_patch", "7_5_repair_func", "7_5_repair_shift", "6_final",
