@@ -549,3 +549,90 @@ T3 came from the trials and the candidate run.
      - Serious
      - The start cells' delay cells are held through the swap.
      - the ECO stage of the candidate run, ``frozen`` and ``goals`` of S35
+
+7. Review of revision B's closure
+=================================
+
+Run R4 passed at the slice and revision A and missed three items at
+revision B's west edge. The plan for tracing and closing them was reviewed
+against the statement of work, R4's record, the spare, clock, revision and
+ECO scripts and the locked limits, and findings W1 to W5 were folded into
+it. Findings C1 and C2 are the causes that run P31 found in R4's databases.
+Finding V5 of section 6 is closed by its new bad case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - The ECO's goals were to be derived again from the ECO run. A bound
+       taken from the figure that it judges passes by construction, and
+       extra hold buffers on revision B's +2.3 ps would raise it.
+     - Serious
+     - The goals stay as derived from the patch in run record E. A figure
+       over its goal stands in ``signoff/pending``.
+     - ``goals`` of the ECO's sign-off run in the candidate run
+   * - W2
+     - Grid points kept out of the port-register columns leave the edge
+       row points at least 27.7 um from a cluster, and fewer points at
+       revision B alone stop the spare step.
+     - Serious
+     - The grid is unchanged. Both revisions keep 48 points, and the spare
+       stage now stops on any other count (``spare_clusters``).
+     - ``make check-spares`` at every level, bad case ``one_fewer``
+   * - W3
+     - Spares fixed before global placement at revision A would be taken by
+       the scan stitch, and would stand in the database that revision B
+       starts from.
+     - Serious
+     - The spares stay after the stitch at revision A, as before. No fix
+       of P31 moves them.
+     - ``make check-spares`` (tied inputs), ``make check-chain-bound``,
+       the shift simulations
+   * - W4
+     - R4's revision B matched revision A at global route, so a fix judged
+       there alone shows nothing.
+     - Serious
+     - The fix was judged at revision B's global route and then on a routed
+       trial through its timing ECO.
+     - run P31, sections 4 and 5
+   * - W5
+     - No database of run R3 is kept, so the west registers' clock paths
+       cannot be compared with R3's.
+     - Serious
+     - They were compared with revision A of run R4, from R4's databases.
+     - run P31, section 2
+   * - C1
+     - The top's tree grouped a clock gate by its own place. Revision B's
+       placement left three east spill gates a few um inside channel
+       mouths, so their registers hung on channel taps of the west feed and
+       shared only the root with the east output registers: 2.3 ps of
+       reconvergence credit against 25.0 ps at revision A, and 306 hold
+       misses at FF after routing (-10.7 ps, -1,779 ps in all).
+     - Serious
+     - A clock gate joins the tap of its registers' region.
+     - run P31 (hold at FF after routing -16.1 ps, -38.0 ps in all), the
+       candidate run
+   * - C2
+     - The timing ECO's legalisation moved kept cells. At R4's revision B it
+       moved 892 kept hold cells by up to 10.6 um (``hold8145``, on the
+       failing setup path, by 10.1 um) and the west tap's delay chain by up
+       to 3.9 um, whose rerouted nets moved the tap's registers 36 ps later
+       over three rounds (port skew 47.98 ps).
+     - Serious
+     - Kept cells are locked while each round legalises its new and resized
+       cells.
+     - run P31 (245 ECO cells at revision B against 1,632), the candidate
+       run
+   * - C3
+     - The release run is to be compared stage by stage with a candidate
+       that was built in one command.
+     - Moderate
+     - Candidate R5 runs from an empty folder at the release's stage
+       inputs.
+     - the release run's stage comparison (not yet run)

@@ -536,12 +536,12 @@ the scan chain length of the test program.
 Every level carries spare cells for a metal-only change after tapeout. The
 count by level is listed below (run R4).
 
-=================================  ========  ==============  =============
+=================================  ========  ===============  =============
 Level                              Clusters  Cells a cluster  Spare cells
-=================================  ========  ==============  =============
-Slice (each of the four)           14        24              336
-Revision A, B and the ECO          48        12              576
-=================================  ========  ==============  =============
+=================================  ========  ===============  =============
+Slice (each of the four)           14        24               336
+Revision A, B and the ECO          48        12               576
+=================================  ========  ===============  =============
 
 A slice cluster holds two each of INVx2, BUFx2, NAND2x1, NOR2x1, AO22x1,
 XOR2x1, XNOR2x1 and SDFHx1, one each of AOI21x1, OAI21x1, AOI22x1 and
@@ -608,7 +608,12 @@ setup by 9.4 ps on one west input path, the port registers' skew by
 0.8 ps and the slew limit at one slice input by 0.56 ps (S34), and the ECO
 keeps that slew miss (S35). These items stand in ``signoff/pending``, and
 release 1.3 is not cut until they close and one clean ``make signoff`` of
-the release commit passes.
+the release commit passes. Their causes were found in R4's databases (run
+P31): a clock gate's tap chosen by the gate's own place, and kept cells
+moved by the timing ECO's legalisation. Both are fixed, and a trial of
+revision B with the fixes read no setup path under +40 ps and +6.0 ps of
+hold at FF on its own extraction. A new candidate run with the fixes must
+pass before the release run.
 
 Release 1.0 (run R1) was SIGNOFF OPEN on the slice's ``rtl`` check, which
 its pending list put down to the sign-off command. The cause was the flow's

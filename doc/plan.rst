@@ -82,6 +82,14 @@ such path may sit on an earlier branch. SRAM clock pins are taken off the
 macro tree and joined to the register tree after clock tree synthesis, with
 the offset that their hold time (50 ps typical, derated) and read path need.
 
+The top's sinks are grouped by region: each edge column by slice band, each
+channel, and the north and south bands, with a tap for each group and one
+more for the clock gates of each region. A clock gate joins the region of
+the registers that it clocks, wherever the placer left the gate. Grouped by
+its own place, a gate a few microns inside a channel mouth took a channel
+tap on the west feed, and its registers in the east column shared only the
+root with the output registers beside them (run P31).
+
 ``reg_clk`` has its own small tree in the south band. The two clocks are
 asynchronous. The only crossings are the register handshake (request and
 acknowledge through two-flop synchronizers, address, data and read data held
@@ -550,3 +558,16 @@ not on its input. The tree stage now saves its database before mirroring,
 and ``flow/cts_mirror.tcl`` mirrors in a session of its own.
 ``scripts/stage_figures.py`` writes the stage figures and final DEF
 checksums of a build, and compares them with another run's.
+
+15. Timing ECO
+==============
+
+Each level's timing ECO runs up to three rounds on its routed database, each
+on the previous round's extracted wires: port register balance, hold repair
+with a 10 ps margin, setup repair by sizing and threshold swaps, and hold
+again. Only new and resized cells are legalised. Every cell that the round
+left alone is locked for the legalisation, so that its place and its wires
+stay. Unlocked, the legalisation of run R4's revision B moved 892 kept hold
+cells by up to 10.6 um and the west tap's delay chain by up to 3.9 um, and
+each round's routing then moved the port registers' clock arrivals and the
+hold slack that the next round repaired (run P31).

@@ -2,9 +2,9 @@
 .. p10_slice_eco.rst : ECO stage on the routed slice
 .. ===========================================================================
 
-=====================================
+======================================
 Run P10: ECO stage on the routed slice
-=====================================
+======================================
 
 1. Change
 =========

@@ -2,9 +2,9 @@
 .. p19_slice_gate_clusters.rst : slice tree with clock gates clustered by unit
 .. ===========================================================================
 
-================================================================
+========================================================================
 Run P19: slice tree with clock gates clustered by unit, three ECO rounds
-================================================================
+========================================================================
 
 1. Diagnosis
 ============

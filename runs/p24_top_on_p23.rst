@@ -2,9 +2,9 @@
 .. p24_top_on_p23.rst : top revision A on the slice of run P23
 .. ===========================================================================
 
-=============================================
+===============================================
 Run P24: top revision A on the slice of run P23
-=============================================
+===============================================
 
 1. Change
 =========

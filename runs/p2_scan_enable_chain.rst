@@ -2,9 +2,9 @@
 .. p2_scan_enable_chain.rst : failed slice placement, scan enable timed
 .. ===========================================================================
 
-============================================
+=============================================
 Run P2: slice placement with scan enable live
-============================================
+=============================================
 
 1. Result
 =========

@@ -2,9 +2,9 @@
 .. p3_s1_restructure.rst : slice placement after the S1 restructure
 .. ===========================================================================
 
-===========================================
+=============================================
 Run P3: slice placement after the restructure
-===========================================
+=============================================
 
 1. Result
 =========

@@ -206,7 +206,7 @@ either (section 2). The balance now puts its cells behind the tap, on the
 tap's own output net, so that no routed feed loses its extraction.
 
 6. Cells, area and power, before and after
-=========================================
+==========================================
 
 Before is run P30 (c5ad8c0's flow, R1's slice), after is run R2. The two
 differ in more than the ECO: R2's slice is the renamed one and its model

@@ -183,18 +183,18 @@ cells in three rounds, against 334 at revision A.
 
 The sign-off runs of R4 are listed below, against release 1.2's (run R3).
 
-=======================  ===============  ===============  ===============  ===============
-Figure                   Slice S32 (S27)  Rev. A S33 (S29)  Rev. B S34 (S28)  ECO S35 (S31)
-=======================  ===============  ===============  ===============  ===============
-Verdict                  PASS             PASS             FAIL    FAIL
-Setup at SS              +31.2 (+26.0)    +41.9 (+36.0)    -9.4 (+30.4)     +11.1 ps (+15.2)
-Hold at FF               +8.1 (+7.6)      +8.9 (+6.5)      +2.3 ps (+7.5)  +9.7 ps (+9.6)
-Port skew at SS          19.1 (42.5)      28.9 (34.8)      48.0 (38.3)      44.8 ps (37.7)
-Clock slew at TT         43.8 (29.2)      32.4 (24.5)      47.6 ps (41.8)  47.6 ps (42.0)
-Drop VDD, VSS (%)        0.479, 0.511     1.040, 1.098     1.036%, 1.136%         1.037%, 1.136%
-Power (mW)               61.52 (61.59)    271.12 (271.57)  271.45 mW (271.50)  271.52 mW (271.58)
-Placed cells             36,213 (36,164)  24,308 (24,574)  25,888 (24,444)  26,198 (24,780)
-=======================  ===============  ===============  ===============  ===============
+=======================  =================  ==================  ==================  ==================
+Figure                   Slice S32 (S27)    Rev. A S33 (S29)    Rev. B S34 (S28)    ECO S35 (S31)
+=======================  =================  ==================  ==================  ==================
+Verdict                  PASS               PASS                FAIL                FAIL
+Setup at SS              +31.2 (+26.0)      +41.9 (+36.0)       -9.4 (+30.4)        +11.1 ps (+15.2)
+Hold at FF               +8.1 (+7.6)        +8.9 (+6.5)         +2.3 ps (+7.5)      +9.7 ps (+9.6)
+Port skew at SS          19.1 (42.5)        28.9 (34.8)         48.0 (38.3)         44.8 ps (37.7)
+Clock slew at TT         43.8 (29.2)        32.4 (24.5)         47.6 ps (41.8)      47.6 ps (42.0)
+Drop VDD, VSS (%)        0.479, 0.511       1.040, 1.098        1.036%, 1.136%      1.037%, 1.136%
+Power (mW)               61.52 (61.59)      271.12 (271.57)     271.45 mW (271.50)  271.52 mW (271.58)
+Placed cells             36,213 (36,164)    24,308 (24,574)     25,888 (24,444)     26,198 (24,780)
+=======================  =================  ==================  ==================  ==================
 
 Times are in ps. Revision B misses three items (section 6), which stand in
 ``signoff/pending``. The clock slew of every level is now a spare flop's.

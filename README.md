@@ -15,15 +15,23 @@ hardened once and placed four times, and the top (`hollowware`).
 **Release 1.3, candidate.** Main carries release 1.3's changes: spare
 cells at every level (implementation specification, section 12;
 integration notes, section 9), top chains of at most 3,000 flops
-(implementation specification, section 13), and the tree stage's
-mirroring in a session of its own, which repeats (section 14). Candidate run R4 (record `runs/r4_candidate_1_3.rst`) built
-every level in a clone beside the locked files with `make signoff
-SIGNOFF_FLAGS=--record`, at commits 02c37e1, d5eb6d4, e39fc70 and 54b85b8
-(the later ones change only the top's tree script and the ECO's repair
-step; it stopped twice and was finished by separate commands, and the
-record gives what each step kept), and its record rows are committed. Release 1.3's release run, one clean `make
-signoff` of the release commit compared stage by stage with R4, has not
-run yet.
+(implementation specification, section 13), and mirroring in sessions of
+its own at the tree stage and, since commit 6408e0c, at detailed placement
+(section 14). Candidate run R4 (record `runs/r4_candidate_1_3.rst`) passed
+at the slice and revision A and missed three items at revision B's west
+edge. Run P31 (record `runs/p31_revision_b_west_edge.rst`) traced them to
+two causes in R4's databases and fixed both in commit 6cef490: the top's
+tree now gives a clock gate the tap of its registers' region
+(implementation specification, section 3), and each timing ECO round locks
+the cells that it keeps while it legalises the new ones (section 15). On
+R4's revision B placement, the fixed flow's timing ECO added 245 cells
+where R4's added 1,632, and its own extraction read no setup path under
++40 ps at SS and +6.0 ps of hold at FF (trial figures, not sign-off).
+Candidate R5 was stopped in the slice's tree stage, because its detailed
+placement had oriented two cells differently from R4's on an identical
+input. Candidate R6, one `make signoff SIGNOFF_FLAGS=--record` of commit
+6408e0c from an empty folder, had not finished when this landed. The
+release run has not run.
 
 **Signed off.** Release 1.2 (commit 0a417d4, run R3) stays the signed-off
 release: `signoff run --release` gave SIGNOFF PASS at every level with
@@ -156,10 +164,8 @@ Open items, each with its record:
   R4 itself stopped twice and was finished by separate commands (R4's
   record, section 1), so the repeatability of the build is shown only for
   the tree stage's mirroring (implementation specification, section 14).
-* Revision B misses setup by 9.4 ps (S34) and 22.8 ps flat, port skew by 0.8 ps and one slew by 0.56 ps; the ECO keeps the slew miss (S35) and misses flat setup by 1.6 ps. Each stands in `signoff/pending` (R4's record, section 6). The ECO's worst setup paths are now revision B's west input paths (+11.1 ps after its threshold swaps), not the `read_data` paths of R3
-* The spare check does not know how many clusters a level must have; a lost
-  cluster fails on coverage, and the revision checks hold revision B's and
-  the ECO's spares to revision A's (design review, V5).
+* Revision B misses setup by 9.4 ps (S34) and 22.8 ps flat, port skew by 0.8 ps and one slew by 0.56 ps; the ECO keeps the slew miss (S35) and misses flat setup by 1.6 ps. Each stands in `signoff/pending` with its cause (run P31). The fixes of commit 6cef490 were tried on revision B only up to its timing ECO (P31's record, section 4), and a candidate run with them (R6) had not finished when this landed.
+* The `read_data` paths, measured on R4's final databases with the sign-off SPEF at SS: +47.1 ps at revision A, +52.3 ps at revision B and +24.7 ps in the ECO, whose worst is the path through the old cone and the new OR gate (23.8 ps); the paths through the read term have +306.8 ps and more (P31's record, section 6).
 * The tree stage's own report reads the SDC again in its mirroring session,
   whose port budgets take another reference register, so its figures
   differ from those of the repair before it (R4's record, section 4).
