@@ -504,10 +504,41 @@ after detailed placement. Area is the placed standard-cell and macro area.
      - 0 (router)
      - 52,733
      - 31,502
+   * - P31, B
+     - R4's revision B placement with the tree fix, timing ECO without the lock
+     - timing ECO (own extraction)
+     - +31.4
+     - 0
+     - +5.5 (FF)
+     - 0
+     - 0 (router)
+     - 52,632
+     - 30,437
+   * - P31, B lock
+     - the same route, timing ECO with kept cells locked
+     - timing ECO (own extraction)
+     - over +40
+     - 0
+     - +6.0 (FF)
+     - 0
+     - 0 (router)
+     - 52,626
+     - 30,379
+   * - R5
+     - slice of candidate R5 of release 1.3, at 6cef490
+     - slice tree stage, stopped
+     - slice tree -20.4
+     - -0.111
+     - \-
+     - \-
+     - \-
+     - 6,486
+     - 37,356
 
 2. Records
 ==========
 
 Each run of the table has a record in this folder, named after the run.
 Runs E1 to E4 share one record (``e_fatal_time_eco.rst``). Run R4's record is
-``r4_candidate_1_3.rst``.
+``r4_candidate_1_3.rst``. Run P31's record (``p31_revision_b_west_edge.rst``)
+also holds candidate R5, which stopped in the slice's tree stage.
