@@ -79,6 +79,15 @@ Round    Revision A                                Revision B
                                                    ps before the round
 =======  ========================================  ========================================
 
+Round 1's route at revision B stopped once at a pin without an access
+point and took out the wires around it::
+
+  [INFO FLW-0116] eco route: pin g_edge\[0\].u_west_a.slice_flit\[134\]$_DFF_P_/SI had no access point; wires of 74 nets around it taken out
+
+It then ended at 51 markers after 15 iterations, and round 2's route
+cleared them. Each round writes the same DRC report, so the markers'
+places were not kept and are not known.
+
 Of the 1,632 cells, 856 are in the east column (544 hold buffers and 312
 endpoint delay cells), 650 are hold buffers in the west column (306 at
 revision A) and 64 are in the channels. The east ones mended the misses of
@@ -218,8 +227,22 @@ hold cells.
 
 The lock was also run through revision A's and the slice's ECO rounds, on
 the development folder's revision A with the tree fix and on R4's slice
-route. Their rounds legalised with every kept cell locked and routed with
-0 markers (LOCKRESULTS).
+route, measured the same way. Every round legalised with the kept cells
+locked and routed with 0 markers.
+
+==========================  ====================  ====================
+Figure                      Revision A, lock      Slice, lock
+==========================  ====================  ====================
+Kept cells locked, round 1  23,723                35,955
+ECO, cells added            227                   77
+Setup at SS                 over +40 ps           +23.2 ps
+Hold at FF                  +0.9 ps               +9.6 ps
+==========================  ====================  ====================
+
+Revision A's worst hold is ``fault_owed``'s scan input, after the last
+round's route (the round had repaired it to its 10 ps margin), and the next
+three are under 10 ps. The slice's R4 ECO, unlocked, added 73 cells (38,296), and 77 with the
+lock (38,300).
 
 5. Detailed placement's mirroring
 =================================
