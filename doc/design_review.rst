@@ -633,6 +633,7 @@ Finding V5 of section 6 is closed by its new bad case.
      - The release run is to be compared stage by stage with a candidate
        that was built in one command.
      - Moderate
-     - Candidate R5 runs from an empty folder at the release's stage
-       inputs.
+     - Each candidate runs from an empty folder at the release's stage
+       inputs. R5 stopped on the detailed placement's mirroring, which now
+       has a session of its own, and R6 missed the port skew at both tops.
      - the release run's stage comparison (not yet run)

@@ -612,8 +612,12 @@ the release commit passes. Their causes were found in R4's databases (run
 P31): a clock gate's tap chosen by the gate's own place, and kept cells
 moved by the timing ECO's legalisation. Both are fixed, and a trial of
 revision B with the fixes read no setup path under +40 ps and +6.0 ps of
-hold at FF on its own extraction. A new candidate run with the fixes must
-pass before the release run.
+hold at FF on its own extraction. Candidate run R6 with the fixes closed
+those three items (S38: setup +40.8 ps, hold +8.1 ps at FF) and passed at
+the slice (S36), but both tops miss the port registers' skew on one
+south-band register each (48.6 ps at revision A, S37, and 54.8 ps at
+revision B, S38, against 47.15 ps). A candidate run that passes must come
+before the release run.
 
 Release 1.0 (run R1) was SIGNOFF OPEN on the slice's ``rtl`` check, which
 its pending list put down to the sign-off command. The cause was the flow's

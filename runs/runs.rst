@@ -534,6 +534,26 @@ after detailed placement. Area is the placed standard-cell and macro area.
      - \-
      - 6,486
      - 37,356
+   * - R6
+     - second candidate of release 1.3, at 6408e0c (tree fix, ECO lock, mirroring sessions)
+     - sign-off S36, S37 (record); S37 FAIL (port skew)
+     - slice +12.4, top +41.0; flat +45.6
+     - 0
+     - slice +7.4, top +1.8 (FF); flat +1.8 (FF)
+     - 0
+     - 0 (router)
+     - 52,532
+     - 29,494
+   * - R6, B
+     - top revision B of run R6
+     - sign-off S38 (record), FAIL (port skew)
+     - +40.8; flat +42.8
+     - 0
+     - +8.1 (FF); flat +8.1 (FF)
+     - 0
+     - 0 (router)
+     - 52,543
+     - 29,605
 
 2. Records
 ==========
@@ -541,4 +561,5 @@ after detailed placement. Area is the placed standard-cell and macro area.
 Each run of the table has a record in this folder, named after the run.
 Runs E1 to E4 share one record (``e_fatal_time_eco.rst``). Run R4's record is
 ``r4_candidate_1_3.rst``. Run P31's record (``p31_revision_b_west_edge.rst``)
-also holds candidate R5, which stopped in the slice's tree stage.
+also holds candidate R5, which stopped in the slice's tree stage. Run R6's
+record is ``r6_candidate_1_3.rst``.

@@ -29,9 +29,13 @@ where R4's added 1,632, and its own extraction read no setup path under
 +40 ps at SS and +6.0 ps of hold at FF (trial figures, not sign-off).
 Candidate R5 was stopped in the slice's tree stage, because its detailed
 placement had oriented two cells differently from R4's on an identical
-input. Candidate R6, one `make signoff SIGNOFF_FLAGS=--record` of commit
-6408e0c from an empty folder, had not finished when this landed. The
-release run has not run.
+input. Candidate R6 (record `runs/r6_candidate_1_3.rst`), one `make signoff
+SIGNOFF_FLAGS=--record` of commit 6408e0c from an empty folder, closed
+revision B's three misses (setup +40.8 ps, hold +8.1 ps, worst slew 68.3
+ps, S38) and passed at the slice (S36), but both tops miss the port
+registers' skew on one south-band register each (48.6 ps at revision A,
+S37, and 54.8 ps at revision B, S38, against 47.15 ps), and make stopped
+before the ECO's sign-off. The release run has not run.
 
 **Signed off.** Release 1.2 (commit 0a417d4, run R3) stays the signed-off
 release: `signoff run --release` gave SIGNOFF PASS at every level with
@@ -142,7 +146,7 @@ S29 revision A, S28 revision B and S31 revision B with the fatal-time ECO
 gave SIGNOFF PASS with `--release`, `lock` and `record` judged, and
 `signoff/pending` empty.
 
-Release 1.3 is at its candidate run. R4 gave SIGNOFF PASS at the slice (S32) and revision A (S33), and SIGNOFF FAIL at revision B (S34: setup, port skew and one slew, each by a few picoseconds) and at the ECO (S35: the slew miss that it keeps from revision B) with `--record`,
+Release 1.3 is at its candidate runs. R6 (commit 6408e0c) gave SIGNOFF PASS at the slice (S36, setup +12.4 ps, hold +7.4 ps) and SIGNOFF FAIL at revision A (S37: port skew 48.6 ps, setup +41.0 ps, hold +1.8 ps) and revision B (S38: port skew 54.8 ps, setup +40.8 ps, hold +8.1 ps), with `--record`; flat timing passes at both tops (+45.6 and +42.8 ps at SS, +1.8 and +8.1 ps at FF). R4 gave SIGNOFF PASS at the slice (S32) and revision A (S33), and SIGNOFF FAIL at revision B (S34: setup, port skew and one slew, each by a few picoseconds) and at the ECO (S35: the slew miss that it keeps from revision B) with `--record`,
 and its record rows are committed. Against release 1.2 the changes are
 listed below (R3 and R4 figures).
 
@@ -164,7 +168,9 @@ Open items, each with its record:
   R4 itself stopped twice and was finished by separate commands (R4's
   record, section 1), so the repeatability of the build is shown only for
   the tree stage's mirroring (implementation specification, section 14).
-* Revision B misses setup by 9.4 ps (S34) and 22.8 ps flat, port skew by 0.8 ps and one slew by 0.56 ps; the ECO keeps the slew miss (S35) and misses flat setup by 1.6 ps. Each stands in `signoff/pending` with its cause (run P31). The fixes of commit 6cef490 were tried on revision B only up to its timing ECO (P31's record, section 4), and a candidate run with them (R6) had not finished when this landed.
+* Candidate R6 misses the port registers' skew at both tops, each on one register of a south-band subtree that is deeper than its tap's mean: `log_window[264]` behind the log window's clock gate at revision A (48.6 ps, S37) and `g_edge[3].u_east.slice_room`, placed in the south band, at revision B (54.8 ps, S38). The ECO's balance step only delays early taps. Both stand in `signoff/pending`; no fix was tried (R6's record, section 5).
+* R6's revision A holds +1.8 ps at FF (S37), against +8.9 ps in R4, with the ECO's kept cells locked.
+* R6 did not reach the ECO's sign-off; R4's ECO rows stay in `signoff/pending`.
 * The `read_data` paths, measured on R4's final databases with the sign-off SPEF at SS: +47.1 ps at revision A, +52.3 ps at revision B and +24.7 ps in the ECO, whose worst is the path through the old cone and the new OR gate (23.8 ps); the paths through the read term have +306.8 ps and more (P31's record, section 6).
 * The tree stage's own report reads the SDC again in its mirroring session,
   whose port budgets take another reference register, so its figures
