@@ -616,8 +616,9 @@ hold at FF on its own extraction. Candidate run R6 with the fixes closed
 those three items (S38: setup +40.8 ps, hold +8.1 ps at FF) and passed at
 the slice (S36), but both tops miss the port registers' skew on one
 south-band register each (48.6 ps at revision A, S37, and 54.8 ps at
-revision B, S38, against 47.15 ps). A candidate run that passes must come
-before the release run.
+revision B, S38, against 47.15 ps). R6's ECO (S39) keeps that miss and
+misses the clock slew at TT at its 32 new flops. A candidate run that
+passes must come before the release run.
 
 Release 1.0 (run R1) was SIGNOFF OPEN on the slice's ``rtl`` check, which
 its pending list put down to the sign-off command. The cause was the flow's

@@ -19,9 +19,9 @@ Its sign-off runs are S36 (slice), S37 (revision A) and S38 (revision B),
 each with ``--record``. S37 and S38 failed, and make stopped after them
 (exit 2), so the command did not reach the fatal-time ECO's sign-off, the
 own checks, the shift simulations or the stage figures. The ECO level had
-reached its repair stage (``eco_func``, ``eco_shift``). The record rows of
-S36 to S38 are committed in ``runs/signoff.csv``; the ECO's rows there are
-still R4's (S35).
+reached its repair stage (``eco_func``, ``eco_shift``). Its sign-off, S39,
+ran afterwards by hand (section 6). The record rows of S36 to S39 are
+committed in ``runs/signoff.csv``.
 
 2. Changes against R4
 =====================
@@ -136,7 +136,33 @@ Both misses are port registers on a south-band subtree that is deeper than
 the tap's mean. A fix must give the south band's port registers a tap of
 their own or balance them as their own group; it was not tried.
 
-6. Checks run afterwards
+6. The fatal-time ECO
+=====================
+
+After make stopped, the ECO's hand-off finished (section 7), and its
+sign-off ran as the Makefile runs it, by hand, at the same commit::
+
+  signoff run signoff/hollowware_b_eco.toml -j 6 --record --out build/signoff/hollowware_b_eco
+
+S39 gave SIGNOFF FAIL on ``clocks``. Setup at SS is +9.1 ps (R4's S35:
++11.1 ps), hold at FF +8.1 ps, and ``goals`` and ``frozen`` pass: 263
+cells added (goal 350), 6 resized (32), 464 nets routed again (650), none
+removed or moved. The worst slew at SS no longer misses. Two items fail::
+
+  port_skew/func/SS/core_clk | 0.056468 ns (at most 0.04715), g_edge[3].u_east.slice_room$_SDFFE_PP1P_/CLK at 0.5309, mean 0.4744; 1 of 2148 port registers over
+  slew/func/TT | 128.54 ps (at most 60), fatal_time[11]$_SDFFE_PN0P_/CLK; 32 of 5267 pins over
+
+The port skew is revision B's. The slew is at the 32 new flops, which the
+patch hung on one leaf::
+
+  [INFO FLW-0208] functional eco: new flops on leaf clknet_leaf_18_core_clk_south of clkbuf_leaf_18_core_clk_south, 31.7 um from the patch's centre, launch slack 144.3 ps (9 leaves)
+
+In R4 the leaf was ``clknet_leaf_68_core_clk_south``, 22.4 um away, of 21
+leaves with enough launch slack, and the clock slew was 47.6 ps. With
+R6's tree, fewer south leaves met the launch slack bound, and the chosen
+one is further. No fix was tried.
+
+7. Checks run afterwards
 ========================
 
 After make stopped, one more command ran in the same folder at the same
@@ -155,15 +181,19 @@ Spare check                 slice 14 of 14 clusters, 18.00 um; revisions A and B
 Chain bound                 CHAIN BOUND PASS: longest 2,939 at revision A, 2,964 in the ECO's chain report
 ==========================  ==========================================
 
-R4's flat miss at revision B (-22.8 ps) is gone.
+R4's flat miss at revision B (-22.8 ps) is gone. After S39 the spare check
+ran again on every level (all pass, the ECO with 48 of 48 clusters at
+23.14 um), ``make check-revision-b-eco`` passed 2,310 of 2,310 items (the
+32 new flops at links 698 to 729 of chain 8's 2,965), and flat timing of
+the ECO read +9.1 ps of setup at SS; its fast corner had not finished when
+this record was written.
 
-7. Not run
+8. Not run
 ==========
 
-* The fatal-time ECO's sign-off, the four-state reset simulations, the
-  summed drop, the output spread, the threshold share, the revision checks,
-  the shift simulations and the stage figures, since make stopped after
-  S38 (section 1). The ECO's hand-off was still running when this record
-  was written.
+* In the command of section 1: the ECO's sign-off (run by hand, section
+  6), the four-state reset simulations, the summed drop, the output spread,
+  the threshold share, the revision checks, the shift simulations and the
+  stage figures, since make stopped after S38.
 * Any repeat of an R6 stage, and so the stage comparison. The release run
   waits for a candidate that passes.

@@ -34,8 +34,10 @@ SIGNOFF_FLAGS=--record` of commit 6408e0c from an empty folder, closed
 revision B's three misses (setup +40.8 ps, hold +8.1 ps, worst slew 68.3
 ps, S38) and passed at the slice (S36), but both tops miss the port
 registers' skew on one south-band register each (48.6 ps at revision A,
-S37, and 54.8 ps at revision B, S38, against 47.15 ps), and make stopped
-before the ECO's sign-off. The release run has not run.
+S37, and 54.8 ps at revision B, S38, against 47.15 ps). Make stopped
+there, and the ECO's sign-off (S39), run afterwards by hand, keeps
+revision B's port skew miss and misses the clock slew at TT at its 32 new
+flops (128.54 ps against 60 ps). The release run has not run.
 
 **Signed off.** Release 1.2 (commit 0a417d4, run R3) stays the signed-off
 release: `signoff run --release` gave SIGNOFF PASS at every level with
@@ -170,7 +172,7 @@ Open items, each with its record:
   the tree stage's mirroring (implementation specification, section 14).
 * Candidate R6 misses the port registers' skew at both tops, each on one register of a south-band subtree that is deeper than its tap's mean: `log_window[264]` behind the log window's clock gate at revision A (48.6 ps, S37) and `g_edge[3].u_east.slice_room`, placed in the south band, at revision B (54.8 ps, S38). The ECO's balance step only delays early taps. Both stand in `signoff/pending`; no fix was tried (R6's record, section 5).
 * R6's revision A holds +1.8 ps at FF (S37), against +8.9 ps in R4, with the ECO's kept cells locked.
-* R6 did not reach the ECO's sign-off; R4's ECO rows stay in `signoff/pending`.
+* R6's ECO (S39, by hand after make stopped): setup +9.1 ps, hold +8.1 ps, `goals` and `frozen` pass (263 cells added), but the 32 new flops hang on one south leaf 31.7 um from the patch and reach 128.54 ps of clock slew at TT (limit 60 ps), and revision B's port skew miss stays (56.5 ps). Both stand in `signoff/pending`; no fix was tried (R6's record, section 6).
 * The `read_data` paths, measured on R4's final databases with the sign-off SPEF at SS: +47.1 ps at revision A, +52.3 ps at revision B and +24.7 ps in the ECO, whose worst is the path through the old cone and the new OR gate (23.8 ps); the paths through the read term have +306.8 ps and more (P31's record, section 6).
 * The tree stage's own report reads the SDC again in its mirroring session,
   whose port budgets take another reference register, so its figures
