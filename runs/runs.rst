@@ -554,6 +554,16 @@ after detailed placement. Area is the placed standard-cell and macro area.
      - 0 (router)
      - 52,543
      - 29,605
+   * - R6, ECO
+     - revision B with the fatal-time ECO on R6's revision B
+     - sign-off S39 (record, by hand), FAIL (port skew, clock slew)
+     - +9.1; flat +9.1
+     - 0
+     - +8.1 (FF)
+     - 0
+     - 0 (router)
+     - 52,574
+     - 29,868
 
 2. Records
 ==========
