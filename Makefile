@@ -100,7 +100,7 @@ $(BUILD)/$(1)/5_1_global_route.odb: $(BUILD)/$(1)/4_cts.odb $(call sum,flow/glob
 $(BUILD)/$(1)/5_2_detail_route.odb: $(BUILD)/$(1)/5_1_global_route.odb $(call sum,flow/detail_route.tcl)
 	LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) $(OPENROAD_RUN) -log $(BUILD)/$(1)/logs/5_2_detail_route.log flow/detail_route.tcl
 
-$(BUILD)/$(1)/5_3_eco.odb: $(BUILD)/$(1)/5_2_detail_route.odb $(call sum,flow/eco.tcl)
+$(BUILD)/$(1)/5_3_eco.odb: $(BUILD)/$(1)/5_2_detail_route.odb $(call sum,flow/eco.tcl) $(call sum,flow/port_registers.tcl)
 	rm -f $$@
 	for round in 1 2 3; do \
 	  LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) ECO_STEP=extract ECO_ROUND=$$$$round \
@@ -114,7 +114,8 @@ $(BUILD)/$(1)/5_3_eco.odb: $(BUILD)/$(1)/5_2_detail_route.odb $(call sum,flow/ec
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/5_3_eco.odb $(call sum,flow/final.tcl)
 	LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) $(OPENROAD_RUN) -log $(BUILD)/$(1)/logs/6_final.log flow/final.tcl
 
-$(BUILD)/$(1)/reports/final_%.summary.txt: $(BUILD)/$(1)/final.odb $(call sum,flow/final.tcl) $(call sum,constraints/$(or $(3),$(1)).shift.sdc)
+$(BUILD)/$(1)/reports/final_%.summary.txt: $(BUILD)/$(1)/final.odb $(call sum,flow/final.tcl) $(call sum,flow/port_registers.tcl) \
+    $(call sum,constraints/$(or $(3),$(1)).shift.sdc)
 	LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) FINAL_MODE=$$(word 1,$$(subst _, ,$$*)) FINAL_CORNER=$$(word 2,$$(subst _, ,$$*)) \
 	  $(OPENROAD_RUN) -log $(BUILD)/$(1)/logs/6_report_$$*.log flow/final.tcl
 
@@ -143,9 +144,9 @@ $(eval $(call stage_rules,$(SLICE),$(SLICE_RTL),$(call sum,flow/$(TOP)/settings.
 $(eval $(call stage_rules,$(TOP),$(TOP_RTL),$(SLICE_VIEWS)))
 $(eval $(call backend_rules,$(SLICE),))
 $(eval $(call backend_rules,$(TOP),$(BUILD)/$(SLICE)/final.gds))
-$(BUILD)/$(TOP)/4_cts.odb: $(call sum,flow/hollowware/clock.tcl)
+$(BUILD)/$(TOP)/4_cts.odb: $(call sum,flow/hollowware/clock.tcl) $(call sum,flow/port_registers.tcl)
 $(BUILD)/$(TOP)/5_3_eco.odb: $(call sum,flow/reroute.tcl)
-$(BUILD)/$(TOP)/3_1_global_place.odb: $(call sum,flow/hollowware/groups.tcl)
+$(BUILD)/$(TOP)/3_1_global_place.odb: $(call sum,flow/hollowware/groups.tcl) $(call sum,flow/port_registers.tcl)
 
 # Level targets: $(1) level, $(2) suffix
 define level_targets

@@ -88,7 +88,8 @@ eco-top-b-eco: $(ECO_DIR)/5_3_eco.odb
 $(ECO_DIR)/final.odb: $(ECO_DIR)/5_3_eco.odb $(call sum,flow/final.tcl)
 	$(ECO_RUN) -log $(ECO_DIR)/logs/6_final.log flow/final.tcl
 
-$(ECO_DIR)/reports/final_%.summary.txt: $(ECO_DIR)/final.odb $(call sum,flow/final.tcl) $(call sum,constraints/$(TOP).shift.sdc)
+$(ECO_DIR)/reports/final_%.summary.txt: $(ECO_DIR)/final.odb $(call sum,flow/final.tcl) $(call sum,flow/port_registers.tcl) \
+    $(call sum,constraints/$(TOP).shift.sdc)
 	LEVEL=$(ECO) LEVEL_DIR=$(ECO_DIR) FINAL_MODE=$(word 1,$(subst _, ,$*)) FINAL_CORNER=$(word 2,$(subst _, ,$*)) \
 	  $(OPENROAD_RUN) -log $(ECO_DIR)/logs/6_report_$*.log flow/final.tcl
 

@@ -32,7 +32,7 @@ $(BUILD)/$(REVISION_B)/2_floorplan.odb: $(BUILD)/sums/$(REVISION_B)/3_1_global_p
 # not a source of this stage.
 $(BUILD)/$(REVISION_B)/3_1_global_place.odb: $(BUILD)/$(REVISION_B)/2_floorplan.odb $(call sum,flow/global_place.tcl) \
     $(call sum,flow/$(REVISION_B)/pins.tcl) $(call sum,flow/$(REVISION_B)/groups.tcl) $(call sum,flow/$(TOP)/groups.tcl) \
-    $(call sum,flow/spares.tcl) $(call sum,flow/$(TOP)/spares.txt)
+    $(call sum,flow/spares.tcl) $(call sum,flow/$(TOP)/spares.txt) $(call sum,flow/port_registers.tcl)
 	LEVEL=$(REVISION_B) LEVEL_DIR=$(BUILD)/$(REVISION_B) $(OPENROAD_RUN) -log $(BUILD)/$(REVISION_B)/logs/3_1_global_place.log flow/global_place.tcl
 
 $(BUILD)/$(REVISION_B)/3_2_repair_design.odb: $(BUILD)/$(REVISION_B)/3_1_global_place.odb $(call sum,flow/repair_design.tcl)
@@ -58,7 +58,7 @@ report-top-b:       $(BUILD)/$(REVISION_B)/reports/func.summary.txt
 # Clock tree to hand-off
 # ----------------------------------------------------------------------------
 $(eval $(call backend_rules,$(REVISION_B),$(BUILD)/$(SLICE)/final.gds,$(TOP)))
-$(BUILD)/$(REVISION_B)/4_cts.odb: $(call sum,flow/$(TOP)/clock.tcl)
+$(BUILD)/$(REVISION_B)/4_cts.odb: $(call sum,flow/$(TOP)/clock.tcl) $(call sum,flow/port_registers.tcl)
 $(BUILD)/$(REVISION_B)/5_3_eco.odb: $(call sum,flow/reroute.tcl)
 
 cts-top-b:          $(BUILD)/$(REVISION_B)/4_cts.odb $(BUILD)/$(REVISION_B)/reports/clock.txt

@@ -160,48 +160,20 @@ proc slew_repeaters {cell min_um prefix} {
 # ----------------------------------------------------------------------------
 # The tree stage balances its taps on placement estimates. The east column's
 # feed, about 500 um of wire, read 374 ps there and 177 ps routed at SS, so
-# the voted_flit registers arrived 38 ps before the port registers' mean and
-# the port skew was 53.6 ps against 47.15 ps (run S8 on P24). Here each tap
-# whose port registers arrive early on the extracted parasitics gets delay
-# cells ahead of it, the nearest whole number of steps to the mean. A level
-# turns the step on by naming the cell (port_balance_cell) in its settings.
-proc port_register_pins {} {
-  # Keyed by database name, whose escapes differ from the timer's.
-  set registers [dict create]
-  foreach pin [all_registers -edge_triggered -clock_pins] {
-    dict set registers [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] $pin
-  }
-  set ports [dict create]
-  foreach port [all_inputs -no_clocks] {
-    foreach pin [get_fanout -from $port -endpoints_only -flat] {
-      set name [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName]
-      if {[dict exists $registers $name]} {
-        dict set ports $name [dict get $registers $name]
-      }
-    }
-  }
-  foreach port [all_outputs] {
-    foreach pin [get_fanin -to $port -startpoints_only -flat] {
-      if {[get_property $pin is_port]} continue
-      set name [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName]
-      if {[dict exists $registers $name]} {
-        dict set ports $name [dict get $registers $name]
-      }
-    }
-  }
-  return $ports
-}
+# the voted_flit registers arrived 38 ps before the mean and the port skew
+# was 53.6 ps against 47.15 ps (run S8 on P24). Here each tap whose port
+# registers arrive early on the extracted parasitics gets delay cells behind
+# it, the nearest whole number of steps to the mean. The mean is that of
+# every register, which the port budgets count from: the port registers'
+# own mean read 6.8 ps early at revision A of run R6. A level turns the step
+# on by naming the cell (port_balance_cell) in its settings.
+source flow/port_registers.tcl
 
-proc clock_arrival {pin} {
-  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-  return [sta::time_sta_ui [$path arrival]]
-}
-
-proc port_register_balance {cell step prefix} {
+proc port_register_balance {cell step prefix corner} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   worst_slack -max
-  set ports [port_register_pins]
+  set ports [port_register_pins core_clk]
 
   set tap_ports [dict create]
   foreach tap [$block getInsts] {
@@ -231,18 +203,18 @@ proc port_register_balance {cell step prefix} {
       dict set tap_ports $name $found
     }
   }
-
-  set all_times {}
-  set tap_means [dict create]
-  dict for {name pins} $tap_ports {
-    set times [lmap pin $pins {clock_arrival $pin}]
-    lappend all_times {*}$times
-    dict set tap_means $name [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-  }
-  if {![llength $all_times]} {
+  if {![dict size $tap_ports]} {
     utl::error FLW 120 "port register balance: no port register under a clock tap"
   }
-  set mean [expr {[tcl::mathop::+ {*}$all_times] / [llength $all_times]}]
+
+  set tap_means [dict create]
+  set count 0
+  dict for {name pins} $tap_ports {
+    set times [lmap pin $pins {clock_arrival $pin core_clk $corner}]
+    incr count [llength $times]
+    dict set tap_means $name [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  }
+  set mean [mean_clock_arrival core_clk $corner]
 
   set inserted 0
   dict for {name tap_mean} $tap_means {
@@ -266,8 +238,8 @@ proc port_register_balance {cell step prefix} {
       incr inserted
     }
   }
-  utl::info FLW 122 [format "port register balance: mean %.1f ps over %d registers, %d delay cells" \
-    $mean [llength $all_times] $inserted]
+  utl::info FLW 122 [format "port register balance: mean %.1f ps of every register, %d port registers, %d delay cells" \
+    $mean $count $inserted]
 }
 
 # ----------------------------------------------------------------------------
@@ -284,7 +256,7 @@ foreach inst [$block getInsts] {
 # at hold endpoints and the repair below work on budgets that count from the
 # balanced tree.
 if {[info exists port_balance_cell]} {
-  port_register_balance $port_balance_cell $clock_delay_step eco${eco_round}_clock_delay
+  port_register_balance $port_balance_cell $clock_delay_step eco${eco_round}_clock_delay [lindex $repair_corners 0]
   read_constraints func
   corner_slacks balanced
 }

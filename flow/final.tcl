@@ -29,6 +29,17 @@ if {[info exists ::env(FINAL_CORNER)]} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators \
     > $reports/$name.electrical.txt
 
+  # Port register stop
+  # The timing ECO's balance reads each round's start, on the previous
+  # round's wires, so the last round's own result is read here, on the
+  # final extraction, as sign-off reads it, ahead of the summary that make
+  # takes as the report's result. The target and its derivation are in the
+  # implementation specification.
+  if {$mode eq "func"} {
+    source flow/port_registers.tcl
+    port_register_stop final core_clk $corner $reports/$name.port_registers.txt {} $port_skew_target
+  }
+
   set handle [open $reports/$name.summary.txt w]
   puts $handle [format "%-8s %-8s %10s %12s %10s %12s %6s %6s %6s" \
     mode corner setup_wns setup_tns hold_wns hold_tns slew cap fanout]
@@ -44,6 +55,7 @@ if {[info exists ::env(FINAL_CORNER)]} {
   if {$corner eq [lindex $final_corners 0]} {
     write_sdc -no_timestamp $level_dir/final.$mode.sdc
   }
+
   report_stage $name
   exit
 }

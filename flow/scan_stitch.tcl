@@ -231,20 +231,60 @@ set chains {}
 # output to the port. It never goes ahead of the block, whose scan input
 # the RTL drives from the port. Each block chain takes the flops nearest to
 # its block's scan output pin.
+#
+# A flop at a chain's end or start is a port register in functional mode,
+# whose clock must reach it near the mean of all registers. A gated flop
+# takes its gate's subtree on top: in run R6 the chain 8 ends, log_window[261]
+# and [264], came 47 to 49 ps after the mean behind the log window's gate.
+# Ends and starts are taken among ungated flops only.
+proc behind_gate {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match ICG* $master]} {
+      return 1
+    }
+    if {![string match BUF* $master] && ![string match HB*x* $master]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
 proc end_at_port {members block port} {
+  global scan_first_stages
   lassign [port_center $block $port] out_x out_y
-  set nearest 0
+  set nearest -1
   set nearest_distance {}
   for {set k 0} {$k < [llength $members]} {incr k} {
     lassign [lindex $members $k] inst px py
+    if {[behind_gate $inst] || [matches_any [$inst getName] $scan_first_stages]} continue
     set distance [expr {abs($px - $out_x) + abs($py - $out_y)}]
     if {$nearest_distance eq "" || $distance < $nearest_distance} {
       set nearest $k
       set nearest_distance $distance
     }
   }
+  if {$nearest < 0} {
+    utl::error FLW 99 "scan stitch: no ungated flop to end the chain at $port"
+  }
   set end [lindex $members $nearest]
-  return [end_off_synchronizer [concat [lreplace $members $nearest $nearest] [list $end]]]
+  return [concat [lreplace $members $nearest $nearest] [list $end]]
+}
+
+proc start_off_gate {members} {
+  for {set k 0} {$k < [llength $members]} {incr k} {
+    if {![behind_gate [lindex $members $k 0]]} break
+  }
+  if {$k == [llength $members]} {
+    utl::error FLW 99 "scan stitch: a chain holds only gated flops"
+  }
+  return [linsert [lreplace $members $k $k] 0 [lindex $members $k]]
 }
 
 # No chain may end on a synchronizer's first stage: it would drive the
@@ -315,7 +355,7 @@ dict for {domain domain_chains} $scan_domains {
     # A level whose scan outputs are timed in functional mode ends each chain
     # on the flop nearest its scan output, since the walk can end anywhere.
     if {[info exists scan_end_at_port] && $scan_end_at_port} {
-      set members [end_at_port $members $block ${scan_out_port}\[$chain\]]
+      set members [end_at_port [start_off_gate $members] $block ${scan_out_port}\[$chain\]]
     } else {
       set members [end_off_synchronizer $members]
     }

@@ -93,6 +93,9 @@ set eco_setup_margins  {20 20 60}
 set filler_cells       {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
                         FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set final_corners      {slow typical fast}
+# The final reports stop on a port register further from the mean than
+# this, ps (the specification's 47.15 ps, with margin)
+set port_skew_target   43.0
 # The fake memories ship no layout.
 set gds_allow_empty    {fake.*}
 

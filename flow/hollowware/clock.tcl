@@ -116,8 +116,18 @@ proc gate_registers_centre {inst} {
   return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
 
+# Port registers outside the edge columns get taps of their own per region.
+# On the south tap, 925 sinks over the whole band, the chain ends and the
+# reset synchronizer came 30 to 36 ps after the mean at revision B of run
+# R6, and the balance after routing can only delay a tap. A small tap comes
+# early and is delayed to the mean. Port registers are found by timing
+# query, as sign-off counts them.
+source flow/port_registers.tcl
+set port_registers [port_register_pins core_clk]
+
 set groups [dict create]
 set regrouped 0
+set port_taps 0
 foreach iterm [$source getITerms] {
   if {![$iterm isInputSignal]} continue
   set inst [$iterm getInst]
@@ -131,10 +141,15 @@ foreach iterm [$source getITerms] {
     append group _gated
   } else {
     set group [sink_region $x $y]
+    if {[dict exists $port_registers [$inst getName]] && ![regexp {^(west|east)} $group]} {
+      append group _ports
+      incr port_taps
+    }
   }
   dict lappend groups $group $iterm
 }
 utl::info FLW 79 "$regrouped clock gates grouped with their registers' region"
+utl::info FLW 152 "$port_taps port registers outside the edge columns on port taps"
 
 # ----------------------------------------------------------------------------
 # Roots at the clock pin
@@ -478,3 +493,12 @@ utl::info FLW 77 "[expr {[llength $held_spares] / 2}] spare flops on $spare_buff
 set held_spares {}
 detailed_placement
 estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Port register stop
+# ----------------------------------------------------------------------------
+# The balance after routing delays early taps, so a port register later than
+# the mean by more than the tree's estimate can err stops the flow here. The
+# bound and its derivation are in the implementation specification.
+port_register_stop tree core_clk [lindex $repair_corners 0] $level_dir/reports/cts.port_registers.txt \
+  $cts_port_late_bound {}

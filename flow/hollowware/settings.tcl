@@ -68,6 +68,10 @@ set clock_delay_cell     BUFx2_ASAP7_75t_L
 # Delay of one delay cell at the slow corner, ps
 set clock_delay_step     20
 set other_clock_nets     {reg_clk}
+# The tree stage stops on a port register later than the mean by more than
+# the specification's 47.15 ps plus the most that routing took off one
+# register's estimate in runs R4 and R6 (126.3 ps), ps
+set cts_port_late_bound  174
 # Setup repair stops at the worst endpoint while the RTL misses the period.
 set setup_repair_tns     0
 # A 20 ps margin met hold by 17 ps in run T1, with about 9,400 hold cells
@@ -117,6 +121,11 @@ set eco_setup_margins    {0 0 40}
 set filler_cells         {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
                           FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set final_corners        {slow typical fast}
+# The final reports stop on a port register further from the mean than
+# this, ps: the specification's 47.15 ps less the most that the fatal-time
+# ECO moved it (3.2 ps in run R4), since the final extraction reads exactly
+# as sign-off in runs R4 and R6
+set port_skew_target     43.0
 # The fake memories ship no layout.
 set gds_allow_empty      {fake.*}
 

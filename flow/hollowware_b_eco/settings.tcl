@@ -41,6 +41,9 @@ set eco_read_select      {u_control_registers.state 2 u_control_registers.addres
 unset port_balance_cell
 
 set eco_repair_modes     {func shift}
+# No later step moves the port registers' clock, so the final reports stop
+# at the specification's limit (47.15 ps).
+set port_skew_target     47.0
 set eco_hold_margin      10
 # The read term's OR gate costs the read_data paths about 45 ps at SS, where
 # revision B left 55 ps; threshold swaps keep this margin on the extracted
