@@ -217,10 +217,11 @@ proc port_register_balance {cell step prefix corner} {
   set mean [mean_clock_arrival core_clk $corner]
 
   set inserted 0
+  set removed 0
   dict for {name tap_mean} $tap_means {
     set stages [expr {int(floor(($mean - $tap_mean) / $step + 0.5))}]
-    utl::info FLW 121 [format "port registers under %-24s %4d, mean %6.1f ps, %+6.1f ps from all, %d delay cells" \
-      $name [llength [dict get $tap_ports $name]] $tap_mean [expr {$tap_mean - $mean}] [expr {max($stages, 0)}]]
+    utl::info FLW 121 [format "port registers under %-24s %4d, mean %6.1f ps, %+6.1f ps from all, %+d delay cells" \
+      $name [llength [dict get $tap_ports $name]] $tap_mean [expr {$tap_mean - $mean}] $stages]
     # The delay cells go behind the tap, on its output net, and not ahead of
     # it: a cell ahead of the tap changes the tap's input net, which can be a
     # routed feed of 150 um and more, and the session then times that whole
@@ -230,6 +231,10 @@ proc port_register_balance {cell step prefix corner} {
     # tap on it came late, and 1,116 endpoints missed hold at FF (to
     # -47.0 ps), which round 1 then mended with 1,115 endpoint delay cells.
     set tap [$block findInst $name]
+    if {$stages < 0} {
+      incr removed [remove_tap_delay $tap [expr {-$stages}]]
+      continue
+    }
     lassign [$tap getLocation] x y
     for {set i 0} {$i < $stages} {incr i} {
       insert_buffer -buffer_cell $cell -net [[[$tap findITerm Y] getNet] getName] \
@@ -238,8 +243,65 @@ proc port_register_balance {cell step prefix corner} {
       incr inserted
     }
   }
-  utl::info FLW 122 [format "port register balance: mean %.1f ps of every register, %d port registers, %d delay cells" \
-    $mean $count $inserted]
+  utl::info FLW 122 [format "port register balance: mean %.1f ps of every register, %d port registers, %d delay cells inserted, %d removed" \
+    $mean $count $inserted $removed]
+}
+
+# A late tap loses delay cells: first those that earlier rounds put behind
+# it, then those that the tree stage put ahead of it, nearest the tap first.
+# The tree stage pads near taps up to the latest tap's estimate, which the
+# long feeds lose once routed (the east feed read 374 ps estimated and 177 ps
+# routed), so the near taps come late: in run R6 the south gated tap, padded
+# with nine cells, read 58.8 to 72.0 ps after the mean in every round. The
+# first cell ahead of the tap stays, so that the routed feed keeps its pins.
+# The net that takes over the removed cell's loads is routed again.
+proc remove_tap_delay {tap count} {
+  set removed 0
+  while {$removed < $count} {
+    set net [[$tap findITerm Y] getNet]
+    set loads [lmap iterm [$net getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]
+    set cell [[lindex $loads 0] getInst]
+    if {[llength $loads] == 1 && [string match eco*_clock_delay* [$cell getName]]} {
+      remove_delay_cell $cell
+      incr removed
+      continue
+    }
+    set cell [delay_driver [[$tap findITerm A] getNet]]
+    if {$cell eq "" || [delay_driver [[$cell findITerm A] getNet]] eq ""} break
+    remove_delay_cell $cell
+    incr removed
+  }
+  utl::info FLW 158 "[$tap getName]: $removed of $count delay cells removed"
+  return $removed
+}
+
+proc delay_driver {net} {
+  global clock_delay_cell
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq $clock_delay_cell && [string match *clock_delay* [$inst getName]]
+        && [llength [$net getITerms]] == 2} {
+      return $inst
+    }
+  }
+  return ""
+}
+
+proc remove_delay_cell {cell} {
+  set input [[$cell findITerm A] getNet]
+  set output [[$cell findITerm Y] getNet]
+  set loads [lmap iterm [$output getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]
+  odb::dbInst_destroy $cell
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbNet_destroy $output
+  if {[$input getWire] ne "NULL"} {
+    odb::dbWire_destroy [$input getWire]
+  }
+  lappend ::balance_nets [$input getName]
 }
 
 # ----------------------------------------------------------------------------
@@ -255,6 +317,7 @@ foreach inst [$block getInsts] {
 # moves the arrivals, so the SDC is read again after it, and the delay cells
 # at hold endpoints and the repair below work on budgets that count from the
 # balanced tree.
+set balance_nets {}
 if {[info exists port_balance_cell]} {
   port_register_balance $port_balance_cell $clock_delay_step eco${eco_round}_clock_delay [lindex $repair_corners 0]
   read_constraints func
@@ -348,6 +411,12 @@ foreach inst [$block getInsts] {
         dict set changed [$net getName] $net
       }
     }
+  }
+}
+foreach name $balance_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set changed $name $net
   }
 }
 foreach net [dict values $changed] {
