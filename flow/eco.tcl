@@ -288,20 +288,18 @@ proc delay_driver {net} {
   return ""
 }
 
+# Removed by the resizer, which keeps the parasitic estimates in step: odb
+# and network edits here left them inconsistent (EST-0104 at the next
+# insert_buffer). The net that now drives the loads is routed again.
 proc remove_delay_cell {cell} {
-  set input [[$cell findITerm A] getNet]
-  set output [[$cell findITerm Y] getNet]
-  set loads [lmap iterm [$output getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]
-  odb::dbInst_destroy $cell
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $input
-  }
-  odb::dbNet_destroy $output
-  if {[$input getWire] ne "NULL"} {
-    odb::dbWire_destroy [$input getWire]
-  }
-  lappend ::balance_nets [$input getName]
+  set load [lindex [lmap iterm [[[$cell findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {set iterm} else continue
+  }] 0]
+  set load_inst [[$load getInst] getName]
+  set load_pin [[$load getMTerm] getName]
+  remove_buffers [list [$cell getName]]
+  set net [[[[ord::get_db_block] findInst $load_inst] findITerm $load_pin] getNet]
+  lappend ::balance_nets [$net getName]
 }
 
 # ----------------------------------------------------------------------------

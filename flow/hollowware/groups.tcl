@@ -73,33 +73,26 @@ if {$count != [llength $north_ports]} {
 utl::info FLW 93 "$moved link cells and $count output registers moved beside their pins"
 
 # Edge registers
-# Port registers of the edge stages are held in the edge column beside their
+# The east stages' port registers are held in the east column beside their
 # slice. Left free, g_edge[3].u_east.slice_room and voted_valid were placed
 # under the slice stack's south-east corner in runs R4 and R6 at both
-# revisions, on a south tap leaf 25 to 55 ps after the mean clock arrival.
-# No region is used: the columns also hold hold cells, port buffers, clock
-# delay cells and spare clusters.
+# revisions, on a south tap leaf 25 to 55 ps after the mean clock arrival,
+# and at revision B of R4 three more stood in channel mouths. No region is
+# used: the column also holds hold cells, port buffers, clock delay cells
+# and spare clusters. The west stages' port registers stayed in their
+# column in every run; held too, the ones that the first pass leaves in the
+# channels piled up on the band edges and the timing-driven placement
+# diverged (GPL-0305).
 source flow/port_registers.tcl
-set core_x0 [$core xMin]
-set core_x1 [$core xMax]
-set stack_x0 $core_x1
-set stack_x1 $core_x0
+set stack_x1 [$core xMin]
 foreach {name box} $slice_boxes {
-  set stack_x0 [expr {min($stack_x0, [$box xMin])}]
   set stack_x1 [expr {max($stack_x1, [$box xMax])}]
 }
 set held_edge 0
 foreach name [dict keys [port_register_pins core_clk]] {
-  if {![regexp {^g_edge\\?\[(\d+)\\?\]\.(u_west_a|u_west_b|u_east)\.} $name -> slice unit]} continue
+  if {![regexp {^g_edge\\?\[(\d+)\\?\]\.u_east\.} $name -> slice]} continue
   set box [dict get $slice_boxes u_slice$slice]
-  if {$unit eq "u_east"} {
-    set x0 [expr {$stack_x1 + $halo}]
-    set x1 $core_x1
-  } else {
-    set x0 $core_x0
-    set x1 [expr {$stack_x0 - $halo}]
-  }
-  move_into [$block findInst $name] $x0 [$box yMin] $x1 [$box yMax]
+  move_into [$block findInst $name] [expr {$stack_x1 + $halo}] [$box yMin] [$core xMax] [$box yMax]
   incr held_edge
 }
-utl::info FLW 155 "$held_edge edge port registers held in their columns"
+utl::info FLW 155 "$held_edge east port registers held in their column"
