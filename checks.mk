@@ -165,3 +165,30 @@ signoff-slice: handoff-slice
 
 signoff-top: handoff-top signoff-slice
 	signoff run signoff/hollowware.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/hollowware
+
+# ----------------------------------------------------------------------------
+# Port register stops
+# ----------------------------------------------------------------------------
+# The tree stage's and the final reports' stop, run on the built databases
+# with the bounds of each case: a bound below the level's figure must stop
+# with FLW-0157, the flow's own bound must pass. A session that ends any
+# other way fails the target.
+.PHONY: test-port-stops
+test-port-stops:
+	@mkdir -p $(CHECKS_OUT)/port_stop
+	@grep -v '^#' tests/cases/port_stop/cases.txt | while read level stage late spread expected; do \
+	  [ -n "$$level" ] || continue; \
+	  name=$$level.$$stage.$$late.$$spread; \
+	  LEVEL=$$level LEVEL_DIR=$(BUILD)/$$level STOP_STAGE=$$stage \
+	    STOP_LATE=$$(echo $$late | sed 's/^-$$//') STOP_SPREAD=$$(echo $$spread | sed 's/^-$$//') \
+	    STOP_REPORT=$(CHECKS_OUT)/port_stop/$$name.tsv \
+	    $(OPENROAD_RUN) scripts/port_stop_case.tcl > $(CHECKS_OUT)/port_stop/$$name.log 2>&1; status=$$?; \
+	  grep -h "FLW-0156\|FLW-0157" $(CHECKS_OUT)/port_stop/$$name.log; \
+	  if [ $$expected = fail ] && [ $$status -ne 0 ] && grep -q "FLW-0157" $(CHECKS_OUT)/port_stop/$$name.log; then \
+	    echo "$$name: stopped, as it must"; \
+	  elif [ $$expected = pass ] && [ $$status -eq 0 ] && grep -q "FLW-0156" $(CHECKS_OUT)/port_stop/$$name.log; then \
+	    echo "$$name: passed, as it must"; \
+	  else \
+	    echo "$$name: exit $$status, expected $$expected"; exit 1; \
+	  fi; \
+	done
