@@ -12,8 +12,16 @@ proc port_register_pins {clock} {
     if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} continue
     dict set registers [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] $pin
   }
+  # Functional mode holds the scan controls, which reach every scan flop,
+  # constant. The tree stage leaves them free for hold repair of shift
+  # paths, so they are passed over by name.
+  set held {}
+  if {[info exists ::scan_controls]} {
+    set held $::scan_controls
+  }
   set ports [dict create]
   foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] in $held} continue
     foreach pin [get_fanout -from $port -endpoints_only -flat] {
       set name [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName]
       if {[dict exists $registers $name]} {
