@@ -32,9 +32,176 @@ if {$::env(ECO_STEP) eq "extract"} {
   exit
 }
 
+# ----------------------------------------------------------------------------
+# Port register balance
+# ----------------------------------------------------------------------------
+# The tree stage balances its taps on placement estimates. The east column's
+# feed, about 500 um of wire, read 374 ps there and 177 ps routed at SS, so
+# the voted_flit registers arrived 38 ps before the mean and the port skew
+# was 53.6 ps against 47.15 ps (run S8 on P24). Each round compares every
+# tap's port registers on the extracted parasitics with the mean of every
+# register, which the port budgets count from: the port registers' own mean
+# read 6.8 ps early at revision A of run R6. Late taps lose delay cells,
+# then early ones get delay cells behind them, the nearest whole number of
+# steps to the mean. A level turns the step on by naming the cell
+# (port_balance_cell) in its settings.
+source flow/port_registers.tcl
+
+# Each clock tap with port registers below it, through buffers and gates,
+# and the offset of their mean latency from the mean of every register.
+proc tap_port_offsets {corner} {
+  set block [ord::get_db_block]
+  worst_slack -max
+  set ports [port_register_pins core_clk]
+  set mean [mean_clock_arrival core_clk $corner]
+  set offsets [dict create]
+  foreach tap [$block getInsts] {
+    set name [$tap getName]
+    if {![string match clock_tap_* $name] || [string match clock_tap_root_* $name]} continue
+    set found {}
+    set pending [list [[$tap findITerm Y] getNet]]
+    while {[llength $pending]} {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[dict exists $ports [$inst getName]]} {
+          lappend found [dict get $ports [$inst getName]]
+          continue
+        }
+        if {![regexp {^(BUF|ICG|INV)} [[$inst getMaster] getName]]} continue
+        set output [$inst getFirstOutput]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+    if {![llength $found]} continue
+    set times [lmap pin $found {clock_arrival $pin core_clk $corner}]
+    dict set offsets $name [list [llength $times] [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $mean}]]
+  }
+  if {![dict size $offsets]} {
+    utl::error FLW 120 "port register balance: no port register under a clock tap"
+  }
+  return [list $mean $offsets]
+}
+
+proc port_register_balance {cell step prefix corner} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [tap_port_offsets $corner] mean offsets
+  set inserted 0
+  dict for {name entry} $offsets {
+    lassign $entry count offset
+    set stages [expr {max(0, int(floor(-$offset / $step + 0.5)))}]
+    utl::info FLW 121 [format "port registers under %-24s %4d, %+6.1f ps from the mean, %d delay cells" \
+      $name $count $offset $stages]
+    # The delay cells go behind the tap, on its output net, and not ahead of
+    # it: a cell ahead of the tap changes the tap's input net, which can be a
+    # routed feed of 150 um and more, and the session then times that whole
+    # net on a placement estimate in place of its extraction. In run P30's
+    # revision B the east column's feed (net7593, 24 fF of wire, six taps)
+    # was estimated so after one cell ahead of clock_tap_east2_gated, every
+    # tap on it came late, and 1,116 endpoints missed hold at FF (to
+    # -47.0 ps), which round 1 then mended with 1,115 endpoint delay cells.
+    set tap [$block findInst $name]
+    lassign [$tap getLocation] x y
+    for {set i 0} {$i < $stages} {incr i} {
+      insert_buffer -buffer_cell $cell -net [[[$tap findITerm Y] getNet] getName] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name ${prefix}_$inserted -net_name ${prefix}_net_$inserted
+      incr inserted
+    }
+  }
+  utl::info FLW 122 [format "port register balance: mean %.1f ps of every register, %d delay cells" $mean $inserted]
+}
+
+# A late tap loses delay cells: first those that earlier rounds put behind
+# it, then those that the tree stage put ahead of it, nearest the tap first.
+# The tree stage pads near taps up to the latest tap's estimate, which the
+# long feeds lose once routed (the east feed read 374 ps estimated and 177 ps
+# routed), so the near taps come late: in run R6 the south gated tap, padded
+# with nine cells, read 58.8 to 72.0 ps after the mean in every round. The
+# first cell ahead of the tap stays, so that the routed feed keeps its pins.
+# Cells are removed in the database before the global routes are built,
+# since the resizer's removal stopped on the incremental routes (GRT-0703),
+# and the net that takes over a removed cell's loads loses its wires.
+proc port_register_unpad {step corner} {
+  set block [ord::get_db_block]
+  lassign [tap_port_offsets $corner] mean offsets
+  set removed 0
+  dict for {name entry} $offsets {
+    lassign $entry count offset
+    set stages [expr {int(floor($offset / $step + 0.5))}]
+    if {$stages <= 0} continue
+    set tap [$block findInst $name]
+    set done 0
+    while {$done < $stages} {
+      set loads [lmap iterm [[[$tap findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {set iterm} else continue
+      }]
+      set cell [[lindex $loads 0] getInst]
+      if {[llength $loads] != 1 || ![string match eco*_clock_delay* [$cell getName]]} {
+        set cell [delay_driver [[$tap findITerm A] getNet]]
+        if {$cell eq "" || [delay_driver [[$cell findITerm A] getNet]] eq ""} break
+      }
+      remove_delay_cell $cell
+      incr done
+    }
+    utl::info FLW 158 [format "port registers under %-24s %4d, %+6.1f ps from the mean, %d of %d delay cells removed" \
+      $name $count $offset $done $stages]
+    incr removed $done
+  }
+  return $removed
+}
+
+proc delay_driver {net} {
+  global clock_delay_cell
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq $clock_delay_cell && [string match *clock_delay* [$inst getName]]
+        && [llength [$net getITerms]] == 2} {
+      return $inst
+    }
+  }
+  return ""
+}
+
+proc remove_delay_cell {cell} {
+  set input [[$cell findITerm A] getNet]
+  set output [[$cell findITerm Y] getNet]
+  set loads [lmap iterm [$output getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]
+  odb::dbInst_destroy $cell
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbNet_destroy $output
+  if {[$input getWire] ne "NULL"} {
+    odb::dbWire_destroy [$input getWire]
+  }
+  lappend ::balance_nets [$input getName]
+}
+
 open_checkpoint $eco_source $repair_corners
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
+
+# Late port taps, on the extracted parasitics. The session then estimates
+# every net again, so that the parasitics that the repair keeps in step
+# start from the edited database.
+set balance_nets {}
+if {[info exists port_balance_cell]} {
+  estimate_parasitics -placement
+  foreach corner $repair_corners {
+    read_spef -corner $corner $level_dir/eco.spef
+  }
+  read_constraints func
+  set removed [port_register_unpad $clock_delay_step [lindex $repair_corners 0]]
+  utl::info FLW 159 "port register balance: $removed delay cells removed from late taps"
+}
 
 # The routed database keeps no global routes, which the incremental router
 # needs for the nets that the repair touches, so every net is routed globally
@@ -156,153 +323,6 @@ proc slew_repeaters {cell min_um prefix} {
 }
 
 # ----------------------------------------------------------------------------
-# Port register balance
-# ----------------------------------------------------------------------------
-# The tree stage balances its taps on placement estimates. The east column's
-# feed, about 500 um of wire, read 374 ps there and 177 ps routed at SS, so
-# the voted_flit registers arrived 38 ps before the mean and the port skew
-# was 53.6 ps against 47.15 ps (run S8 on P24). Here each tap whose port
-# registers arrive early on the extracted parasitics gets delay cells behind
-# it, the nearest whole number of steps to the mean. The mean is that of
-# every register, which the port budgets count from: the port registers'
-# own mean read 6.8 ps early at revision A of run R6. A level turns the step
-# on by naming the cell (port_balance_cell) in its settings.
-source flow/port_registers.tcl
-
-proc port_register_balance {cell step prefix corner} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  worst_slack -max
-  set ports [port_register_pins core_clk]
-
-  set tap_ports [dict create]
-  foreach tap [$block getInsts] {
-    set name [$tap getName]
-    if {![string match clock_tap_* $name] || [string match clock_tap_root_* $name]} continue
-    set found {}
-    set pending [list [[$tap findITerm Y] getNet]]
-    while {[llength $pending]} {
-      set net [lindex $pending 0]
-      set pending [lrange $pending 1 end]
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {[dict exists $ports [$inst getName]]} {
-          lappend found [dict get $ports [$inst getName]]
-          continue
-        }
-        # The walk goes through buffers and clock gates only.
-        if {![regexp {^(BUF|ICG|INV)} [[$inst getMaster] getName]]} continue
-        set output [$inst getFirstOutput]
-        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-          lappend pending [$output getNet]
-        }
-      }
-    }
-    if {[llength $found]} {
-      dict set tap_ports $name $found
-    }
-  }
-  if {![dict size $tap_ports]} {
-    utl::error FLW 120 "port register balance: no port register under a clock tap"
-  }
-
-  set tap_means [dict create]
-  set count 0
-  dict for {name pins} $tap_ports {
-    set times [lmap pin $pins {clock_arrival $pin core_clk $corner}]
-    incr count [llength $times]
-    dict set tap_means $name [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-  }
-  set mean [mean_clock_arrival core_clk $corner]
-
-  set inserted 0
-  set removed 0
-  dict for {name tap_mean} $tap_means {
-    set stages [expr {int(floor(($mean - $tap_mean) / $step + 0.5))}]
-    utl::info FLW 121 [format "port registers under %-24s %4d, mean %6.1f ps, %+6.1f ps from all, %+d delay cells" \
-      $name [llength [dict get $tap_ports $name]] $tap_mean [expr {$tap_mean - $mean}] $stages]
-    # The delay cells go behind the tap, on its output net, and not ahead of
-    # it: a cell ahead of the tap changes the tap's input net, which can be a
-    # routed feed of 150 um and more, and the session then times that whole
-    # net on a placement estimate in place of its extraction. In run P30's
-    # revision B the east column's feed (net7593, 24 fF of wire, six taps)
-    # was estimated so after one cell ahead of clock_tap_east2_gated, every
-    # tap on it came late, and 1,116 endpoints missed hold at FF (to
-    # -47.0 ps), which round 1 then mended with 1,115 endpoint delay cells.
-    set tap [$block findInst $name]
-    if {$stages < 0} {
-      incr removed [remove_tap_delay $tap [expr {-$stages}]]
-      continue
-    }
-    lassign [$tap getLocation] x y
-    for {set i 0} {$i < $stages} {incr i} {
-      insert_buffer -buffer_cell $cell -net [[[$tap findITerm Y] getNet] getName] \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name ${prefix}_$inserted -net_name ${prefix}_net_$inserted
-      incr inserted
-    }
-  }
-  utl::info FLW 122 [format "port register balance: mean %.1f ps of every register, %d port registers, %d delay cells inserted, %d removed" \
-    $mean $count $inserted $removed]
-}
-
-# A late tap loses delay cells: first those that earlier rounds put behind
-# it, then those that the tree stage put ahead of it, nearest the tap first.
-# The tree stage pads near taps up to the latest tap's estimate, which the
-# long feeds lose once routed (the east feed read 374 ps estimated and 177 ps
-# routed), so the near taps come late: in run R6 the south gated tap, padded
-# with nine cells, read 58.8 to 72.0 ps after the mean in every round. The
-# first cell ahead of the tap stays, so that the routed feed keeps its pins.
-# The net that takes over the removed cell's loads is routed again.
-proc remove_tap_delay {tap count} {
-  set removed 0
-  while {$removed < $count} {
-    set net [[$tap findITerm Y] getNet]
-    set loads [lmap iterm [$net getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]
-    set cell [[lindex $loads 0] getInst]
-    if {[llength $loads] == 1 && [string match eco*_clock_delay* [$cell getName]]} {
-      remove_delay_cell $cell
-      incr removed
-      continue
-    }
-    set cell [delay_driver [[$tap findITerm A] getNet]]
-    if {$cell eq "" || [delay_driver [[$cell findITerm A] getNet]] eq ""} break
-    remove_delay_cell $cell
-    incr removed
-  }
-  utl::info FLW 158 "[$tap getName]: $removed of $count delay cells removed"
-  return $removed
-}
-
-proc delay_driver {net} {
-  global clock_delay_cell
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] getName] eq $clock_delay_cell && [string match *clock_delay* [$inst getName]]
-        && [llength [$net getITerms]] == 2} {
-      return $inst
-    }
-  }
-  return ""
-}
-
-# Removed by the resizer, which keeps the parasitic estimates in step: odb
-# and network edits here left them inconsistent (EST-0104 at the next
-# insert_buffer). The net that now drives the loads is routed again.
-proc remove_delay_cell {cell} {
-  set load [lindex [lmap iterm [[[$cell findITerm Y] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {set iterm} else continue
-  }] 0]
-  set load_inst [[$load getInst] getName]
-  set load_pin [[$load getMTerm] getName]
-  remove_buffers [list [$cell getName]]
-  set net [[[[ord::get_db_block] findInst $load_inst] findITerm $load_pin] getNet]
-  lappend ::balance_nets [$net getName]
-}
-
-# ----------------------------------------------------------------------------
 # Instances before the repair
 # ----------------------------------------------------------------------------
 set before {}
@@ -315,7 +335,6 @@ foreach inst [$block getInsts] {
 # moves the arrivals, so the SDC is read again after it, and the delay cells
 # at hold endpoints and the repair below work on budgets that count from the
 # balanced tree.
-set balance_nets {}
 if {[info exists port_balance_cell]} {
   port_register_balance $port_balance_cell $clock_delay_step eco${eco_round}_clock_delay [lindex $repair_corners 0]
   read_constraints func
