@@ -581,11 +581,8 @@ if {$step eq "patch"} {
     utl::error FLW 207 "functional eco: no ungated $eco_scan_domain leaf clocks the fence or register logic"
   }
   set leaf [lindex [lsort -real -index 1 [dict values $leaves]] 0 0]
-  foreach flop $new_flops {
-    [$flop findITerm CLK] connect $leaf
-  }
   set leaf_driver [[net_driver $leaf] getInst]
-  utl::info FLW 208 [format "functional eco: new flops on leaf %s of %s, %.1f um from the patch's centre, launch slack %.1f ps (%d leaves)" \
+  utl::info FLW 208 [format "functional eco: new flops' buffers on leaf %s of %s, %.1f um from the patch's centre, launch slack %.1f ps (%d leaves)" \
     [$leaf getName] [$leaf_driver getName] [expr {[lindex [dict get $leaves [$leaf getName]] 1] / double($dbu)}] \
     [dict get $leaf_slack [$leaf getName]] [dict size $leaves]]
 
@@ -647,6 +644,119 @@ if {$step eq "patch"} {
     }
   }
   check_placement -verbose
+
+  # --------------------------------------------------------------------------
+  # Clock buffers of the new flops
+  # --------------------------------------------------------------------------
+  # Hung straight on their leaf, the 32 flops gave 128.54 ps of clock slew at
+  # TT against 60 ps (sign-off S39 of run R6, clknet_leaf_18_core_clk_south,
+  # 31.7 um from the patch's centre). They get buffers of their own instead,
+  # as the top's spare flops do: the first beside the leaf's driver, so that
+  # the leaf sees one more input pin, then one every 20 um toward the flops,
+  # and a final buffer for each group of flops. A BUFx2 on 16 flops read 54.8
+  # and 56.6 ps at TT in a trial (11 to 13 fF each), too close to the limit,
+  # so a final buffer takes at most 8 flops.
+  set clock_buffer_cell  BUFx2_ASAP7_75t_L
+  set clock_buffer_reach 20.0
+  set flops_per_buffer   8
+  set clock_buffers {}
+  proc clock_buffer {x y input} {
+    global block db clock_buffer_cell clock_buffers
+    set index [llength $clock_buffers]
+    set buffer [odb::dbInst_create $block [$db findMaster $clock_buffer_cell] eco_clock_buffer_$index]
+    set net [odb::dbNet_create $block eco_clock_net_$index]
+    $net setSigType CLOCK
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $net
+    lappend clock_buffers $buffer
+    return $net
+  }
+
+  set centre_x 0
+  set centre_y 0
+  foreach flop $new_flops {
+    lassign [center $flop] x y
+    incr centre_x $x
+    incr centre_y $y
+  }
+  set centre_x [expr {$centre_x / [llength $new_flops]}]
+  set centre_y [expr {$centre_y / [llength $new_flops]}]
+
+  # Trunk from the leaf's driver. A step that falls on a macro is left out
+  # and its wire runs over the macro: in run R6 the leaf's driver stood west
+  # of u_log_collector.u_log_high.u_macro and the flops east of it, and the
+  # legaliser put the second buffer back beside the first.
+  set macro_boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macro_boxes [$inst getBBox]
+    }
+  }
+  lassign [center $leaf_driver] driver_x driver_y
+  set span_x [expr {$centre_x - $driver_x}]
+  set span_y [expr {$centre_y - $driver_y}]
+  set span   [expr {abs($span_x) + abs($span_y)}]
+  set steps  [expr {max(1, int(ceil($span / ($clock_buffer_reach * $dbu))))}]
+  set trunk  $leaf
+  for {set k 0} {$k < $steps} {incr k} {
+    set along [expr {$k * $span / double($steps)}]
+    set x [expr {$driver_x + ($span_x < 0 ? -1 : 1) * min($along, abs($span_x))}]
+    set y [expr {$driver_y + ($span_y < 0 ? -1 : 1) * max(0, $along - abs($span_x))}]
+    set covered 0
+    foreach box $macro_boxes {
+      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+        set covered 1
+      }
+    }
+    if {$k > 0 && $covered} continue
+    set trunk [clock_buffer $x $y $trunk]
+  }
+
+  # Final buffers, one for each run of flops along the longer side of their
+  # spread
+  set xs [lmap flop $new_flops {lindex [center $flop] 0}]
+  set ys [lmap flop $new_flops {lindex [center $flop] 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set ordered [lsort -integer -index 1 [lmap flop $new_flops {list $flop [lindex [center $flop] $axis]}]]
+  set groups [expr {int(ceil([llength $new_flops] / double($flops_per_buffer)))}]
+  set group_size [expr {int(ceil([llength $new_flops] / double($groups)))}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lmap entry [lrange $ordered [expr {$group * $group_size}] [expr {($group + 1) * $group_size - 1}]] {lindex $entry 0}]
+    set sum_x 0
+    set sum_y 0
+    foreach flop $members {
+      lassign [center $flop] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set net [clock_buffer [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}] $trunk]
+    foreach flop $members {
+      [$flop findITerm CLK] connect $net
+    }
+  }
+  utl::info FLW 217 [format "functional eco: %d clock buffers from %s, %d on a %.1f um trunk, %d final for %d flops" \
+    [llength $clock_buffers] [$leaf getName] [expr {[llength $clock_buffers] - $groups}] [expr {$span / double($dbu)}] \
+    $groups [llength $new_flops]]
+
+  # Only the buffers move in this legalisation.
+  set locked {}
+  foreach inst [concat $start_insts $new_insts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set_placement_padding -instances [get_cells eco_clock_buffer_*] -left 1 -right 1
+  detailed_placement
+  set_placement_padding -instances [get_cells eco_clock_buffer_*] -left 0 -right 0
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  set new_insts [concat $new_insts $clock_buffers]
 
   # --------------------------------------------------------------------------
   # Scan
@@ -766,7 +876,7 @@ if {$step eq "patch"} {
   # Lists for the frozen comparison
   # --------------------------------------------------------------------------
   write_list $reports/patch_added_flops.txt [lsort [lmap flop $new_flops {$flop getName}]]
-  write_list $reports/patch_added_cells.txt [lmap inst $new_cells {$inst getName}]
+  write_list $reports/patch_added_cells.txt [lmap inst [concat $new_cells $clock_buffers] {$inst getName}]
 
   # --------------------------------------------------------------------------
   # Routing

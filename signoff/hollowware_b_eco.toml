@@ -85,8 +85,8 @@ reason = "no register of the map takes write data above bit 15; the bus keeps th
 [frozen]
 start  = "build/hollowware_b/final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["fatal_time*"]
-reason = "the patch removes no cell; the 32 flops of FATAL_TIME (fatal_time[0] to fatal_time[31]) are new sinks of an existing core_clk leaf"
+except = ["fatal_time*", "eco_clock_buffer*"]
+reason = "the patch removes no cell; the 32 flops of FATAL_TIME (fatal_time[0] to fatal_time[31]) are new sinks of the core_clk tree, on clock buffers of their own (eco_clock_buffer_*) whose first one is a new input of an existing ungated core_clk leaf"
 
 # Revision B takes 0.92 of revision A's height at the same width.
 [[goal]]
