@@ -142,10 +142,12 @@ SIGNOFF_FLAGS ?= --release
 
 # The own checks read the final databases and the sign-off reports, so they
 # start once the sign-off runs are done; the shift simulations run on the
-# final netlists. Both run, and either one failing fails the target.
+# final netlists, and the port register stops' cases on the final tops.
+# All run, and any one failing fails the target.
 signoff: signoff-slice signoff-top signoff-top-b signoff-top-b-eco
 	status=0; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory test-port-stops || status=1; \
 	$(MAKE) --no-print-directory scan-sim-slice scan-sim-top scan-sim-top-b-eco SCAN_SOURCE=final || status=1; \
 	$(MAKE) --no-print-directory stage-figures || status=1; \
 	exit $$status

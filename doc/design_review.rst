@@ -637,3 +637,125 @@ Finding V5 of section 6 is closed by its new bad case.
        inputs. R5 stopped on the detailed placement's mirroring, which now
        has a session of its own, and R6 missed the port skew at both tops.
      - the release run's stage comparison (not yet run)
+
+8. Review of the port registers' clock
+======================================
+
+Run R6 missed the port registers' skew at both tops and the clock slew at
+the fatal-time ECO's new flops. The plan for fixing them was reviewed
+against the statement of work, the records of R4, P31 and R6, the clock,
+scan, ECO and functional ECO scripts, the ECO's sign-off configuration and
+the locked limits, and findings K1 to K4 were folded into it. Findings D1
+to D6 are the causes that run P32 found in R4's and R6's databases, and S1
+and S2 are the flow's new stops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - New clock buffers for the ECO's flops fail ``frozen``, whose
+       ``clock_tree`` item excepted only ``fatal_time*``, and a trial of the
+       clock and timing groups alone would not show it.
+     - Serious
+     - The buffers are named ``eco_clock_buffer_*`` and listed in
+       ``except``, with the reason rewritten. The ECO's trial ran the groups
+       that hold ``frozen`` and ``goals``.
+     - ECO trial on R6's revision B, run P32 (``frozen`` and ``goals``
+       pass)
+   * - K2
+     - A stop at the tree stage with a margin from the tree-to-sign-off
+       differences leaves a target of about 7 ps, which passing runs miss,
+       and the last ECO round was never read.
+     - Serious
+     - The tree stop takes only registers later than any routing seen
+       could bring back. The binding stop reads every port register on the
+       final extraction, which reads as sign-off.
+     - S1, S2
+   * - K3
+     - A placement region for the edge registers fences the column against
+       its hold cells, port buffers, delay cells and spare clusters.
+     - Serious
+     - The east stages' port registers are held in their column through
+       timing-driven placement (``move_into``, FIRM), as the link and north
+       registers are.
+     - D3; run P32 trial
+   * - K4
+     - ``log_window[264]`` is a port register only as the end of chain 8,
+       and leaves of its own cannot take it from behind its gate.
+     - Serious
+     - Chains end, and chain 8 starts, on ungated flops. The tree stage
+       finds port registers by timing query.
+     - D2; the trial's chain report
+   * - D1
+     - The tree stage pads every tap up to the latest tap's estimate, and
+       the long east feed reads far slower estimated than routed, so near
+       taps come late after routing (R6: south gated tap -13 ps at the tree,
+       +57 ps at round 1), and the balance could only delay taps.
+     - Serious
+     - The ECO's balance removes delay cells from late taps, those of
+       earlier rounds first and then the tree's, down to one.
+     - run P32 trial (FLW-0158 at both tops)
+   * - D2
+     - The stitch ended chain 8 on ``log_window[264]`` and started it on a
+       window flop, behind a gate of 420 registers and three buffer levels,
+       whose tap lost the far spill gate to the regrouping of FLW-0078.
+     - Serious
+     - K4's fix.
+     - run P32 trial (chain 8 starts and ends ungated)
+   * - D3
+     - ``slice_room`` and ``voted_valid`` of ``g_edge[3]`` followed the
+       slice's pins, 3.1 um above its south-east corner, into the south
+       band (R4 and R6, both revisions, up to +54.8 ps); at R4's revision B
+       three more pairs stood in channel mouths.
+     - Serious
+     - K3's fix. Port registers still outside the edge columns get a tap
+       of their own per band or channel.
+     - run P32 trial (8 east port registers held)
+   * - D4
+     - The balance aimed at the port registers' own mean on late arrivals,
+       and sign-off counts from every register's mean, midway between early
+       and late: 6.8 ps apart at R6's revision A.
+     - Moderate
+     - The balance and both stops read as the constraints count.
+     - run P32, section 1 (readings equal to sign-off)
+   * - D5
+     - The slice's setup at SS fell from +31.2 to +12.4 ps in ECO round 3,
+       where a hold buffer landed 7.5 um into the core on a plane input
+       with kept cells locked (an estimated 10 ps).
+     - Moderate
+     - Recorded. The lock stays, since it closed C2. The slice still passes.
+     - run P32, section 2.5
+   * - D6
+     - Revision A's hold at FF fell from +8.9 to +1.8 ps on a scan link
+       into ``fault_owed``, whose north tap got one more delay cell in the
+       regrouped tree.
+     - Moderate
+     - Recorded. The revision passes.
+     - run P32, section 2.5
+   * - S1
+     - The tree stop must stop a port register that no routing could bring
+       back within 47.15 ps.
+     - Serious
+     - Bound 174 ps, the limit plus the largest fall from the tree's
+       estimate to round 1 in R4 and R6 (126.3 ps).
+     - ``make test-port-stops`` (bound 10 ps stops R6's tree at +68.7 ps)
+   * - S2
+     - The final stop must stop a level that sign-off would fail.
+     - Serious
+     - Target 43.0 ps at the tops, the limit less the fatal-time ECO's
+       largest shift (3.2 ps in R4), and 47.0 ps in the ECO.
+     - ``make test-port-stops`` (43.0 ps stops R6's revision A at 48.6 ps)
+   * - E1
+     - The 32 new flops on one leaf 54.8 um from its driver read 128.54 ps
+       of clock slew at TT (S39).
+     - Serious
+     - Clock buffers of their own from the chosen leaf, every 20 um, and
+       one final buffer for every 8 flops.
+     - ECO trial on R6's revision B, run P32 (33.9 ps); the ECO on the
+       trial's revision B did not route

@@ -617,7 +617,11 @@ those three items (S38: setup +40.8 ps, hold +8.1 ps at FF) and passed at
 the slice (S36), but both tops miss the port registers' skew on one
 south-band register each (48.6 ps at revision A, S37, and 54.8 ps at
 revision B, S38, against 47.15 ps). R6's ECO (S39) keeps that miss and
-misses the clock slew at TT at its 32 new flops. A candidate run that
+misses the clock slew at TT at its 32 new flops. Run P32 traced both to
+the tree and the scan stitch and fixed them in the flow. Its trial of both
+tops read the port registers' skew at 14.2 ps (revision A) and 15.3 ps
+(revision B) at SS in sign-off runs of the clock and timing groups, and the
+ECO's new flops now have clock buffers of their own. A candidate run that
 passes must come before the release run.
 
 Release 1.0 (run R1) was SIGNOFF OPEN on the slice's ``rtl`` check, which

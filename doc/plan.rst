@@ -571,3 +571,74 @@ stay. Unlocked, the legalisation of run R4's revision B moved 892 kept hold
 cells by up to 10.6 um and the west tap's delay chain by up to 3.9 um, and
 each round's routing then moved the port registers' clock arrivals and the
 hold slack that the next round repaired (run P31).
+
+16. Port registers' clock
+=========================
+
+16.1 Port registers
+-------------------
+
+A port register is a register of ``core_clk`` that captures from an input
+port or launches to an output port in functional mode, with the scan
+controls held at 0. The flow finds them by timing query
+(``flow/port_registers.tcl``), as sign-off counts them, and leaves the
+macros out: 2,149 at both revisions. Each must lie within 5% of the period
+(47.15 ps) of the mean latency of every register of the clock, at every
+corner. A latency is taken midway between the early and the late arrival,
+and the mean is that of the constraints' reference (``mean_clock_arrival``
+of the sign-off SDC helper). Read this way on the final extraction, the
+flow's figure equals sign-off's in runs R4 and R6 at both revisions and at
+every corner (run P32).
+
+The clock tree and placement keep them near the mean as follows.
+
+* Scan chains end, and chain 8 starts, on ungated flops. The chain ends are
+  port registers through ``scan_out``, and a gated end takes its gate's
+  subtree on top (``log_window[264]`` in run R6, 48.6 ps).
+* The east stages' port registers (``slice_room``, ``voted_valid``) are held
+  in the east column beside their slice through timing-driven placement.
+  The slice's ``voted_ready`` and ``voted_valid`` pins sit 3.1 um above its
+  south-east corner, and left free the registers followed them out of the
+  column.
+* Port registers that placement leaves outside the edge columns get a tap
+  of their own in each band or channel (``south_ports``, ``north_ports``).
+* The timing ECO's balance compares each tap's port registers with the mean
+  of every register. An early tap gets delay cells behind it, and a late
+  tap loses the delay cells that earlier rounds put behind it and then
+  those that the tree stage put ahead of it, down to one. One step is
+  about 20 ps at SS.
+
+16.2 Stops
+----------
+
+Two stops read every port register and write it to a report. The tree
+stage's reading is an estimate, and routing moves taps by design, so the
+tree stop takes only registers that no balance could bring back. The final
+stop reads the last ECO round's own result.
+
+===========  ==============================  ==============================  ========
+Stop         Reading                         Bound                           Value
+===========  ==============================  ==============================  ========
+Tree         end of the tree stage,          latest register, late side      174 ps
+             placement estimate, SS          only (``cts_port_late_bound``)
+Final        final extraction, each func     furthest register, either side  43.0 ps
+             report corner                   (``port_skew_target``)
+Final, ECO   as above, fatal-time ECO        as above                        47.0 ps
+===========  ==============================  ==============================  ========
+
+The tree bound is the limit, 47.15 ps, plus the most that one register's
+offset from the mean fell from the tree stage's estimate to round 1's
+reading on the extracted detailed route, over both revisions of runs R4 and
+R6: 126.3 ps (``voted_flit[1]``, revision B of R6). A register later than
+174 ps at the tree would still miss after the best routing seen.
+
+The final target is the limit less the most that the fatal-time ECO moved
+the figure (3.2 ps in R4, where it fell from 47.98 to 44.83 ps; R6 moved it
+1.7 ps), rounded down. The final extraction reads exactly as sign-off, so
+no margin is kept for the reading. The ECO's own final reports stop at the
+limit less rounding, since nothing moves the clock after them.
+
+``make test-port-stops`` runs each stop on a built level with a bound below
+its figure, which must stop with FLW-0157, and at the flow's bound, which
+must pass. On R6's databases the tree stop at 10 ps stopped at +68.7 ps,
+and the final stop at 43.0 ps stopped revision A at 48.6 ps.

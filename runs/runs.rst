@@ -564,6 +564,46 @@ after detailed placement. Area is the placed standard-cell and macro area.
      - 0 (router)
      - 52,574
      - 29,868
+   * - P32, A
+     - revision A from R6's floorplan at df66b17 to 2a1402f (port registers' clock fixes), R6's slice
+     - sign-off ``--only timing``, FAIL (R6's pending row only)
+     - +37.6; flat +42.0
+     - 0
+     - +4.6 (FF); flat +4.6 (FF)
+     - 0
+     - 0 (router)
+     - 52,536
+     - 29,526
+   * - P32, B
+     - revision B of the same trial
+     - sign-off ``--only timing``, FAIL (R6's pending row only)
+     - +32.0; flat +39.9
+     - 0
+     - +1.9 (FF); flat +1.9 (FF)
+     - 0
+     - 0 (router)
+     - 52,583
+     - 30,006
+   * - P32, ECO on R6
+     - fatal-time ECO with the new flops' clock buffers, on R6's revision B, at eda1f67 with 88aa1c6's change
+     - sign-off ``--only timing,logic,project,placement,bench``, FAIL (pending rows, port skew, levels)
+     - +10.0
+     - 0
+     - +8.1 (FF)
+     - 0
+     - 0 (router)
+     - \-
+     - \-
+   * - P32, ECO
+     - fatal-time ECO on the trial's revision B, at 88aa1c6
+     - patch step, stopped
+     - \-
+     - \-
+     - \-
+     - 0
+     - 188 (router)
+     - \-
+     - \-
 
 2. Records
 ==========
@@ -572,4 +612,4 @@ Each run of the table has a record in this folder, named after the run.
 Runs E1 to E4 share one record (``e_fatal_time_eco.rst``). Run R4's record is
 ``r4_candidate_1_3.rst``. Run P31's record (``p31_revision_b_west_edge.rst``)
 also holds candidate R5, which stopped in the slice's tree stage. Run R6's
-record is ``r6_candidate_1_3.rst``.
+record is ``r6_candidate_1_3.rst``, and run P32's ``p32_port_registers_clock.rst``.

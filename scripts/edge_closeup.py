@@ -56,7 +56,7 @@ def cell_class(name, master):
         return "input buffer"
     if name.startswith(("clkbuf", "clock_", "clkload")) or "clock_delay" in name:
         return "clock"
-    if "u_west" in name and master.startswith("SDF"):
+    if master.startswith("SDF") and ("u_west" in name or re.search(r"u_east\.(slice_room|voted_valid)", name)):
         return "port register"
     return "other"
 

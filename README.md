@@ -37,7 +37,21 @@ registers' skew on one south-band register each (48.6 ps at revision A,
 S37, and 54.8 ps at revision B, S38, against 47.15 ps). Make stopped
 there, and the ECO's sign-off (S39), run afterwards by hand, keeps
 revision B's port skew miss and misses the clock slew at TT at its 32 new
-flops (128.54 ps against 60 ps). The release run has not run.
+flops (128.54 ps against 60 ps). Run P32 (record
+`runs/p32_port_registers_clock.rst`) traced the port skew misses to the
+tree and the scan stitch and fixed them in the flow: chains end, and chain
+8 starts, on ungated flops; the east port registers are held in their
+column; port registers outside the edge columns get taps of their own; and
+the timing ECO's balance aims at every register's mean and takes delay
+cells off late taps (implementation specification, section 16). Two stops
+now read every port register, after the tree stage and in the final
+reports. A trial of both tops read 14.2 and 15.3 ps of port skew at SS
+(`signoff run --only timing`, SIGNOFF FAIL only on R6's pending rows, which
+nothing fails under any more). The ECO's new flops have clock buffers of
+their own (33.9 ps of clock slew at TT on R6's revision B, where S39 read
+128.54 ps). The fatal-time ECO on the trial's revision B did not route (188
+router markers that no pass removed), so no candidate has started. The
+release run has not run.
 
 **Signed off.** Release 1.2 (commit 0a417d4, run R3) stays the signed-off
 release: `signoff run --release` gave SIGNOFF PASS at every level with
@@ -107,7 +121,7 @@ is missing.
 |---|---|
 | `make ci` | the test command (`.ci/run` runs it at `-j2`): model self-test, function checks of both levels and of the ECO's patched copy (lock, design, bench, coverage, mutants), the ECO patch's clean application and the proof of its register, the slice flow to global placement with the floorplan check, the spare check and the flop-name check (and each check's bad cases), `signoff --early` at both levels, and the chain bound on the top's synthesized netlist with its bad cases |
 | `make handoff` | every level and revision to its GDS, netlist, SPEF, SDC, LEF and Liberty models (timing ECO stage included), and revision B's functional ECO to its GDS, netlist, SPEF and SDC; also `handoff-slice`, `handoff-top`, `handoff-top-b`, `handoff-top-b-eco` |
-| `make signoff` | both levels, revision B and its functional ECO from a clean checkout, `signoff run --release` on each (`SIGNOFF_FLAGS=--record` renews the record rows), then the project's own checks, the shift simulations of the final netlists and the stage figures (`STAGE_REFERENCE=FILE` compares them with an earlier run's); outside CI |
+| `make signoff` | both levels, revision B and its functional ECO from a clean checkout, `signoff run --release` on each (`SIGNOFF_FLAGS=--record` renews the record rows), then the project's own checks, the port register stops' cases, the shift simulations of the final netlists and the stage figures (`STAGE_REFERENCE=FILE` compares them with an earlier run's); outside CI |
 | `make eco-source`, `make test-eco-patch` | the patched copy of the RTL, bench and model under `build/hollowware_b_eco/src`; the patch must apply without offset or fuzz |
 | `make eco-top-b-eco` | the functional ECO stage on revision B's final database (`flow/functional_eco.tcl`) |
 | `make test-fatal-time-proof` | k-induction proof of FATAL_TIME's load rule on the patched `fence_control` with a free 32-bit TIMESTAMP, and four mutated copies that must fail |
@@ -119,6 +133,7 @@ is missing.
 | `make check-revision-b-eco` | the functional ECO of revision B (`build/hollowware_b_eco`): pins, outline, slices and channels against revision A; chains and registers against revision B, with only the 32 flops of FATAL_TIME added, as one run in chain 8 (its bad cases are in `make test-revision-b-check`) |
 | `make check-spares`, `make test-spares-check` | `scripts/check_spares.py` on every level's final DEF: spare count by type and cluster, complete clusters, the largest distance from a row point to a complete cluster (at most 25 um), tied inputs and open outputs, and the number of complete clusters against the level's `spare_clusters` setting; its bad cases are a missing cluster, a connected output and a level one cluster short whose coverage still passes |
 | `make check-chain-bound`, `make check-chain-bound-synth`, `make test-chain-bound-check` | the 3,000-flop chain bound on the placed chain reports, on the synthesized netlists (per clock domain, split by the stitch settings, with the ECO's 32 flops), and its bad cases |
+| `make test-port-stops` | the port register stops of the tree stage and of the final reports (`flow/port_registers.tcl`), run on the built tops with the bounds of `tests/cases/port_stop/cases.txt`: a bound below the level's figure must stop with FLW-0157, the flow's own bound must pass |
 | `make stage-figures` | `scripts/stage_figures.py`: each level's stage figures and final DEF checksum, compared with `STAGE_REFERENCE` when given |
 | `make model` | the Murphi models (outside CI) |
 
