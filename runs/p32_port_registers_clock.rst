@@ -310,11 +310,17 @@ router markers through 30 iterations in each of four passes, mostly M2
 shorts between kept wires of revision B and the patch's flops around
 (113 to 128, 31 to 50 um). The ECO was stopped there. The same patch step
 with the script as it was before the clock buffers (commit eda1f67), on the
-same database, met the same pin without access; it had not finished when
-this record was written. The fault therefore lies with the patch's
-placement or routing on this layout of revision B, not with the clock
-buffers, and it stands open: the candidate does not start until the ECO
-routes on a trial's revision B.
+same database, in ``/var/cache/hollowware/i29/ecodiag``, met the same pin
+without access and then stayed at 180 markers for 26 iterations, and was
+stopped there. The patch region holds the same cell area in R6's revision B
+and the trial's (37.9 and 38.1% of the window from 113 to 130 by 30 to
+52 um before the patch, 43.6 and 43.9% after it). The fault therefore lies
+with the patch's routing on this layout of revision B, not with the clock
+buffers. After a pin without access the script routes the released nets
+again without new global routes, and the later passes, which build them,
+did not clear the markers either; the cause was not established. It
+stands open, and the candidate does not start until the ECO routes on a
+trial's revision B.
 
 5. Not run or not established
 =============================
