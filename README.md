@@ -185,9 +185,9 @@ Open items, each with its record:
   R4 itself stopped twice and was finished by separate commands (R4's
   record, section 1), so the repeatability of the build is shown only for
   the tree stage's mirroring (implementation specification, section 14).
-* Candidate R6 misses the port registers' skew at both tops, each on one register of a south-band subtree that is deeper than its tap's mean: `log_window[264]` behind the log window's clock gate at revision A (48.6 ps, S37) and `g_edge[3].u_east.slice_room`, placed in the south band, at revision B (54.8 ps, S38). The ECO's balance step only delays early taps. Both stand in `signoff/pending`; no fix was tried (R6's record, section 5).
-* R6's revision A holds +1.8 ps at FF (S37), against +8.9 ps in R4, with the ECO's kept cells locked.
-* R6's ECO (S39, by hand after make stopped): setup +9.1 ps, hold +8.1 ps, `goals` and `frozen` pass (263 cells added), but the 32 new flops hang on one south leaf 31.7 um from the patch and reach 128.54 ps of clock slew at TT (limit 60 ps), and revision B's port skew miss stays (56.5 ps). Both stand in `signoff/pending`; no fix was tried (R6's record, section 6).
+* Candidate R6 missed the port registers' skew at both tops (48.6 ps at revision A, S37; 54.8 ps at revision B, S38) and, in its ECO, the clock slew at TT at the 32 new flops (128.54 ps, S39). Run P32 fixed both in the flow (P32's record, sections 2 and 3). Its trial read 14.2 and 15.3 ps of port skew at SS at revisions A and B, and 33.9 ps of clock slew at the ECO's new flops on R6's revision B, in sign-off runs of named groups only. R6's pending rows are removed, so `signoff/pending` is empty.
+* The fatal-time ECO on the trial's revision B did not route: its patch step met a pin without access at `u_log_collector.record[365]/SI` and then stayed at 188 router markers, and so did the script from before the clock buffers (180). The candidate waits for the patch route to be fixed, which `flow/functional_eco.tcl` needs beyond the clock buffers (P32's record, section 4.2).
+* R6's slice lost setup at SS (+31.2 to +12.4 ps) in its ECO round 3, partly through the lock of kept cells, and revision A's hold at FF fell to +1.8 ps with the regrouped tree (P32's record, section 2.5); both pass, and neither was changed. P32's trial gave +4.6 and +1.9 ps of hold at FF at revisions A and B.
 * The `read_data` paths, measured on R4's final databases with the sign-off SPEF at SS: +47.1 ps at revision A, +52.3 ps at revision B and +24.7 ps in the ECO, whose worst is the path through the old cone and the new OR gate (23.8 ps); the paths through the read term have +306.8 ps and more (P31's record, section 6).
 * The tree stage's own report reads the SDC again in its mirroring session,
   whose port budgets take another reference register, so its figures
