@@ -148,6 +148,7 @@ signoff: signoff-slice signoff-top signoff-top-b signoff-top-b-eco
 	status=0; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory test-port-stops || status=1; \
+	$(MAKE) --no-print-directory test-eco-overlap || status=1; \
 	$(MAKE) --no-print-directory scan-sim-slice scan-sim-top scan-sim-top-b-eco SCAN_SOURCE=final || status=1; \
 	$(MAKE) --no-print-directory stage-figures || status=1; \
 	exit $$status

@@ -65,22 +65,54 @@ synth-top-b-eco: $(ECO_DIR)/1_synth.v
 # patch with its routing, then hold repair rounds, one for each mode.
 ECO_MODES := func shift
 
+# Status 3 from a route's session asks for another attempt in a new session
+# (ECO_ROUTE, ECO_ATTEMPT); any status but 0 and 3 stops the stage.
+eco_route = status=$$?; attempt=1; \
+  while [ $$status -eq 3 ]; do \
+    attempt=$$((attempt + 1)); \
+    ECO_STEP=route ECO_ROUTE=$(1) ECO_ATTEMPT=$$attempt $(ECO_RUN) -log $(ECO_DIR)/logs/$(2)_route_$$attempt.log \
+      flow/functional_eco.tcl; \
+    status=$$?; \
+  done; \
+  [ $$status -eq 0 ]
+
 $(ECO_DIR)/5_1_patch.odb: $(ECO_DIR)/1_synth.v $(BUILD)/$(REVISION_B)/final.odb $(BUILD)/$(TOP)/reports/scan_chains.txt \
     $(call sum,flow/functional_eco.tcl) $(call sum,flow/$(ECO)/settings.tcl) $(call sum,$(FLOW_COMMON))
 	@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
 	rm -f $(ECO_DIR)/run_log.txt
 	ECO_STEP=registers $(ECO_RUN) -log $(ECO_DIR)/logs/7_1_registers.log flow/functional_eco.tcl
 	ECO_STEP=cones $(ECO_RUN) -log $(ECO_DIR)/logs/7_2_cones.log flow/functional_eco.tcl
-	ECO_STEP=patch $(ECO_RUN) -log $(ECO_DIR)/logs/7_3_patch.log flow/functional_eco.tcl
+	ECO_STEP=patch $(ECO_RUN) -log $(ECO_DIR)/logs/7_3_patch.log flow/functional_eco.tcl; \
+	  $(call eco_route,patch,7_3_patch)
 
 $(ECO_DIR)/5_3_eco.odb: $(ECO_DIR)/5_1_patch.odb
 	rm -f $@
 	for mode in $(ECO_MODES); do \
 	  ECO_STEP=extract ECO_MODE=$$mode $(ECO_RUN) -log $(ECO_DIR)/logs/7_4_extract_$$mode.log flow/functional_eco.tcl || exit 1; \
-	  ECO_STEP=repair ECO_MODE=$$mode $(ECO_RUN) -log $(ECO_DIR)/logs/7_5_repair_$$mode.log flow/functional_eco.tcl || exit 1; \
+	  ECO_STEP=repair ECO_MODE=$$mode $(ECO_RUN) -log $(ECO_DIR)/logs/7_5_repair_$$mode.log flow/functional_eco.tcl; \
+	  $(call eco_route,eco_$${mode},7_5_repair_$${mode}) || exit 1; \
 	done
 
 eco-top-b-eco: $(ECO_DIR)/5_3_eco.odb
+
+# The overlap stop before the patch's first route, on the placed patch: as
+# built it must pass, with one new flop moved half a row across a supply rail it must
+# stop with FLW-0239.
+.PHONY: test-eco-overlap
+test-eco-overlap: $(ECO_DIR)/5_1_patch.odb
+	@mkdir -p $(CHECKS_OUT)/eco_overlap
+	@for case in built moved; do \
+	  ECO_STEP=overlaps ECO_CASE=$$case ECO_PLACED=$(ECO_DIR)/5_1_patch_placed.odb $(ECO_RUN) \
+	    flow/functional_eco.tcl > $(CHECKS_OUT)/eco_overlap/$$case.log 2>&1; status=$$?; \
+	  grep -h "FLW-0238\|FLW-0239\|FLW-0241" $(CHECKS_OUT)/eco_overlap/$$case.log; \
+	  if [ $$case = moved ] && [ $$status -ne 0 ] && grep -q "FLW-0239" $(CHECKS_OUT)/eco_overlap/$$case.log; then \
+	    echo "$$case: stopped, as it must"; \
+	  elif [ $$case = built ] && [ $$status -eq 0 ] && grep -q "FLW-0238" $(CHECKS_OUT)/eco_overlap/$$case.log; then \
+	    echo "$$case: passed, as it must"; \
+	  else \
+	    echo "$$case: exit $$status, not as it must"; exit 1; \
+	  fi; \
+	done
 
 # ----------------------------------------------------------------------------
 # Final database, reports and GDS

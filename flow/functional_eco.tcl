@@ -39,109 +39,387 @@ proc read_list {path} {
   return $items
 }
 
-# The router can stop at a pin that lost its access points to a neighbour's
-# kept wires (DRT-1231). The wires of every net on that cell and on the cells
-# within a micron of it are taken out, and the router starts again.
-proc release_pin_area {pin_name} {
+# ----------------------------------------------------------------------------
+# Kept routing under new cells
+# ----------------------------------------------------------------------------
+# A kept wire across a new cell's M1 or M2 shapes (signal pins and
+# obstructions) is a short until the wire is routed again: a flop's SE pin and
+# obstruction cover most of its width on M2.
+set shape_layers {M1 M2}
+
+proc wire_rects {wire} {
+  global shape_layers
+  set decoder [odb::new_dbWireDecoder]
+  $decoder begin $wire
+  set rects {}
+  set layer NULL
+  set last {}
+  while {1} {
+    set op [$decoder next]
+    if {$op == $::odb::dbWireDecoder_END_DECODE} break
+    if {$op == $::odb::dbWireDecoder_PATH || $op == $::odb::dbWireDecoder_JUNCTION ||
+        $op == $::odb::dbWireDecoder_SHORT || $op == $::odb::dbWireDecoder_VWIRE} {
+      set layer [$decoder getLayer]
+      set last {}
+    } elseif {$op == $::odb::dbWireDecoder_POINT || $op == $::odb::dbWireDecoder_POINT_EXT} {
+      lassign [$decoder getPoint] x y
+      if {[llength $last] && $layer ne "NULL" && [$layer getName] in $shape_layers} {
+        lassign $last last_x last_y
+        set half [expr {[$layer getWidth] / 2}]
+        lappend rects [list [$layer getName] [expr {min($last_x, $x) - $half}] [expr {min($last_y, $y) - $half}] \
+          [expr {max($last_x, $x) + $half}] [expr {max($last_y, $y) + $half}]]
+      }
+      set last [list $x $y]
+    } elseif {$op == $::odb::dbWireDecoder_VIA || $op == $::odb::dbWireDecoder_TECH_VIA} {
+      set via [expr {$op == $::odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+      if {[llength $last]} {
+        lassign $last x y
+        foreach box [$via getBoxes] {
+          set box_layer [$box getTechLayer]
+          if {$box_layer eq "NULL" || [$box_layer getName] ni $shape_layers} continue
+          lappend rects [list [$box_layer getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+        }
+      }
+      if {$layer ne "NULL" && [[$via getBottomLayer] getName] eq [$layer getName]} {
+        set layer [$via getTopLayer]
+      } else {
+        set layer [$via getBottomLayer]
+      }
+    }
+  }
+  odb::delete_dbWireDecoder $decoder
+  return $rects
+}
+
+# Kept wires inside a box, in 1 um buckets. Nets in skip lose their wires
+# anyway. Special nets come in as the net SPECIAL.
+proc kept_wire_index {box skip} {
+  global shape_layers
   set block [ord::get_db_block]
-  set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+  set step [$block getDbUnitsPerMicron]
+  lassign $box box_x0 box_y0 box_x1 box_y1
+  set index [dict create]
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[dict exists $skip $name]} continue
+    set rects {}
+    if {[$net isSpecial]} {
+      foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+          if {[$sbox isVia] || [[$sbox getTechLayer] getName] ni $shape_layers} continue
+          lappend rects [list [[$sbox getTechLayer] getName] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+        }
+      }
+      set name SPECIAL
+    } elseif {[$net getWire] ne "NULL"} {
+      set rects [wire_rects [$net getWire]]
+    }
+    foreach rect $rects {
+      lassign $rect layer x0 y0 x1 y1
+      if {$x1 < $box_x0 || $x0 > $box_x1 || $y1 < $box_y0 || $y0 > $box_y1} continue
+      for {set bx [expr {$x0 / $step}]} {$bx <= $x1 / $step} {incr bx} {
+        for {set by [expr {$y0 / $step}]} {$by <= $y1 / $step} {incr by} {
+          dict lappend index $bx,$by [list $name $layer $x0 $y0 $x1 $y1]
+        }
+      }
+    }
+  }
+  return $index
+}
+
+# M1 and M2 signal pin and obstruction shapes of a master in an orientation,
+# relative to the lower left corner of the placed cell
+proc cell_shapes {master orient} {
+  global shape_layers cell_shape_cache
+  set key [$master getName]/$orient
+  if {[info exists cell_shape_cache($key)]} {
+    return $cell_shape_cache($key)
+  }
+  set width  [$master getWidth]
+  set height [$master getHeight]
+  set boxes [$master getObstructions]
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    foreach mpin [$mterm getMPins] {
+      lappend boxes {*}[$mpin getGeometry]
+    }
+  }
+  set shapes {}
+  foreach box $boxes {
+    set layer [$box getTechLayer]
+    if {$layer eq "NULL" || [$layer getName] ni $shape_layers} continue
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set x1 [$box xMax]
+    set y1 [$box yMax]
+    if {$orient in {MX R180}} {
+      lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
+    }
+    if {$orient in {MY R180}} {
+      lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
+    }
+    lappend shapes [list [$layer getName] $x0 $y0 $x1 $y1]
+  }
+  set cell_shape_cache($key) $shapes
+  return $shapes
+}
+
+# Nets of the kept wires that a cell's shapes would overlap at (x, y)
+proc shape_overlaps {master orient x y index} {
+  set step [[ord::get_db_block] getDbUnitsPerMicron]
+  set nets {}
+  foreach shape [cell_shapes $master $orient] {
+    lassign $shape layer x0 y0 x1 y1
+    set x0 [expr {$x0 + $x}]
+    set x1 [expr {$x1 + $x}]
+    set y0 [expr {$y0 + $y}]
+    set y1 [expr {$y1 + $y}]
+    for {set bx [expr {$x0 / $step}]} {$bx <= $x1 / $step} {incr bx} {
+      for {set by [expr {$y0 / $step}]} {$by <= $y1 / $step} {incr by} {
+        if {![dict exists $index $bx,$by]} continue
+        foreach rect [dict get $index $bx,$by] {
+          lassign $rect net rect_layer rx0 ry0 rx1 ry1
+          if {$rect_layer eq $layer && $rx0 < $x1 && $rx1 > $x0 && $ry0 < $y1 && $ry1 > $y0} {
+            lappend nets $net
+          }
+        }
+      }
+    }
+  }
+  return [lsort -unique $nets]
+}
+
+proc inst_overlaps {inst index} {
+  set box [$inst getBBox]
+  shape_overlaps [$inst getMaster] [$inst getOrient] [$box xMin] [$box yMin] $index
+}
+
+# Kept wires under new cells are left to the router, which moves them (run
+# P33: taken out before the route, they made the router move about 90 more
+# nets). Supply wires cannot move, so a new cell on one stops the step.
+proc overlap_report {insts skip what} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set boxes [lmap inst $insts {$inst getBBox}]
+  set box [list [expr {[tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] - $dbu}] \
+    [expr {[tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] - $dbu}] \
+    [expr {[tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] + $dbu}] \
+    [expr {[tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]] + $dbu}]]
+  set index [kept_wire_index $box $skip]
+  set kept_cells 0
+  set kept_nets {}
+  set on_supply {}
+  foreach inst $insts {
+    set found [inst_overlaps $inst $index]
+    if {"SPECIAL" in $found} {
+      lappend on_supply [$inst getName]
+    }
+    set found [lsearch -all -inline -not -exact $found SPECIAL]
+    if {[llength $found]} {
+      incr kept_cells
+      lappend kept_nets {*}$found
+    }
+  }
+  utl::info FLW 229 "functional eco: $kept_cells $what overlap the M1 or M2 wires of [llength [lsort -unique $kept_nets]] kept nets, left to the router"
+  if {[llength $on_supply]} {
+    utl::error FLW 239 "functional eco: [llength $on_supply] $what overlap supply wires, which no route moves, at [lrange $on_supply 0 5]"
+  }
+  utl::info FLW 238 "functional eco: no $what overlap a supply wire"
+}
+
+# ----------------------------------------------------------------------------
+# Patch routes
+# ----------------------------------------------------------------------------
+# Every route of the ECO runs at most one detailed route in a session. After
+# a pin without access point (DRT-1231) a second route in the same session
+# kept the router's view of the wires taken out, and stayed at 188 markers on
+# wires that the saved database no longer held (run P33). An attempt that
+# leaves markers or stops saves its database and the nets to take out, and
+# the next attempt starts a new session from new global routes.
+set route_attempts [expr {[info exists ::env(ECO_ROUTE_ATTEMPTS)] ? $::env(ECO_ROUTE_ATTEMPTS) : $eco_route_attempts}]
+set route_passes   [expr {[info exists ::env(ECO_ROUTE_ITERATIONS)] ? $::env(ECO_ROUTE_ITERATIONS) : $route_iterations}]
+
+proc route_layers {} {
+  global min_signal_layer min_clock_layer max_routing_layer route_guard_layer route_adjustments
+  set route_top [expr {[info exists route_guard_layer] ? $route_guard_layer : $max_routing_layer}]
+  set_routing_layers -signal $min_signal_layer-$route_top -clock $min_clock_layer-$route_top
+  foreach {layer adjustment} [concat $route_adjustments [expr {[info exists route_guard_layer] ? [list $route_guard_layer 1.0] : {}}]] {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+
+proc detail_layers {} {
+  global min_signal_layer min_clock_layer max_routing_layer
+  set_routing_layers -signal $min_signal_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+}
+
+# Kept nets are those of revision B that neither the patch nor a repair
+# rewired. Every one taken out is counted against the nets_rerouted goal,
+# after the patch's own nets and the share kept for hold buffers.
+proc kept_net_budget {} {
+  global reports eco_nets_rerouted_goal eco_hold_net_share
+  set patch_nets [llength [read_list $reports/patch_rerouted.txt]]
+  return [expr {$eco_nets_rerouted_goal - $patch_nets - $eco_hold_net_share}]
+}
+
+proc is_kept_net {name} {
+  global reports kept_names
+  if {![info exists kept_names]} {
+    set kept_names [dict create]
+    foreach line [read_list $reports/start_nets.txt] {
+      dict set kept_names $line 1
+    }
+    foreach path [concat [list $reports/patch_rerouted.txt] [glob -nocomplain $reports/eco_*_rerouted.txt]] {
+      foreach line [read_list $path] {
+        dict unset kept_names $line
+      }
+    }
+  }
+  return [dict exists $kept_names $name]
+}
+
+# Takes out the wires of the nets listed, counting the kept ones; stops
+# before the count passes the budget.
+proc take_out_nets {names reason} {
+  global reports
+  set block [ord::get_db_block]
+  set log $reports/released_kept.txt
+  set counted [dict create]
+  if {[file exists $log]} {
+    foreach line [read_list $log] {
+      if {$line ne ""} {
+        dict set counted [lindex $line 0] 1
+      }
+    }
+  }
+  set added {}
+  foreach name [lsort -unique $names] {
+    if {[is_kept_net $name] && ![dict exists $counted $name]} {
+      lappend added $name
+    }
+  }
+  set budget [kept_net_budget]
+  set total [expr {[dict size $counted] + [llength $added]}]
+  if {$total > $budget} {
+    utl::error FLW 225 "functional eco: $reason would take out $total kept nets in all, over the $budget that nets_rerouted leaves"
+  }
+  set handle [open $log a]
+  foreach name $added {
+    puts $handle [list $name $reason]
+  }
+  close $handle
+  set released 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr released
+  }
+  utl::info FLW 226 "functional eco: $reason: wires of $released nets taken out, [llength $added] of them kept, $total kept nets of $budget taken out so far"
+  return $released
+}
+
+# A name as the router prints it, or as the database spells it
+proc find_named {kind name} {
+  set block [ord::get_db_block]
+  foreach candidate [list $name [string map {[ \\[ ] \\]} $name] [string map {\\ {}} $name]] {
+    set object [$block find$kind $candidate]
+    if {$object ne "NULL"} {
+      return $object
+    }
+  }
+  return NULL
+}
+
+# Nets of a pin without access point: the pin's own net and every net whose
+# M1 or M2 wires cross its cell
+proc pin_area_nets {pin_name} {
+  set inst [find_named Inst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
   if {$inst eq "NULL"} {
     utl::error FLW 220 "functional eco: no instance for pin $pin_name"
   }
-  set margin [$block getDbUnitsPerMicron]
+  set names {}
+  set iterm [$inst findITerm [string range $pin_name [expr {[string last / $pin_name] + 1}] end]]
+  if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    lappend names [[$iterm getNet] getName]
+  }
   set box [$inst getBBox]
-  set released 0
-  foreach other [$block getInsts] {
-    set other_box [$other getBBox]
-    if {[$other_box xMax] < [$box xMin] - $margin || [$other_box xMin] > [$box xMax] + $margin ||
-        [$other_box yMax] < [$box yMin] - $margin || [$other_box yMin] > [$box yMax] + $margin} continue
-    foreach iterm [$other getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-      odb::dbWire_destroy [$net getWire]
-      incr released
+  set index [kept_wire_index [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] [dict create]]
+  foreach net [inst_overlaps $inst $index] {
+    if {$net ne "SPECIAL"} {
+      lappend names $net
     }
   }
-  utl::info FLW 221 "functional eco: pin $pin_name had no access point; wires of $released nets around it taken out"
+  return [lsort -unique $names]
 }
 
-proc route_once {} {
-  set ::route_failed [catch {
-    detailed_route -output_drc $::drc_report -droute_end_iter $::route_iterations -verbose 1
-  } ::route_error]
-}
-
-# Wires of every net that a router marker names, and of every net on the
-# cells within a micron of a marker; the router then routes them again.
-proc release_markers {report} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set nets {}
+proc marker_nets {report} {
+  set names {}
   set handle [open $report]
   while {[gets $handle line] >= 0} {
     if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-      foreach source $sources {
+      foreach source [split [string trim $sources]] {
         if {[regexp {^net:(.+)$} $source -> name]} {
-          set net [$block findNet $name]
-          if {$net eq "NULL"} {
-            set net [$block findNet [string map {[ \\[ ] \\]} $name]]
-          }
+          set net [find_named Net $name]
           if {$net eq "NULL"} {
             utl::error FLW 224 "functional eco: a router marker names net $name, which is not in the database"
           }
-          lappend nets $net
-        }
-      }
-    } elseif {[regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $line -> x0 y0 x1 y1]} {
-      set x0 [expr {round(($x0 - 1.0) * $dbu)}]
-      set y0 [expr {round(($y0 - 1.0) * $dbu)}]
-      set x1 [expr {round(($x1 + 1.0) * $dbu)}]
-      set y1 [expr {round(($y1 + 1.0) * $dbu)}]
-      foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} continue
-        set box [$inst getBBox]
-        if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} continue
-        foreach iterm [$inst getITerms] {
-          lappend nets [$iterm getNet]
+          lappend names [$net getName]
         }
       }
     }
   }
   close $handle
-  set released 0
-  foreach net [lsort -unique $nets] {
-    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr released
-  }
-  return $released
+  return [lsort -unique $names]
 }
 
-# Up to three more routes from new global routes while markers remain
-proc route_patch {report} {
-  global min_signal_layer min_clock_layer max_routing_layer route_top
-  set ::drc_report $report
-  for {set pass 0} {$pass < 4} {incr pass} {
-    if {$pass > 0} {
-      set markers [drt::detailed_route_num_drvs]
-      if {$markers == 0} break
-      set_routing_layers -signal $min_signal_layer-$route_top -clock $min_clock_layer-$route_top
-      global_route
-      global_route -start_incremental
-      set released [release_markers $report]
-      global_route -end_incremental -allow_congestion
-      utl::info FLW 223 "functional eco: $markers router markers, wires of $released nets around them taken out"
+proc route_once {} {
+  global route_report route_passes
+  set ::route_failed [catch {
+    detailed_route -output_drc $route_report -droute_end_iter $route_passes -verbose 1
+  } ::route_error]
+}
+
+# One attempt of a route: returns when it ends clean; otherwise saves what
+# the next attempt needs and leaves the session with status 3, or stops.
+proc route_attempt {route attempt} {
+  global reports route_report route_attempts
+  set route_report $reports/${route}_route_$attempt.drc.rpt
+  file delete -force $route_report
+  route_layers
+  global_route -allow_congestion
+  detail_layers
+  tee -variable route_output route_once
+  set history $reports/${route}_route_markers.txt
+  if {$::route_failed} {
+    if {![regexp {Pin (\S+) does not have access point} $route_output -> pin_name]} {
+      utl::error FLW 222 "functional eco: $route route stopped: $::route_error"
     }
-    set_routing_layers -signal $min_signal_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-    for {set attempt 1} {1} {incr attempt} {
-      tee -variable route_output route_once
-      if {!$::route_failed} break
-      if {$attempt >= 10 || ![regexp {Pin (\S+) does not have access point} $route_output -> pin_name]} {
-        utl::error FLW 222 "functional eco: route stopped: $::route_error"
-      }
-      release_pin_area $pin_name
+    utl::warn FLW 221 "functional eco: $route route, attempt $attempt: pin $pin_name has no access point"
+    set names [pin_area_nets $pin_name]
+    set markers stop
+  } else {
+    set markers [drt::detailed_route_num_drvs]
+    utl::info FLW 214 "functional eco: $route route, attempt $attempt: $markers router markers"
+    if {$markers == 0} {
+      write_list $history [concat [expr {[file exists $history] ? [read_list $history] : {}}] [list "$attempt 0"]]
+      return
     }
+    set names [marker_nets $route_report]
   }
+  set previous [expr {[file exists $history] ? [read_list $history] : {}}]
+  write_list $history [concat $previous [list "$attempt $markers"]]
+  if {$attempt >= $route_attempts} {
+    utl::error FLW 227 "functional eco: $route route ends its last attempt ($attempt) with $markers router markers"
+  }
+  set counts [lmap line $previous {lindex $line 1}]
+  set counts [lsearch -all -inline -not $counts stop]
+  if {$markers ne "stop" && [llength $counts] && $markers >= [lindex $counts end]} {
+    utl::error FLW 228 "functional eco: $route route, attempt $attempt ends with $markers router markers, no fewer than the attempt before ([lindex $counts end])"
+  }
+  write_list $reports/${route}_release_$attempt.txt $names
+  save_checkpoint ${route}_route_$attempt
+  exit 3
 }
 
 # ----------------------------------------------------------------------------
@@ -156,6 +434,7 @@ if {$step eq "registers"} {
     }
   }
   write_list $reports/start_registers.txt [lsort $names]
+  write_list $reports/start_nets.txt [lsort [lmap net [[ord::get_db_block] getNets] {$net getName}]]
   utl::info FLW 200 "functional eco: [llength $names] registers in the start database"
   exit
 }
@@ -645,6 +924,7 @@ if {$step eq "patch"} {
   }
   check_placement -verbose
 
+
   # --------------------------------------------------------------------------
   # Clock buffers of the new flops
   # --------------------------------------------------------------------------
@@ -900,6 +1180,8 @@ if {$step eq "patch"} {
   }
   write_list $reports/patch_rerouted.txt [lsort [dict keys $changed]]
   utl::info FLW 212 "functional eco: [dict size $changed] nets to route"
+
+  overlap_report $new_insts $changed "new cells"
   tee -variable route_output {
     global_route -end_incremental -allow_congestion -verbose
   }
@@ -909,11 +1191,75 @@ if {$step eq "patch"} {
   global_connect
   save_checkpoint 5_1_patch_placed
 
-  route_patch $reports/patch_route.drc.rpt
-  set markers [drt::detailed_route_num_drvs]
-  utl::info FLW 214 "functional eco: route DRC markers $markers"
-  report_stage patch "drc=$markers"
+  route_attempt patch 1
+  report_stage patch "drc=0"
   save_checkpoint 5_1_patch
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Overlap stop on a placed patch
+# ----------------------------------------------------------------------------
+# The stop before the patch's first route, run again on a placed patch
+# database (ECO_PLACED). With ECO_CASE set to moved, one new flop is first
+# moved half a row up, across a supply rail, and the stop must trip.
+if {$step eq "overlaps"} {
+  read_db $::env(ECO_PLACED)
+  set block [ord::get_db_block]
+  set changed [dict create]
+  foreach name [read_list $reports/patch_rerouted.txt] {
+    dict set changed $name 1
+  }
+  set flops [lmap name [read_list $reports/patch_added_flops.txt] {find_named Inst $name}]
+  set new_insts [concat $flops [lmap name [read_list $reports/patch_added_cells.txt] {find_named Inst $name}]]
+  if {[info exists ::env(ECO_CASE)] && $::env(ECO_CASE) eq "moved"} {
+    set flop [lindex $flops 0]
+    set box [$flop getBBox]
+    set here_y [$box yMin]
+    set half_row [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / 2}]
+    $flop setLocation [$box xMin] [expr {$here_y + $half_row}]
+    utl::info FLW 241 [format "functional eco: case moved: %s up by %.3f um" [$flop getName] \
+      [expr {$half_row / double([$block getDbUnitsPerMicron])}]]
+  }
+  overlap_report $new_insts $changed "new cells"
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Later attempts of a route
+# ----------------------------------------------------------------------------
+# A new session from the last attempt's database, with the nets that it
+# left to take out, and the timing that the first attempt's stage reports.
+if {$step eq "route"} {
+  set route   $::env(ECO_ROUTE)
+  set attempt $::env(ECO_ATTEMPT)
+  set last    [expr {$attempt - 1}]
+  if {$route eq "patch"} {
+    open_checkpoint patch_route_$last [lindex $repair_corners 0]
+    read_spef -corner [lindex $repair_corners 0] $eco_start_dir/final.[lindex $repair_corners 0].spef
+    read_constraints func
+    set_case_analysis 0 [get_ports $scan_controls]
+  } else {
+    set eco_mode [string range $route 4 end]
+    open_checkpoint ${route}_route_$last $repair_corners
+    estimate_parasitics -placement
+    foreach corner $repair_corners {
+      read_spef -corner $corner $level_dir/eco.spef
+    }
+    read_constraints $eco_mode
+    if {$eco_mode eq "func"} {
+      set_case_analysis 0 [get_ports $scan_controls]
+    }
+  }
+  take_out_nets [read_list $reports/${route}_release_$last.txt] "$route route, attempt $last"
+  route_attempt $route $attempt
+  if {$route eq "patch"} {
+    report_stage patch "drc=0"
+    save_checkpoint 5_1_patch
+  } else {
+    report_stage $route "drc=0"
+    save_checkpoint 5_3_eco
+  }
   exit
 }
 
@@ -979,25 +1325,80 @@ foreach inst [$block getInsts] {
 unset_dont_use [get_lib_cells [lmap cell $hold_cells {string cat */ $cell}]]
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_limit \
   -max_utilization $max_utilization
-# The swap counts a buffer of the delay cell's footprint as its faster twin
-# (hold8145 became BUFx4_ASAP7_75t_SL in run R4), which changes its layout,
-# so the start cells' delay cells are held through it.
-if {[worst_slack -max] < $eco_setup_margin} {
-  set held {}
-  foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]] && [string match HB* [[$inst getMaster] getName]]
-        && ![$inst isDoNotTouch]} {
-      $inst setDoNotTouch 1
-      lappend held $inst
-    }
-  }
+
+# One threshold swap on the worst path of each endpoint below the setup
+# margin. repair_timing's swap move went on past the margin: 5 swaps on six
+# read_data endpoints in one trial, 64 in another whose main loop stopped
+# at +0.6 ps (run P33).
+proc swap_once_per_path {margin report} {
+  global slvt_cells
+  set block [ord::get_db_block]
+  set faster {R {L SL} L {SL} SL {}}
   unset_dont_use [get_lib_cells $slvt_cells]
-  repair_timing -setup -sequence vt_swap -setup_margin $eco_setup_margin -max_utilization $max_utilization
+  proc end_slack {end} {
+    get_property [find_timing_paths -path_delay max -to $end -group_path_count 1 -endpoint_path_count 1] slack
+  }
+  set ends [lmap path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $margin] {get_property $path_end endpoint}]
+  set lines [list [format "%-40s %9s %-34s %-26s %-26s %9s" endpoint slack cell from to after]]
+  set swaps 0
+  foreach end $ends {
+    set path_end [find_timing_paths -path_delay max -to $end -group_path_count 1 -endpoint_path_count 1]
+    set slack [get_property $path_end slack]
+    if {$slack >= $margin} continue
+    # The path's cells are listed before any swap, since a swap frees the
+    # path's points.
+    set names {}
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[catch {get_full_name [get_cells -of_objects $pin]} name] || $name eq ""} continue
+      lappend names $name
+    }
+    set best {}
+    set best_slack $slack
+    foreach name [lsort -unique $names] {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
+      set master [[$inst getMaster] getName]
+      # Registers keep their flavour, for hold, and a delay cell has no faster
+      # twin of its layout.
+      if {[is_register [$inst getMaster]] || [string match HB* $master]} continue
+      if {![regexp {^(.+)_ASAP7_75t_(R|L|SL)$} $master -> family vt]} continue
+      foreach flavour [dict get $faster $vt] {
+        set twin [lindex [get_lib_cells -quiet */${family}_ASAP7_75t_$flavour] 0]
+        if {$twin eq ""} continue
+        replace_cell $name $twin
+        set trial [end_slack $end]
+        replace_cell $name [lindex [get_lib_cells */$master] 0]
+        if {$trial > $best_slack} {
+          set best [list $name $master $twin]
+          set best_slack $trial
+        }
+      }
+    }
+    if {![llength $best]} {
+      lappend lines [format "%-40s %9.1f %-34s" [get_full_name $end] $slack "no faster twin on the path"]
+      continue
+    }
+    lassign $best name from to
+    replace_cell $name $to
+    incr swaps
+    lappend lines [format "%-40s %9.1f %-34s %-26s %-26s %9.1f" [get_full_name $end] $slack $name $from \
+      [get_name $to] [end_slack $end]]
+  }
   set_dont_use [get_lib_cells $slvt_cells]
-  foreach inst $held {
-    $inst setDoNotTouch 0
+  write_list $report $lines
+  return $swaps
+}
+set swaps 0
+if {[worst_slack -max] < $eco_setup_margin} {
+  set swaps [swap_once_per_path $eco_setup_margin $reports/eco_${eco_mode}_swaps.txt]
+  if {[worst_slack -max] < 0} {
+    utl::error FLW 234 [format "functional eco: setup %.1f ps after one threshold swap on each path (%s)" \
+      [worst_slack -max] $reports/eco_${eco_mode}_swaps.txt]
   }
 }
+utl::info FLW 235 "functional eco: $eco_mode repair swapped $swaps cells, one on each path below $eco_setup_margin ps"
 corner_slacks repaired
 
 # The start cells are locked again before legalisation, in case a repair
@@ -1014,6 +1415,14 @@ foreach inst [$block getInsts] {
   }
 }
 check_placement -verbose
+
+# Hold buffers, whose kept wires are taken out below as the patch's are
+set buffers {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    lappend buffers $inst
+  }
+}
 
 # Wires of the new buffers' nets; a threshold swap in place keeps its wires,
 # since the flavours of a cell share their layout.
@@ -1050,10 +1459,16 @@ foreach net [dict values $changed] {
   }
 }
 utl::info FLW 232 "functional eco: $eco_mode repair added $added cells and swapped $swapped in place, [dict size $changed] nets to route"
+write_list $reports/eco_${eco_mode}_rerouted.txt [lsort [dict keys $changed]]
+if {[llength $buffers]} {
+  overlap_report $buffers $changed "$eco_mode hold buffers"
+}
 global_route -end_incremental -allow_congestion
 global_connect
-route_patch $reports/eco_route_$eco_mode.drc.rpt
-set markers [drt::detailed_route_num_drvs]
-utl::info FLW 233 "functional eco: $eco_mode repair route DRC markers $markers"
-report_stage eco_$eco_mode "drc=$markers"
+# A round that changed nothing is not routed: a detailed route of the whole
+# block finds work outside the patch.
+if {[dict size $changed]} {
+  route_attempt eco_$eco_mode 1
+}
+report_stage eco_$eco_mode "drc=0"
 save_checkpoint 5_3_eco

@@ -34,6 +34,16 @@ set eco_leaf_launch_slack 100
 set eco_read_select      {u_control_registers.state 2 u_control_registers.address_q 0x15}
 
 # ----------------------------------------------------------------------------
+# Routes
+# ----------------------------------------------------------------------------
+# Attempts of each route, each in a session of its own
+set eco_route_attempts   4
+# Kept nets that the routes may take out share the nets_rerouted goal of
+# 650 (run record E) with the patch's own nets and 172 for hold buffers.
+set eco_nets_rerouted_goal 650
+set eco_hold_net_share   172
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 # Hold buffers and threshold swaps in place only: the balance of the port
