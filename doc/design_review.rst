@@ -759,3 +759,99 @@ and S2 are the flow's new stops.
        one final buffer for every 8 flops.
      - ECO trial on R6's revision B, run P32 (33.9 ps); the ECO on the
        trial's revision B did not route
+
+9. Review of the fatal-time ECO's patch route
+=============================================
+
+Run P32's trial fixed the port registers' skew at both tops, but the
+fatal-time ECO did not route on the trial's revision B, and the repair's
+threshold swaps changed from 5 to 64 between two clock-buffer variants on
+R6's revision B. The plan for tracing both was reviewed against the
+statement of work, the records of P32 and R6, the functional ECO script, the
+ECO's sign-off configuration and the kit's cell abstracts, and findings L1
+to L5 were folded into it. Findings F1 and F2 are the causes that run P33
+found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The router's release passes could spend the ``nets_rerouted`` goal
+       many times over: every net on every cell within a micron of a marker
+       was taken out (1,137 nets in each of P32's passes).
+     - Serious
+     - The step counts the kept nets that every release takes out, across
+       the patch and both repairs, and stops before the count passes the
+       goal less the patch's own nets and 172 for hold buffers (141 at the
+       trial's layout). Releases take only the nets that the markers name.
+     - run P33 trials (FLW-0226 lines)
+   * - L2
+     - A stop on markers after the patch route alone leaves the repair
+       routes, which save their database whatever the count.
+     - Serious
+     - Every route of the ECO stops on markers left after its last attempt
+       and on an attempt that does not lower the count. Hold buffers follow
+       the patch's rule on kept wires.
+     - run P33, route stop cases
+   * - L3
+     - A fix tuned to one window can stall again on the candidate's own
+       layout, and a stop after four passes of 30 iterations finds it late.
+     - Serious
+     - Before the first route no new cell may overlap a supply wire, which
+       no route moves; the fix must route on two layouts.
+     - ``make test-eco-overlap``; run P33 trials on two layouts
+   * - L4
+     - A kept M2 wire over a new flop's M2 shapes is a short that only
+       moving the flop or the wire removes.
+     - Moderate
+     - The router moves such wires (53 and 56 kept nets on the two
+       layouts). Taken out before the route, they raised the nets routed
+       again from 574 and 558 to 613 and 620 of the 650 allowed, so they
+       are counted and left to the router. Moving the flops off them does
+       not serve (run P33, section 2.3).
+     - run P33 trials
+   * - L5
+     - On R6's layout the ECO's final port-skew stop trips on revision B's
+       own miss (55.98 ps).
+     - Moderate
+     - Expected and recorded there, with the bound unchanged. That trial is
+       judged on the repair's database.
+     - run P33, trial on R6's layout
+   * - F1
+     - After a pin without access point, P32's patch route routed again in
+       the same session and stayed at 188 markers for four passes. Of the
+       301 net shapes that the last markers name, 161 lie on wires of the
+       start database that the saved database no longer holds, and only
+       20 on the saved wires. A check in a new session finds 2 markers in
+       the window, and a route in a new session ends with none.
+     - Serious
+     - Each route runs at most one detailed route in a session. An attempt
+       that stops or leaves markers saves its database and the nets to take
+       out, and the next attempt starts a new session from new global
+       routes.
+     - run P33 (replay, fresh route of the stalled database, trials)
+   * - F2
+     - ``repair_timing``'s threshold swaps on the same six ``read_data``
+       endpoints took 5 cells in one clock-buffer variant and 64 in the
+       other (61 by ``cells_resized``, against 32), whose main loop stopped
+       at +0.6 ps, short of the 10 ps margin. The paths do not pass through
+       the new flops or their clock.
+     - Serious
+     - At most one swap on the worst path of each endpoint below the
+       margin, the cell that gains most. Hold is mended by buffers only.
+     - run P33 trials (4 and 3 swaps, each gaining 27 to 41 ps)
+   * - F3
+     - On P32's revision B the fixed ECO misses hold at FF by 0.52 ps on the
+       scan link ``g_link[0].u_link.log_data[62]`` to ``log_valid/SI``
+       (+1.9 ps before the ECO), whose net the functional repair's route
+       moved 170 um from the patch without any step naming it.
+     - Serious
+     - Open: the cause of the reroute is not yet found, and the candidate
+       waits for it.
+     - run P33, trial 1 (sign-off ``slack``)

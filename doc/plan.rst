@@ -380,9 +380,12 @@ patch                 adds the new flops and their cones, gives each register
                       that reads a new flop a read term, places the new cells
                       with every start cell LOCKED, stitches the new flops
                       into chain 8 and routes the changed nets
-repair, func          hold buffers and threshold swaps in place, on the
-                      extracted wires, in functional mode
+repair, func          hold buffers and at most one threshold swap in place
+                      on each failing path, on the extracted wires, in
+                      functional mode
 repair, shift         the same in shift mode, for the new scan links
+route                 a later attempt of the patch's or a repair's route,
+                      in a session of its own
 ====================  ========================================================
 
 A register whose cone reads a new flop keeps its own cone and takes the new
@@ -399,7 +402,40 @@ to them, and a buffer of their own takes the scan enable from the port's
 net. Each OR gate starts at its register, because the ``read_data`` paths
 have the least setup slack of the patch, and every new gate keeps a free
 site on both sides. Only the nets of new cells and the split scan link are
-routed again.
+taken out and routed again. A kept wire across a new cell's M1 or M2 pins
+and obstructions is a short that the router removes by moving the wire, so
+the step only counts such wires. A supply wire cannot move, and a new cell
+that overlaps one stops the step before the first route.
+
+Each route of the ECO (the patch and the repair of each mode) runs at most
+one detailed route in a session, because a second detailed route in the
+same session worked from the router's earlier view of the wires (run P33).
+An attempt that ends with router markers, or at a pin without access point,
+saves its database and the nets to take out, and the next attempt starts a
+new session from new global routes. The rules are listed in the following
+table.
+
+=========================  ===================================================
+Rule                       Setting or figure
+=========================  ===================================================
+Attempts of one route      at most 4 (``eco_route_attempts``)
+Stop                       markers left after the last attempt, or an attempt
+                           that ends with no fewer markers than the one before
+Nets taken out             after markers, the nets that the markers name;
+                           after a pin without access, the pin's net and the
+                           nets whose M1 or M2 wires cross its cell
+Kept nets taken out        at most the goal ``nets_rerouted`` (650) less the
+                           patch's own nets and 172 for hold buffers, across
+                           the patch and both repairs
+=========================  ===================================================
+
+The repair in each mode mends hold with buffers and then swaps the
+threshold flavour of at most one cell on the worst path of each endpoint
+that stays below the 10 ps setup margin, the cell whose swap gains most.
+The count of swaps is then bounded by the endpoints that need them, where
+``repair_timing``'s swap move took 5 and 64 cells for the same six
+``read_data`` endpoints (run P33). An endpoint still below zero after its
+swap stops the step.
 
 The sign-off configuration ``signoff/hollowware_b_eco.toml`` has the same
 limits as revision B and its die-area goal. Its ``[frozen]`` table starts

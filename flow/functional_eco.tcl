@@ -195,9 +195,10 @@ proc inst_overlaps {inst index} {
   shape_overlaps [$inst getMaster] [$inst getOrient] [$box xMin] [$box yMin] $index
 }
 
-# Kept wires under new cells are left to the router, which moves them (run
-# P33: taken out before the route, they made the router move about 90 more
-# nets). Supply wires cannot move, so a new cell on one stops the step.
+# Kept wires under new cells are left to the router, which moves them.
+# Taken out before the route, they raised the nets routed again from 574 and
+# 558 to 613 and 620 of the goal's 650 (run P33). Supply wires cannot move,
+# so a new cell on one stops the step.
 proc overlap_report {insts skip what} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set boxes [lmap inst $insts {$inst getBBox}]

@@ -604,6 +604,36 @@ after detailed placement. Area is the placed standard-cell and macro area.
      - 188 (router)
      - \-
      - \-
+   * - P33, replay
+     - P32's patch route replayed on the trial's placed patch, with a report and database after each pass
+     - patch route, four passes
+     - \-
+     - \-
+     - \-
+     - 0
+     - 189 (router) in every pass; 5 on a fresh check
+     - \-
+     - \-
+   * - P33, ECO 1
+     - fatal-time ECO on the trial's revision B (P32), at 9ad7817
+     - sign-off ``--only timing,logic,project,placement,bench,layout,decks``, FAIL (hold at FF)
+     - +9.3
+     - 0
+     - -0.52 (FF)
+     - 0
+     - 0 (router)
+     - 52,615
+     - 30,282
+   * - P33, ECO 2
+     - fatal-time ECO on R6's revision B, at 9ad7817
+     - sign-off ``--only timing,logic,project,placement,bench,layout,decks``, FAIL (R6's port skew, 55.86 ps)
+     - +9.7
+     - 0
+     - +6.5 (FF)
+     - 0
+     - 0 (router)
+     - 52,576
+     - 29,890
 
 2. Records
 ==========
@@ -612,4 +642,5 @@ Each run of the table has a record in this folder, named after the run.
 Runs E1 to E4 share one record (``e_fatal_time_eco.rst``). Run R4's record is
 ``r4_candidate_1_3.rst``. Run P31's record (``p31_revision_b_west_edge.rst``)
 also holds candidate R5, which stopped in the slice's tree stage. Run R6's
-record is ``r6_candidate_1_3.rst``, and run P32's ``p32_port_registers_clock.rst``.
+record is ``r6_candidate_1_3.rst``, run P32's ``p32_port_registers_clock.rst``
+and run P33's ``p33_eco_patch_route.rst``.
