@@ -387,8 +387,13 @@ proc route_attempt {route attempt} {
   global reports route_report route_attempts
   set route_report $reports/${route}_route_$attempt.drc.rpt
   file delete -force $route_report
-  route_layers
-  global_route -allow_congestion
+  # The first attempt routes on the global routes of its own session. A
+  # full global route there made the repair's route move kept nets far from
+  # the patch (run P33: a scan link 170 um away lost 2.1 ps of hold at FF).
+  if {$attempt > 1} {
+    route_layers
+    global_route -allow_congestion
+  }
   detail_layers
   tee -variable route_output route_once
   set history $reports/${route}_route_markers.txt
