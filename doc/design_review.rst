@@ -850,8 +850,9 @@ found.
      - On P32's revision B the fixed ECO misses hold at FF by 0.52 ps on the
        scan link ``g_link[0].u_link.log_data[62]`` to ``log_valid/SI``
        (+1.9 ps before the ECO), whose net the functional repair's route
-       moved 170 um from the patch without any step naming it.
+       moved 170 um from the patch without any step naming it (9ad7817).
      - Serious
-     - Open: the cause of the reroute is not yet found, and the candidate
-       waits for it.
-     - run P33, trial 1 (sign-off ``slack``)
+     - A full global route before the repair's first detailed route made
+       the router move the net (64.8 to 59.9 um). The first attempt of every
+       route now routes on its session's global routes.
+     - run P33, trial 3 (+1.53 ps at FF, the net kept at 64.8 um)

@@ -412,7 +412,9 @@ one detailed route in a session, because a second detailed route in the
 same session worked from the router's earlier view of the wires (run P33).
 An attempt that ends with router markers, or at a pin without access point,
 saves its database and the nets to take out, and the next attempt starts a
-new session from new global routes. The rules are listed in the following
+new session from new global routes. The first attempt routes on the global
+routes of its own session, because a full global route there made the router
+move kept nets far from the patch. The rules are listed in the following
 table.
 
 =========================  ===================================================

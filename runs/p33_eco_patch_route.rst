@@ -9,7 +9,8 @@ Run P33: the fatal-time ECO's patch route and its threshold swaps
 1. What ran
 ===========
 
-The runs of this record are listed below. Every ECO run used four threads.
+The runs of this record are listed below. Every ECO run used four threads
+but trial 3's, which used eight.
 
 ==============  ==============================================================
 Name            Work
@@ -24,6 +25,11 @@ Fresh check     ``drt::check_drc`` in a new session over x 100 to 140 um,
 Trial 1         the fixed ECO on the trial's revision B (P32, built at 4 and
                 5 threads on R6's slice)
 Trial 2         the fixed ECO on R6's revision B (8 threads)
+Trial 3         the fixed ECO at 8 threads on a revision B built by
+                ``make handoff-top-b handoff-top`` at main (9a938ec) at 8
+                threads, with its slice signed off in the same folder
+Repair rerun    trial 1's functional repair, run again without the full
+                global route before its detailed route
 Overlap cases   the stop before the first route, on P32's stalled placement
                 and on trial 1's placed patch
 Route stops     a patch route and a repair route with their attempts cut
@@ -145,14 +151,12 @@ M2 track use (kept wires)           0.142            0.144
 M3 track use (kept wires)           0.231            0.214
 M1 signal wires                     none             none
 V1 and V2, signal                   2,066 and 4,029  2,014 and 3,968
-Clock nets, with a non-default      35, none         32, none
-rule
-Logic, hold, clock and register     547, 98, 21,     529, 92, 17,
-cells                               115              116
-New flops, patch cells and clock    27, 136, 5       30, 127, 0
-buffers placed there
+Clock nets (non-default rules)      35 (0)           32 (0)
+Logic, hold, clock, registers       547, 98, 21,     529, 92, 17,
+                                    115              116
+New flops, patch, clock buffers     27, 136, 5       30, 127, 0
 Kept wires under new cells          79 overlaps,     86 overlaps,
-(exact via shapes)                  53 nets          56 nets
+                                    53 nets          56 nets
 ==================================  ===============  ===============
 
 The trial's tree differs in structure (leaves 53 to 57, 63, 64 and 74 of
@@ -194,85 +198,59 @@ variant's database was not kept, so its 64 cells could not be listed.
 ========
 
 The fixes are in ``flow/functional_eco.tcl``, its settings and ``eco.mk``,
-each acting on a cause of section 2.
+each acting on a cause of section 2 or 4, as the following table gives.
 
-======================================  ======================================
-Fix                                     Cause
-======================================  ======================================
-Each route runs at most one detailed    2.1: later routes in the session
-route in a session. An attempt that     worked from the router's view of
-stops at a pin without access point or  wires taken out
-leaves markers saves its database and
-the nets to take out, and leaves with
-status 3. ``eco.mk`` then starts the
-next attempt in a new session
-(``ECO_STEP=route``), from new global
-routes of every net.
-After a pin without access point, the   2.2: the router stops on a kept pin
-pin's net and the nets whose M1 or M2   that it was not asked to route
-wires cross its cell are taken out. In
-P32 every net within a micron, 53, was
-taken out.
-After markers, only the nets that the   L1: 1,137 nets in each of P32's
-markers name are taken out.             passes
-Before the first route, the kept nets   2.3: the router moves kept wires, a
-whose wires cross a new cell's M1 or    supply wire cannot move
-M2 shapes are counted (FLW-0229) and
-left to the router, and a new cell on
-a supply wire stops the step
-(FLW-0239). Hold buffers follow the
-same rule.
-Every kept net taken out is counted     L1
-(``reports/released_kept.txt``), and
-the step stops before the count passes
-650 less the patch's nets and 172
-(FLW-0225).
-A route stops when markers remain       L2, L3
-after its fourth attempt (FLW-0227),
-and when an attempt ends with no fewer
-markers than the one before (FLW-0228).
-No stage runs on a database with
-markers.
-The repair swaps at most one cell on    2.4
-the worst path of each endpoint below
-the 10 ps margin, the one that gains
-most, and stops if an endpoint stays
-below zero (FLW-0234). Registers and
-delay cells keep their flavour.
-======================================  ======================================
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Fix
+     - Cause
+   * - Each route runs at most one detailed route in a session. An attempt
+       that stops at a pin without access point or leaves markers saves its
+       database and the nets to take out, and leaves with status 3.
+       ``eco.mk`` then starts the next attempt in a new session
+       (``ECO_STEP=route``), from new global routes of every net.
+     - 2.1: later routes in the session worked from the router's view of
+       wires taken out
+   * - After a pin without access point, the pin's net and the nets whose M1
+       or M2 wires cross its cell are taken out. P32 took out every net
+       within a micron, 53.
+     - 2.2: the router stops on a kept pin that it was not asked to route
+   * - After markers, only the nets that the markers name are taken out.
+     - L1: 1,137 nets in each of P32's passes
+   * - Before the first route, the kept nets whose wires cross a new cell's
+       M1 or M2 shapes are counted (FLW-0229) and left to the router, and a
+       new cell on a supply wire stops the step (FLW-0239). Hold buffers
+       follow the same rule.
+     - 2.3 and 4.1: the router moves kept wires, and a supply wire cannot
+       move
+   * - Every kept net taken out is counted (``reports/released_kept.txt``),
+       and the step stops before the count passes 650 less the patch's nets
+       and 172 (FLW-0225).
+     - L1
+   * - A route stops when markers remain after its fourth attempt
+       (FLW-0227), and when an attempt ends with no fewer markers than the
+       one before (FLW-0228). No stage runs on a database with markers.
+     - L2, L3
+   * - The first attempt of every route routes on its session's global
+       routes, and later attempts route from new global routes in their new
+       sessions (fdf8bdd).
+     - 4.1: a full global route made the router move kept nets far from the
+       patch
+   * - The repair swaps at most one cell on the worst path of each endpoint
+       below the 10 ps margin, the one that gains most, and stops if an
+       endpoint stays below zero (FLW-0234). Registers and delay cells keep
+       their flavour.
+     - 2.5
 
 The swap report of each mode is ``reports/eco_<mode>_swaps.txt``.
 
-5. Stops seen to trip
-=====================
-
-Each stop was run once on a bad input, as listed below. The route stops ran
-on copies of trial 1's databases, with the script of this run before the
-kept wires under new cells were left to the router, whose route steps are
-the same.
-
-=========================  ==========================================  =========================================
-Stop                       Bad input                                   Result
-=========================  ==========================================  =========================================
-Overlap before the first   P32's placed patch, one new flop moved      FLW-0239, exit 1 (``make test-eco-overlap``
-route                      half a row up across a supply rail          case ``moved``; the built case passes)
-Overlap, as first written  P32's placed patch as it stands, with any   FLW-0239 at 30 new cells over 53 nets
-(any wire that stays)      kept wire under a new cell
-Patch route                attempt 2 of 2 from trial 1's stopped       FLW-0227, 95 markers
-                           attempt, two iterations
-Repair route               functional repair of trial 1's patch, one   FLW-0227, 6 markers
-                           attempt of two iterations
-Patch route, progress      attempt 2 of 4, two iterations, with the    FLW-0228, 95 markers against 10
-                           attempt before recorded at 10 markers
-=========================  ==========================================  =========================================
-
-The route iterations and attempts were cut through ``ECO_ROUTE_ITERATIONS``
-and ``ECO_ROUTE_ATTEMPTS``, which no make target sets. No route of the
-trials had a second attempt that ended with markers, so the progress stop
-was tripped on an edited history of attempts.
-
 4. Trials
 =========
+
+4.1 Trials at 9ad7817
+---------------------
 
 Both trials ran ``make eco-top-b-eco`` and the final reports and GDS at
 commit 9ad7817's scripts, in build folders of their own that hold the
@@ -304,6 +282,11 @@ gains 27 to 41 ps. Trial 2's final stop trips on revision B's own port
 register, as expected there, and its final reports and GDS were made with
 ``make -k``.
 
+The close-up ``doc/images/hollowware_b_eco_patch_p33.png`` (written by
+``scripts/edge_closeup.py`` from trial 1's final DEF, x 100 to 135 um,
+y 25 to 55 um) shows the patch's cells in teal east of the log memory, with
+hold cells in orange, clock cells in purple and spares in red.
+
 The sign-off runs of the two trials gave the figures below (``signoff run
 --only timing,logic,project,placement,bench,layout,decks``, folders ``so``
 of each trial).
@@ -329,7 +312,24 @@ as expected there. Trial 1 misses hold at FF by 0.52 ps on the scan link
 passed with +1.9 ps (P32's ``so_b``). Its net ``_02240_`` lies 170 um north
 of the patch, and went from 64.8 to 59.9 um of wire in the functional
 repair's route, although neither the patch nor the repair nor a release
-named it. The cause of that reroute was not found in this run.
+named it.
+
+The repair's route had run a full global route before its detailed route,
+which the route of P32's script had not. The functional repair of trial 1
+was run again from the same patch database without that global route, and
+both databases were extracted and timed at FF in functional mode:
+
+=======================================  ===============  ==================
+Repair route                             ``_02240_``      Hold at FF, link
+=======================================  ===============  ==================
+After a full global route (9ad7817)      59.9 um          -0.52 ps
+On the session's global routes           64.8 um          +1.53 ps
+=======================================  ===============  ==================
+
+The first reading equals sign-off's (-0.521 ps). Without the full global
+route the router also changed 84 nets outside the repair's lists, against
+106 with it. Commit fdf8bdd routes the first attempt of every route on its
+session's global routes (section 4.2).
 
 A first version of the trials took the kept nets under the new flops out
 before the patch route (53 and 56 nets, counted). The router then moved
@@ -338,16 +338,102 @@ routed again), so the kept wires are now left to the router. That version
 gave the same hold miss on trial 1 (-0.18 ps, the same path and the same
 reroute of ``_02240_``), and trial 2 passed but for its port register.
 
+4.2 Trials at fdf8bdd
+---------------------
+
+The fixed ECO ran again on both layouts at 4 threads, and at 8 threads on
+trial 3's revision B. That build's final DEF is byte for byte P32's
+revision B, and its slice's is R6's, so trial 3 is the candidate's layout
+at the candidate's thread count. Its slice gave SIGNOFF PASS in the same
+folder (setup +12.4 ps at SS, hold +7.4 ps at FF, port skew 32.4 ps, as
+R6's S36). The ECO's figures are listed below.
+
+=====================================  ==================  ==================
+Figure                                 Trial 3 (P32's B,   Trial 2 (R6's B)
+                                       8 threads)
+=====================================  ==================  ==================
+Patch route attempts, markers          2: pin without      1: 0
+                                       access, then 0
+Kept nets taken out (FLW-0226)         5 of 141            0 of 140
+Hold buffers, func and shift           20 and 0            11 and 0
+Threshold swaps, func                  4                   6
+Repair routes, markers                 0 (func), not       0 (func), not
+                                       routed (shift)      routed (shift)
+``_02240_`` after the ECO              64.8 um             \-
+Final port-skew stop at SS             pass                FLW-0157, 56.2 ps
+=====================================  ==================  ==================
+
+Their sign-off runs gave the following figures.
+
+=====================================  =========================  =========================
+Figure                                 Trial 3                    Trial 2
+=====================================  =========================  =========================
+Result                                 PARTIAL, no check failed   FAIL, ``clocks``
+Routing rules, shorts, opens           0, 0, 0                    0, 0, 0
+DRC deck, LVS                          pass                       pass
+Clock slew at TT, new flops            34.47 ps                   33.94 ps
+Setup at SS                            +10.3 ps (``read_data``)   +11.3 ps (``read_data``)
+Hold at FF, func and shift             +1.53 ps                   +8.1 ps
+Port skew at SS                        14.15 ps                   56.17 ps
+``frozen``                             pass                       pass
+Cells added, resized (goals 350, 32)   276, 4                     288, 6
+Nets routed again (goal 650)           560                        616
+=====================================  =========================  =========================
+
+Trial 3 meets every check that the sign-off groups hold, and its hold path
+keeps its revision B figure less 0.36 ps. Trial 2 misses only revision B's
+own port register, as expected on R6's layout. At trial 2 the router moved
+216 nets of its own (616 against 338 patch and 62 repair nets), against 164
+with the full global route, which leaves 34 nets of the goal.
+
+5. Stops seen to trip
+=====================
+
+Each stop was run once on a bad input, as listed below. The route stops ran
+on copies of trial 1's databases with the script from before this run's
+last two changes (kept wires left to the router, and first attempts on the
+session's global routes), whose stops are the same.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 42 36
+
+   * - Stop
+     - Bad input
+     - Result
+   * - Overlap before the first route
+     - P32's placed patch, one new flop moved half a row up across a supply
+       rail
+     - FLW-0239, exit 1 (``make test-eco-overlap`` case ``moved``; the built
+       case passes)
+   * - Overlap, as first written (any wire that stays)
+     - P32's placed patch as it stands, with its kept wires under new cells
+     - FLW-0239 at 30 new cells over 53 nets
+   * - Patch route
+     - attempt 2 of 2 from trial 1's stopped attempt, two iterations
+     - FLW-0227, 95 markers
+   * - Repair route
+     - functional repair of trial 1's patch, one attempt of two iterations
+     - FLW-0227, 6 markers
+   * - Patch route, progress
+     - attempt 2 of 4, two iterations, with the attempt before recorded at
+       10 markers
+     - FLW-0228, 95 markers against 10
+
+The route iterations and attempts were cut through ``ECO_ROUTE_ITERATIONS``
+and ``ECO_ROUTE_ATTEMPTS``, which no make target sets. No route of the
+trials had a second attempt that ended with markers, so the progress stop
+was tripped on an edited history of attempts.
+
 6. What is open
 ===============
 
-- Trial 1's hold miss at FF (-0.52 ps) and the reroute of ``_02240_`` far
-  from the patch. The fixed ECO must pass hold on both layouts before the
-  candidate starts.
+- Trial 1's run at fdf8bdd at 4 threads had not ended its sign-off when
+  this record was written; trial 3 is the same layout at 8 threads.
 - The flow counts only the kept nets that its own releases take out
-  (5 and 0 here). The router moved 191 and 164 more nets of its own (574
-  and 558 routed again, against 337 and 338 patch nets, 41 and 56 repair
-  nets and the releases), which the step cannot count before sign-off.
+  (5 and 0 here). The router moved up to 216 more nets of its own, which the
+  step cannot count before sign-off, and at R6's layout the nets routed
+  again came to 616 of 650.
 - At trial 1 the functional repair put 17 of its 20 hold buffers on the
   east edge's slice outputs, which were below its 10 ps margin on the flow's
   extraction.

@@ -634,6 +634,26 @@ after detailed placement. Area is the placed standard-cell and macro area.
      - 0 (router)
      - 52,576
      - 29,890
+   * - P33, ECO 3
+     - fatal-time ECO at fdf8bdd, 8 threads, on a revision B built at 9a938ec at 8 threads (the same DEF as P32's)
+     - sign-off ``--only timing,logic,project,placement,bench,layout,decks``, PARTIAL (no check failed)
+     - +10.3
+     - 0
+     - +1.53 (FF)
+     - 0
+     - 0 (router)
+     - 52,615
+     - 30,282
+   * - P33, ECO 2, fdf8bdd
+     - fatal-time ECO at fdf8bdd on R6's revision B
+     - sign-off ``--only timing,logic,project,placement,bench,layout,decks``, FAIL (R6's port skew, 56.17 ps)
+     - +11.3
+     - 0
+     - +8.1 (FF)
+     - 0
+     - 0 (router)
+     - 52,577
+     - 29,893
 
 2. Records
 ==========

@@ -41,6 +41,7 @@ classes = [
     ("hold cell", 0xf09020, 0),
     ("port register", 0x2050d0, 0),
     ("spare", 0xd02020, 0),
+    ("eco cell", 0x10b0b0, 0),
     ("pin", 0x000000, 0),
 ]
 
@@ -50,6 +51,8 @@ def cell_class(name, master):
         return "macro"
     if name.startswith("spare_"):
         return "spare"
+    if name.startswith(("fatal_time", "eco_patch_", "eco_clock_buffer_")):
+        return "eco cell"
     if name.startswith("hold") or "hold_end" in name:
         return "hold cell"
     if name.startswith("input"):
