@@ -381,7 +381,9 @@ Nets routed again (goal 650)           560                        616
 =====================================  =========================  =========================
 
 Trial 3 meets every check that the sign-off groups hold, and its hold path
-keeps its revision B figure less 0.36 ps. Trial 2 misses only revision B's
+keeps its revision B figure less 0.36 ps. Trial 1 at fdf8bdd, the same
+layout at 4 threads, gave the same sign-off figures, and its final DEF
+equals trial 3's byte for byte. Trial 2 misses only revision B's
 own port register, as expected on R6's layout. At trial 2 the router moved
 216 nets of its own (616 against 338 patch and 62 repair nets), against 164
 with the full global route, which leaves 34 nets of the goal.
@@ -428,8 +430,6 @@ was tripped on an edited history of attempts.
 6. What is open
 ===============
 
-- Trial 1's run at fdf8bdd at 4 threads had not ended its sign-off when
-  this record was written; trial 3 is the same layout at 8 threads.
 - The flow counts only the kept nets that its own releases take out
   (5 and 0 here). The router moved up to 216 more nets of its own, which the
   step cannot count before sign-off, and at R6's layout the nets routed

@@ -644,6 +644,16 @@ after detailed placement. Area is the placed standard-cell and macro area.
      - 0 (router)
      - 52,615
      - 30,282
+   * - P33, ECO 1, fdf8bdd
+     - fatal-time ECO at fdf8bdd, 4 threads, on the trial's revision B (P32); final DEF equal to ECO 3's
+     - sign-off ``--only timing,logic,project,placement,bench,layout,decks``, PARTIAL (no check failed)
+     - +10.3
+     - 0
+     - +1.53 (FF)
+     - 0
+     - 0 (router)
+     - 52,615
+     - 30,282
    * - P33, ECO 2, fdf8bdd
      - fatal-time ECO at fdf8bdd on R6's revision B
      - sign-off ``--only timing,logic,project,placement,bench,layout,decks``, FAIL (R6's port skew, 56.17 ps)

@@ -186,7 +186,7 @@ Open items, each with its record:
   record, section 1), so the repeatability of the build is shown only for
   the tree stage's mirroring (implementation specification, section 14).
 * Candidate R6 missed the port registers' skew at both tops (48.6 ps at revision A, S37; 54.8 ps at revision B, S38) and, in its ECO, the clock slew at TT at the 32 new flops (128.54 ps, S39). Run P32 fixed both in the flow (P32's record, sections 2 and 3). Its trial read 14.2 and 15.3 ps of port skew at SS at revisions A and B, and 33.9 ps of clock slew at the ECO's new flops on R6's revision B, in sign-off runs of named groups only. R6's pending rows are removed, so `signoff/pending` is empty.
-* Run P33 traced the fatal-time ECO's stalled patch route on P32's revision B to a second detailed route in the session in which the router had stopped at a pin without access point: the markers named wires that the saved database no longer held, and a new session routed the same database clean. The ECO's routes now run one detailed route per session, the first on the session's own global routes, with counted releases, stops on markers left, a stop on new cells over supply wires (`make test-eco-overlap`) and at most one threshold swap per failing path (P33's record, sections 2 to 4). At commit fdf8bdd the ECO on the candidate's own layout (a revision B rebuilt at main at 8 threads, the same DEF as P32's) routed with no marker and passed every check of `signoff run --only timing,logic,project,placement,bench,layout,decks`: setup +10.3 ps, hold +1.53 ps at FF, clock slew 34.5 ps at TT, port skew 14.15 ps, 276 cells added, 4 swaps, 560 nets routed again. On R6's revision B it passes but for that revision's own port register (56.17 ps), with 616 of the 650 nets routed again. The slice rebuilt at main gave SIGNOFF PASS with the same DEF as R6's. No candidate run has started.
+* Run P33 traced the fatal-time ECO's stalled patch route on P32's revision B to a second detailed route in the session in which the router had stopped at a pin without access point: the markers named wires that the saved database no longer held, and a new session routed the same database clean. The ECO's routes now run one detailed route per session, the first on the session's own global routes, with counted releases, stops on markers left, a stop on new cells over supply wires (`make test-eco-overlap`) and at most one threshold swap per failing path (P33's record, sections 2 to 4). At commit fdf8bdd the ECO on the candidate's own layout (a revision B rebuilt at main at 8 threads, the same DEF as P32's) routed with no marker and passed every check of `signoff run --only timing,logic,project,placement,bench,layout,decks`: setup +10.3 ps, hold +1.53 ps at FF, clock slew 34.5 ps at TT, port skew 14.15 ps, 276 cells added, 4 swaps, 560 nets routed again. The same ECO at 4 threads on P32's databases gave the same figures and the same final DEF. On R6's revision B it passes but for that revision's own port register (56.17 ps), with 616 of the 650 nets routed again. The slice rebuilt at main gave SIGNOFF PASS with the same DEF as R6's. No candidate run has started.
 * R6's slice lost setup at SS (+31.2 to +12.4 ps) in its ECO round 3, partly through the lock of kept cells, and revision A's hold at FF fell to +1.8 ps with the regrouped tree (P32's record, section 2.5); both pass, and neither was changed. P32's trial gave +4.6 and +1.9 ps of hold at FF at revisions A and B.
 * The `read_data` paths, measured on R4's final databases with the sign-off SPEF at SS: +47.1 ps at revision A, +52.3 ps at revision B and +24.7 ps in the ECO, whose worst is the path through the old cone and the new OR gate (23.8 ps); the paths through the read term have +306.8 ps and more (P31's record, section 6).
 * The tree stage's own report reads the SDC again in its mirroring session,
