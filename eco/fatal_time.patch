@@ -26,7 +26,7 @@
  
  class AmbiguousCase(Exception):
      pass
-@@ -272,16 +281,95 @@
+@@ -281,16 +290,95 @@
                           (6, 0, PLANE_A, make_flit(0xD3, 0x0004))], 40)
      assert len(outputs[0]) == 1
      assert [block.read(address) for address in (REG_CRC_A, REG_CRC_B, REG_LATE_B)] == [3, 2, 1]
@@ -124,7 +124,7 @@
  # ============================================================================
  # Channel slice at the S1 level
  # ============================================================================
-@@ -568,6 +656,7 @@
+@@ -577,6 +665,7 @@
              events[("divergence", 0)] += 1
              pulse = cycle + S1_TO_S3 + PULSE_LATEST
              top.request_fence(found, (True, True), "fatal", pulse)
@@ -132,7 +132,7 @@
              self.fence_locally(found, pulse + FENCE_AFTER_DIVERGENCE)
              if copy_a is None:
                  continue
-@@ -648,9 +737,10 @@
+@@ -666,9 +755,10 @@
  
  class Block:
  
@@ -144,7 +144,7 @@
          self.run_number = -1
          self.run_start = 0
          self.run_end = 0
-@@ -678,6 +768,12 @@
+@@ -696,6 +786,12 @@
          self.log_window_stamp = None
          self.log_grant = None
          self.log_grant_beats = 0
@@ -157,7 +157,7 @@
  
      # ------------------------------------------------------------------------
      # Fences
-@@ -695,6 +791,51 @@
+@@ -713,6 +809,51 @@
          self.uncertain.append((found + FENCE_EARLIEST, last - 1))
          self.faults[reason] = True
  
@@ -209,7 +209,7 @@
      def set_fence(self, planes):
          for plane in (PLANE_A, PLANE_B):
              if planes[plane] and not self.fence[plane]:
-@@ -755,6 +896,7 @@
+@@ -773,6 +914,7 @@
                  self.counters[address] = min(0xFFFFFFFF, self.counters[address] + count)
              self.check_threshold_events(before_threshold, cycle, events)
          self.log_path(cycle)
@@ -217,7 +217,7 @@
          if activity_seen:
              self.last_activity = cycle
          self.cycle += 1
-@@ -853,7 +995,8 @@
+@@ -871,7 +1013,8 @@
      def busy(self):
          return any(unit.busy() for unit in self.slices) or self.log_grant is not None
  
@@ -227,7 +227,7 @@
          self.run_number += 1
          self.run_start = self.cycle
          self.run_end = self.cycle + cycles
-@@ -861,7 +1004,10 @@
+@@ -879,7 +1022,10 @@
              self.slices[channel].queue[plane].append((self.cycle + cycle, flit))
          stalls = [(self.cycle + first, length, mask) for first, length, mask in stalls]
          outputs = [[] for _ in range(4)]
@@ -239,7 +239,7 @@
              for channel, produced in enumerate(self.step(stalls)):
                  outputs[channel].extend(produced)
          if any((unit.queue[0] or unit.queue[1]) and not self.frozen(unit) for unit in self.slices):
-@@ -926,6 +1072,10 @@
+@@ -944,6 +1090,10 @@
              return self.log_index
          if REG_LOG_WINDOW <= address < REG_LOG_WINDOW + 16:
              return (self.log_window >> (32 * (address - REG_LOG_WINDOW))) & 0xFFFFFFFF
@@ -250,7 +250,7 @@
          return 0
  
      def write(self, address, value):
-@@ -941,6 +1091,7 @@
+@@ -959,6 +1109,7 @@
              if value & CONTROL_CLEAR_FAULTS:
                  for name in self.faults:
                      self.faults[name] = False
@@ -258,7 +258,7 @@
              if value & CONTROL_CLEAR_COUNTERS:
                  for counter in self.counters:
                      self.counters[counter] = 0
-@@ -977,12 +1128,16 @@
+@@ -995,12 +1146,16 @@
  
  
  def main():

@@ -259,6 +259,15 @@ def self_test():
                                                 REG_DIVERGENCE)] == [1, 0, 0, 0]
     assert block.read(REG_STATUS) == 0
 
+    # Held copy read back with a bad CRC by the timer: nothing leaves (R12)
+    block = released(40)
+    held = make_flit(0xE1, 0x0009)
+    block.run([(0, 2, PLANE_A, held)], 20)
+    block.slices[2].store_fault(9, 40)
+    outputs = block.run([], 60)
+    assert outputs[2] == [], outputs
+    assert [block.read(address) for address in (REG_CRC_A, REG_CRC_B, REG_LATE_B)] == [1, 0, 1]
+
     # Tags 48 to 63: dropped and counted by R4, a credit only for a bad CRC
     block = released(4)
     outside = make_flit(0xD0, 0x0032)
@@ -561,7 +570,7 @@ class Slice:
             activity = True
             alone = self.fence_due[due_tag] or fence[1 - plane]
             self.lone_send(plane, due_tag, flit, self.suspect[due_tag], alone,
-                           events, outputs, divergences, top, cycle)
+                           events, outputs, divergences, top, cycle, from_store=True)
 
         # Divergence, own fence and log record
         for copy_a, copy_b, tag, found in divergences:
@@ -610,11 +619,17 @@ class Slice:
         return outputs, events, activity
 
     def lone_send(self, plane, tag, flit, suspect, partner_fenced, events, outputs,
-                  divergences, top, cycle):
+                  divergences, top, cycle, from_store=False):
         partner = 1 - plane
+        # A copy read back from the store with a bad CRC does not leave and
+        # counts against its own plane, without a credit (R12)
+        read_bad = from_store and not crc_good(flit)
         # Partner fenced, or made due by its fence: leaves as by R5 (R11)
         if partner_fenced:
-            outputs.append(flit)
+            if read_bad:
+                events[("crc", plane)] += 1
+            else:
+                outputs.append(flit)
             return
         if suspect:
             if self.credit_start[plane] > 0:
@@ -622,7 +637,10 @@ class Slice:
             else:
                 divergences.append((None, None, tag, cycle))
                 return
-        outputs.append(flit)
+        if read_bad:
+            events[("crc", plane)] += 1
+        else:
+            outputs.append(flit)
         if self.credit_start[partner] > 0:
             self.credit_change[partner] -= 1
             return

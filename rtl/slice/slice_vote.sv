@@ -135,27 +135,34 @@ module slice_vote
   // ==========================================================================
   logic vote_store;
   logic vote_heads;
+  logic lone_store;
   logic store_bad;
+  logic lone_bad;
   logic differ;
   logic mismatch;
 
   assign vote_store = s2_valid & (s2_kind == TOKEN_VOTE_STORE);
   assign vote_heads = s2_valid & (s2_kind == TOKEN_VOTE_HEADS);
+  assign lone_store = s2_valid & (s2_kind == TOKEN_LONE_STORE);
   assign store_bad  = vote_store & (|s2_crc_error);
+  assign lone_bad   = lone_store & (|s2_crc_error);
   assign differ     = |s2_difference;
   assign mismatch   = (vote_heads | (vote_store & ~store_bad)) & differ;
 
+  // A timer send that reads back CRC-bad leaves nothing and frees its slot
   assign push = s2_valid
               & ((s2_kind == TOKEN_LONE_HEAD)
-               | (s2_kind == TOKEN_LONE_STORE)
+               | ((s2_kind == TOKEN_LONE_STORE) & ~lone_bad)
                | ((s2_kind == TOKEN_VOTE_HEADS) & ~differ)
                | ((s2_kind == TOKEN_VOTE_STORE) & (store_bad | ~differ)));
 
   assign push_flit      = (s2_kind == TOKEN_LONE_STORE) ? s2_partner : s2_first;
   assign release_credit = s2_valid & ~push;
   assign divergence     = mismatch | (s2_valid & (s2_kind == TOKEN_SUSPECT_DIVERGED));
-  assign store_crc_a    = store_bad & (s2_plane == PLANE_B);
-  assign store_crc_b    = store_bad & (s2_plane == PLANE_A);
+
+  // Bad store read, against the plane that wrote the store
+  assign store_crc_a    = (store_bad & (s2_plane == PLANE_B)) | (lone_bad & (s2_plane == PLANE_A));
+  assign store_crc_b    = (store_bad & (s2_plane == PLANE_A)) | (lone_bad & (s2_plane == PLANE_B));
 
   // Mismatch record, plane A copy first
   assign log_load   = mismatch;
