@@ -1119,6 +1119,82 @@ def store_faults(script):
     s.run(30)
     s.counters()
 
+    # Timer sends whose store reads back bad: nothing leaves, R13 still
+    # applies, and the owed record makes the late partner stale
+    s.case("R12_bad_store_expiry")
+    s.setup(window=40)
+    held = []
+    for channel in range(4):
+        holder = A if channel % 2 == 0 else B
+        flit = s.upset_flit(12 + channel)
+        s.send(channel, channel, holder, flit)
+        held.append((channel, holder, flit))
+    s.run(30)
+    for channel, holder, flit in held:
+        s.upset(channel, tag_of(flit))
+    s.run(80)
+    s.counters()
+    for channel, holder, flit in held:
+        s.send(channel, channel, 1 - holder, flit)
+    s.run(40)
+    s.counters()
+
+    for holder in (A, B):
+        s.case("R11_bad_store_fence_%s" % "AB"[holder])
+        s.setup(window=200)
+        held = [s.upset_flit(24 + channel) for channel in range(4)]
+        for channel, flit in enumerate(held):
+            s.send(channel, channel, holder, flit)
+        s.run(30)
+        for channel, flit in enumerate(held):
+            s.upset(channel, tag_of(flit))
+        s.write(REG_CONTROL, CONTROL_FENCE_B if holder == A else CONTROL_FENCE_A)
+        s.run(30)
+        s.counters()
+
+    # A suspect copy that its plane's credit lets leave alone (R14)
+    s.case("R14_bad_store_credit")
+    s.setup(window=60)
+    for channel in range(4):
+        holder = A if channel % 2 == 0 else B
+        s.send(0, channel, 1 - holder, s.flit(36 + channel))
+    s.run(100)
+    suspects = []
+    for channel in range(4):
+        holder = A if channel % 2 == 0 else B
+        late = s.upset_flit(36 + channel)
+        assert all(signature(late) != sig for _, sig in s.block.slices[channel].owed[holder])
+        s.send(channel, channel, holder, late)
+        s.send(4 + channel, channel, holder, s.bad(s.flit(44)))
+        suspects.append((channel, late))
+    s.run(30)
+    for channel, late in suspects:
+        assert s.block.slices[channel].suspect[tag_of(late)], "copy not held as suspect"
+        s.upset(channel, tag_of(late))
+    s.run(100)
+    s.counters()
+
+    # A bad head and a bad store read of plane A in every cycle of a long
+    # run: every event reaches the counter
+    s.case("crc_events_every_cycle")
+    s.setup(window=250)
+    length = 40
+    held = [s.upset_flit(tag) for tag in range(length)]
+    for channel in range(4):
+        for tag, flit in enumerate(held):
+            s.send(tag, channel, A, flit)
+    s.run(length + 30)
+    for channel in range(4):
+        for tag in range(length):
+            s.upset(channel, tag)
+    for channel in range(4):
+        for tag, flit in enumerate(held):
+            s.send(tag, channel, B, flit)
+            s.send(tag, channel, A, s.bad(s.flit(tag)))
+    s.run(length + 40)
+    assert s.block.counters[REG_CRC_A] == 8 * length
+    s.counters()
+
 
 # ============================================================================
 # Counterexamples of the protocol models
