@@ -22,9 +22,16 @@ xcheck:
 # ----------------------------------------------------------------------------
 # SLVT share per level
 # ----------------------------------------------------------------------------
+# Every delivered layout: both revisions and the fatal-time ECO make
+# threshold swaps of their own. All four run, and any miss fails the target.
+VT_LEVELS  = $(SLICE) $(TOP) $(REVISION_B) $(ECO)
+
 vt-share:
-	$(PYTHON) scripts/vt_share.py --level $(SLICE) --def $(BUILD)/$(SLICE)/final.def
-	$(PYTHON) scripts/vt_share.py --level $(TOP) --def $(BUILD)/$(TOP)/final.def
+	@status=0; \
+	for level in $(VT_LEVELS); do \
+	  $(PYTHON) scripts/vt_share.py --level $$level --def $(BUILD)/$$level/final.def || status=1; \
+	done; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Flat timing

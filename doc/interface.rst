@@ -121,7 +121,7 @@ Port                       Dir    Width  Description
 Every ``event_*`` output is a registered one-cycle pulse per event. When two
 events of one name occur in one cycle (a discard at the skid entry and one at
 S1, or a bad head and a bad store read), the second pulse follows in a later
-cycle.
+cycle. No pulse is lost, however many such cycles follow each other.
 
 3. Flit and CRC-32
 ==================
@@ -318,7 +318,10 @@ R12. When a skid head is a CRC-good copy that reaches R8 as the partner of
 any due copy, the partner wins: the pair is voted by R8 and the timer waits.
 Otherwise the timer offers the due copy with the lowest tag. It is read from
 its own plane's store and leaves alone, and the tag becomes free. A partner
-head that R3 to R6 drop does not win.
+head that R3 to R6 drop does not win. A copy that the timer reads back from
+its store with a bad CRC does not leave, whether its window or a fence made it
+due. ``event_crc_P`` counts its plane P, which gets no CRC credit, and R13 and
+R14 apply as they would to a copy that leaves.
 
 R13. A lone send by expiry, with the partner plane Q open, is counted as
 follows. If Q has a CRC credit, one credit is used and nothing more happens,
