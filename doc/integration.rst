@@ -224,7 +224,7 @@ interface specification, section 11, and are summarized below.
 ==============  ==========  ===================  ================================
 Reset           Clock       Minimum low time     Clears
 ==============  ==========  ===================  ================================
-``core_rst_n``  core_clk    8 core_clk cycles    all core-domain state
+``core_rst_n``  core_clk    32 core_clk cycles   all core-domain state
 ``reg_rst_n``   reg_clk     4 reg_clk cycles     register side of the handshake
 ==============  ==========  ===================  ================================
 

@@ -330,8 +330,9 @@ because the missing copy is taken to be the CRC-bad one. Otherwise
 owed list. If that list is full, ``event_owed_full_Q`` is counted, no record
 is made and plane Q is fenced.
 
-R14. A suspect copy that becomes due by its window is not sent alone unless its own plane
-has a CRC credit (one is then used) or its partner plane is fenced. Otherwise
+R14. A suspect copy that becomes due by its window is not sent alone unless
+its partner plane is fenced or its own plane has a CRC credit, which is then
+used. A fenced partner plane comes first, and no credit is used then. Otherwise
 ``event_divergence`` is counted, both planes are fenced and nothing leaves,
 because the copy differs from the copy that already left for the same tag.
 No log record is made, since the other copy has already left. A suspect copy
@@ -345,19 +346,27 @@ is fenced.
 ------------------------------
 
 S1 gives at most one output slot per cycle. When the timer has a due copy,
-the lone send takes the slot and both skid heads wait, except a head that is
-the due tag's partner (R12). Otherwise, when both heads would produce an
-output for different tags, plane A's head goes first and plane B's head waits
-one cycle. Heads whose rule produces no output (R3, R4, R6 stale, R9, R10) do
-not wait for the slot.
+its lone send, or its divergence under R14, takes the slot and both skid
+heads wait, except a head that is the due tag's partner (R12). Otherwise,
+when both heads would produce an output for different tags, plane A's head
+goes first, in every such cycle, and plane B's head waits. Heads whose rule
+produces no output (R3, R4, R6 stale, R9, R10) do not wait for the slot.
 
 While the egress buffer has no room for another output, both heads and the
 timer wait, whatever rule they would follow. Letting first copies in while
-their partners wait would let one plane run ahead onto reused tags.
+their partners wait would let one plane run ahead onto reused tags. The
+egress has places for five outputs: a four-entry buffer and the slice's
+output register. Each use of the output slot takes a place at S1 and frees
+it in the cycle in which its output leaves the slice, or at S3 when nothing
+leaves, and S1 sees the places as they are at the start of the cycle. The
+slice's ``voted_ready`` is high while the top's east buffer has its second
+entry free.
 
 All rules of one cycle read the state as it was at the start of that cycle:
 a CRC credit added, or an owed record removed, by a head in one cycle counts
-for the timer's lone send from the next cycle.
+for the timer's lone send from the next cycle. When a head adds a CRC credit
+to a plane in the cycle in which a lone send uses one of that plane's
+credits, the count is unchanged.
 
 6. Alignment window
 ===================
@@ -379,9 +388,10 @@ reaches the west pins at most W cycles after the first copy is voted, and one
 that arrives W+1 or more cycles after it is late.
 
 W = 0: a first copy does not wait. A copy whose partner is not at S1 in the
-same cycle leaves alone at once, as a lone send by expiry (R13).
+same cycle leaves alone at once, as a lone send by expiry (R13). A suspect
+copy follows R14.
 
-A write of ``WINDOW`` applies to copies that are written from the fourth
+A write of ``WINDOW`` applies to copies that are written from the third
 cycle after the register write is executed. Held copies keep their deadlines.
 
 7. Fences and faults
@@ -400,10 +410,11 @@ reset ends. A plane is fenced by:
 
 A slice that finds a divergence treats both planes as fenced at its own S1
 from the next cycle, until the top's fences arrive. An R14 divergence is
-found at S1, so nothing else leaves that slice after it. An R8 divergence is
-found at S3, two cycles after the pair passed S1, so pairs that passed S1 in
-those two cycles are still voted. The slice's own fence acts at S1 only, not
-at the skid entry.
+found at S1, so nothing else leaves that slice after it. It pulses
+``event_divergence`` in the cycle in which an R8 divergence of a pair decided
+at S1 in the same cycle would. An R8 divergence is found at S3, two cycles
+after the pair passed S1, so pairs that passed S1 in those two cycles are
+still voted. The slice's own fence acts at S1 only, not at the skid entry.
 
 The fence state is held in one register per plane. A copy of it beside each
 slice and the output registers of the ``fence_*`` and ``fault_*`` pins load
@@ -442,11 +453,12 @@ handled by the rules of section 5 as new copies, which can give lone sends,
 late events, a divergence or a second response to a finished transaction.
 
 The fault outputs are sticky and are cleared by ``CONTROL.CLEAR_FAULTS``,
-which does not release a fence. ``fault_late`` and ``fault_crc`` are set again
-in the next cycle while the counter is still at its threshold. In one
-``CONTROL`` write, a fence or fault cause wins over a release or clear:
-``CLEAR_COUNTERS`` with ``RELEASE_x``, or ``CLEAR_FAULTS`` with ``RELEASE_x``,
-needs two writes.
+which does not release a fence. ``fault_late`` stays set while a late counter
+is still at or above a non-zero ``LATE_THRESHOLD``, and ``fault_crc`` while a
+CRC counter is still at or above a non-zero ``CRC_THRESHOLD``, so
+``CLEAR_FAULTS`` does not clear them then. In one ``CONTROL`` write, a fence
+or fault cause wins over a release or clear: ``CLEAR_COUNTERS`` with
+``RELEASE_x``, or ``CLEAR_FAULTS`` with ``RELEASE_x``, needs two writes.
 
 8. Events, counters and log
 ===========================
@@ -457,8 +469,9 @@ needs two writes.
 The top adds up the events of all four slices in 32-bit counters that
 saturate at 0xFFFFFFFF. A counter can take up to four events in one cycle.
 Each slice's events are registered once beside the slice, and an event pulsed
-on a slice pin in cycle t is in its counter from cycle t + 2. Events in the
-cycle of a ``CLEAR_COUNTERS`` are counted after the clear.
+on a slice pin in cycle t is in its counter from cycle t + 2. Events pulsed
+on a slice pin from the cycle in which the ``CLEAR_COUNTERS`` write is
+executed are counted after the clear.
 
 8.2 Mismatch log
 ----------------
@@ -479,7 +492,9 @@ buffer's second entry is free, so the buffer loses and repeats no beat and
 passes one beat per cycle to the top's log collector. The slice offers the
 first beat in the cycle after S3 finds the divergence. The collector grants
 a waiting buffer one cycle before it takes the buffer's first beat, and then
-takes one beat a cycle until the record's last.
+takes one beat a cycle until the record's last. It grants the next waiting
+buffer in the cycle after it takes a record's last beat, so it takes the
+last beats of two records at least 7 cycles apart.
 
 The top takes records from the slices' buffers in turn, lowest channel first
 among those waiting, and stores each as one 512-bit entry across the two log
@@ -556,9 +571,10 @@ Addr     Name                Type  Reset         Content
 =======  ==================  ====  ============  ==========================================
 
 A write of ``LOG_INDEX`` loads the read window from the log before the write
-is acknowledged. For an index at or above ``LOG_COUNT`` the window reads
-zero. ``CONTROL.CLEAR_COUNTERS`` clears the counters from 0x08 to
-0x13, not the timestamp.
+is acknowledged. For an index at or above ``LOG_COUNT`` at the load the
+window reads zero. The window keeps what the load read until the next load
+or a core reset, whatever the log does meanwhile. ``CONTROL.CLEAR_COUNTERS``
+clears the counters from 0x08 to 0x13, not the timestamp.
 
 The owed-list overflow event fences only its plane; the STATUS and fault bits
 are set as section 7 gives.
@@ -621,8 +637,8 @@ Partner read and a lone send on one store      one output per cycle at S1 (secti
                                                the lone send goes first unless the head is
                                                the due tag's partner
 Vote and lone send at the egress               they cannot meet: S1 decides the order
-Plane A and plane B heads, different tags,     plane A first, plane B waits one cycle
-both producing an output
+Plane A and plane B heads, different tags,     plane A first, in every such cycle, and
+both producing an output                       plane B waits
 A ``WINDOW`` write while copies are held       held copies keep their deadlines
 Partner arrival and expiry of the same tag     the partner wins (R12)
 Fence and a copy at S1 in the same cycle       the fence as seen by S1 in that cycle rules
@@ -652,7 +668,7 @@ edge of ``core_clk`` after the input changes.
 =============  =====================  ==========================================================
 Reset          Minimum low time       Effect
 =============  =====================  ==========================================================
-core_rst_n     8 core_clk cycles      all core-domain state: skids, pipeline, tag state, owed
+core_rst_n     32 core_clk cycles     all core-domain state: skids, pipeline, tag state, owed
                                       lists, counters, fences and their copies (both set),
                                       faults, settings, log count, the slice links' event
                                       registers and log buffers (emptied), core side of the
@@ -661,20 +677,34 @@ core_rst_n     8 core_clk cycles      all core-domain state: skids, pipeline, ta
 reg_rst_n      4 reg_clk cycles       reg side of the register handshake
 =============  =====================  ==========================================================
 
+The minimum of ``core_rst_n`` is three ``reg_clk`` periods (30 ns), which
+are 32 ``core_clk`` cycles at 943 ps. The register side takes the read data of
+an answer at the latest two ``reg_clk`` edges after the last edge that saw the
+acknowledge high, which is within about two ``reg_clk`` periods of the start
+of a core reset. A core reset of at least this length therefore ends after
+that capture, and the core side cannot change the read data while it is
+taken.
+
 While the core domain is in reset, ``plane_a_ready`` and ``plane_b_ready`` are
 low, ``voted_valid`` is low, and no register request is executed. The core
 side leaves reset closed: it executes no request until it has seen
 ``reg_req`` low. A request that was pending when the core reset began is
 completed without effect: the block raises ``reg_ack`` with ``reg_rdata`` =
 0xFFFFFFFF once the core reset has ended, and the requester then ends the
-handshake as usual.
+handshake as usual. A request that the core side had already executed when
+the core reset began may instead be acknowledged with its own result, also
+while the core domain is still in reset. A request raised while the core
+domain is in reset is either completed without effect, as one pending when
+the reset began, or executed once after the reset.
 
 While the register side is in reset, ``reg_ack`` is low and no request is
 accepted. A request that was being carried when ``reg_rst_n`` fell is either
 executed whole or not at all, because the address and data registers are not
 reset and the core side acts only on a synchronized request. After the reset
 the register side accepts a new request only once the core side's
-acknowledge is low.
+acknowledge is low. A request whose ``reg_req`` is still high when the
+register-side reset ends is taken as a new request, so a request that was
+executed before the reset is executed again.
 
 Both resets may be asserted together or alone in any cycle. The SRAM
 contents are not cleared and need no clearing, because tag state and log

@@ -60,7 +60,7 @@ reason = "held stable from the rise of request until acknowledge is seen, and ta
 scheme = "qualified"
 from   = ["read_data"]
 to     = ["reg_rdata"]
-reason = "held from the core side's answer until the synchronized acknowledge has fallen, and taken on the synchronized acknowledge"
+reason = "held from the core side's answer until the synchronized acknowledge has fallen, also across a core reset of at least 32 core_clk cycles (its minimum), and taken on the synchronized acknowledge"
 
 # Scan ports in functional mode, where scan_enable is held at 0: nothing
 # outside drives or samples them there, so they take a tenth of the period
