@@ -214,7 +214,7 @@ the ports can catch them:
   left waiting.
 
 Only a stored copy that reads back with a bad CRC reaches ``store_crc_b`` in
-the vote, and only CRC-good copies are written. The register-file model
+the vote or in the timer's send, and only CRC-good copies are written. The register-file model
 therefore has an upset mode for the testbench, which does not reach inside
 the design. With ``+upset_word`` and ``+upset_mask`` given, a write of that
 data word is stored with the mask's bits inverted, on RTL and on netlists
@@ -223,7 +223,11 @@ carry the word in all four slices, and check the third outcome of R8
 against the reference model: the arriving copy leaves, the held copy's
 plane counts a CRC error and gets no credit, no log record is made, the
 tag is free for the next transaction, and a CRC threshold fences the plane.
-The store cases share a run with the second-review cases, because the bench
+They also hold copies that the timer sends alone, made due by their window,
+by a partner fence and under an R14 credit, and check that none of them
+leaves and that the holder's plane counts the bad read. A run of 40 cycles
+with a bad head and a bad store read of plane A in every cycle checks that
+each of the 320 CRC events reaches the counter. The store cases share a run with the second-review cases, because the bench
 is limited to twelve runs.
 
 4. Review of the top link change
