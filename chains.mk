@@ -24,8 +24,8 @@ check-chain-bound-synth: chain-bound-netlists
 
 # Bad cases, each of which must fail with exit status 1: the top's settings
 # without the runs, which leave every top core_clk flop on chain 8, runs of
-# 340 flops, which make each slice chain 3,005 long, and a chain report
-# whose row and list disagree.
+# 340 flops, which take each slice chain over the bound (3,013 flops with
+# the slice's 2,673), and a chain report whose row and list disagree.
 test-chain-bound-check: chain-bound-netlists
 	@$(CHAIN_BOUND) netlist --top-netlist $(CI_DIR)/$(TOP)/1_synth.v --slice-netlist $(CI_DIR)/$(SLICE)/1_synth.v \
 	    --settings $(CHAIN_CASES)/no_runs.tcl > $(BUILD)/check_chain_bound_no_runs.txt 2>&1; status=$$?; \
@@ -37,7 +37,7 @@ test-chain-bound-check: chain-bound-netlists
 	@$(CHAIN_BOUND) netlist --top-netlist $(CI_DIR)/$(TOP)/1_synth.v --slice-netlist $(CI_DIR)/$(SLICE)/1_synth.v \
 	    --settings $(CHAIN_CASES)/long_runs.tcl > $(BUILD)/check_chain_bound_long_runs.txt 2>&1; status=$$?; \
 	  cat $(BUILD)/check_chain_bound_long_runs.txt; \
-	  if [ $$status -ne 1 ] || ! grep -q "^FAIL chain 0 holds 3005" $(BUILD)/check_chain_bound_long_runs.txt; then \
+	  if [ $$status -ne 1 ] || ! grep -q "^FAIL chain 0 holds [0-9]* flops, above the bound of 3000" $(BUILD)/check_chain_bound_long_runs.txt; then \
 	    echo "check_chain_bound.py did not fail its bad case long_runs (exit $$status)"; exit 1; \
 	  fi; \
 	  echo "check_chain_bound.py failed its bad case long_runs, as it must"
