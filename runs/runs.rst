@@ -664,6 +664,16 @@ after detailed placement. Area is the placed standard-cell and macro area.
      - 0 (router)
      - 52,577
      - 29,893
+   * - R7
+     - candidate with the slice's store-read fix, at 203def5 (clone brought to 2e235ba, no stage input changed)
+     - slice global route, stopped (GRT-0232 when the repair's incremental routes end)
+     - slice tree -9.7
+     - -0.056
+     - \-
+     - 0 at the first route, GRT-0232 after repair
+     - \-
+     - 6,525
+     - 37,788
 
 2. Records
 ==========
@@ -672,5 +682,6 @@ Each run of the table has a record in this folder, named after the run.
 Runs E1 to E4 share one record (``e_fatal_time_eco.rst``). Run R4's record is
 ``r4_candidate_1_3.rst``. Run P31's record (``p31_revision_b_west_edge.rst``)
 also holds candidate R5, which stopped in the slice's tree stage. Run R6's
-record is ``r6_candidate_1_3.rst``, run P32's ``p32_port_registers_clock.rst``
-and run P33's ``p33_eco_patch_route.rst``.
+record is ``r6_candidate_1_3.rst``, run P32's ``p32_port_registers_clock.rst``,
+run P33's ``p33_eco_patch_route.rst`` and run R7's
+``r7_candidate_1_3.rst``.

@@ -12,6 +12,19 @@ hardened once and placed four times, and the top (`hollowware`).
 ![Routed top of run R4, revision B with the fatal-time ECO: the north strip removed](doc/images/hollowware_b_eco_routed.png)
 ![Spare clusters of run R4's revision A (red) over the slices and log SRAMs (blue)](doc/images/hollowware_spares.png)
 
+**Current RTL, not laid out.** Main also carries a fix of the slice: a
+copy that the window timer reads back from its store with a bad CRC no
+longer leaves, and counts a CRC event of its own plane (interface
+specification, rule R12), and the slice's deferred event pulses are no
+longer lost beyond a backlog of eight. The store cases of the testbench
+fail on the RTL before the fix and pass on it. No layout of this RTL has
+finished: candidate R7 (record `runs/r7_candidate_1_3.rst`) stopped in the
+slice's global route stage, whose incremental routes ended with GRT-0232
+(routing congestion too high) after the timing repair, on a placement with
+20% more pattern-route overflow than R6's, across store A's macro
+columns. Every layout figure below belongs to an earlier RTL, and none of
+them is signed off for the current one.
+
 **Release 1.3, candidate.** Main carries release 1.3's changes: spare
 cells at every level (implementation specification, section 12;
 integration notes, section 9), top chains of at most 3,000 flops
@@ -61,7 +74,8 @@ are candidates, not a release. Their verdicts are SIGNOFF PASS at the slice (S32
 
 ## Targets and results
 
-Every figure below comes from candidate run R4 at commits 02c37e1 to 54b85b8
+Every figure below comes from candidate run R4 at commits 02c37e1 to 54b85b8,
+on the RTL before the slice's store-read fix
 (record `runs/r4_candidate_1_3.rst`): S32, S33, S34 and S35 are
 its `signoff run --record` on the slice, revision A, revision B and revision
 B with the fatal-time ECO, and the own checks ran on the same databases.
@@ -97,7 +111,7 @@ Release 1.2's figures (run R3) are in `runs/r3_release_1_2.rst`.
 | Cells per slice | about 25,000 | 28,360 synthesized (TAGS = 48) | S32 |
 | Cells at the top | about 14,000 | 15,085 synthesized; ECO's patched RTL 15,554 | S33, S35 |
 | Outline | aspect 1.2, channels at most 12 um | 254.23 x 305.10 um, 6 um channels; revision B and ECO 254.23 x 280.69 um | S33, S34, S35 |
-| SLVT share | at most 35% | slice 2.9%, revision A 0.0% (10 cells) | `make vt-share`, R4 |
+| SLVT share | at most 35% | slice 2.9%, revision A 0.0% (10 cells); revision B and the ECO not measured (`make vt-share` measures all four levels from the next full run) | `make vt-share`, R4 |
 | Four-state reset simulation | no unknown control output | revision A 163 cycles, ECO 163 cycles, pass | `make xcheck`, `make xcheck-b-eco`, R4 |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | slice 30 / 20, revision A 30 / 18, ECO 30 / 19 | S32, S33, S35 |
 | Coverage (lines, branches) | 90% | slice 100% / 98.7%, top 99.2% / 98.5%, ECO 99.2% / 98.5% | S32, S33, S35 |
@@ -125,7 +139,7 @@ is missing.
 | `make eco-source`, `make test-eco-patch` | the patched copy of the RTL, bench and model under `build/hollowware_b_eco/src`; the patch must apply without offset or fuzz |
 | `make eco-top-b-eco` | the functional ECO stage on revision B's final database (`flow/functional_eco.tcl`) |
 | `make test-fatal-time-proof` | k-induction proof of FATAL_TIME's load rule on the patched `fence_control` with a free 32-bit TIMESTAMP, and four mutated copies that must fail |
-| `make own-checks` | four-state reset simulation, SLVT share, flat timing of both revisions, the drop of both levels added per rail, the slice outputs' earliest paths against the top's early derate (`make output-spread`), the spare check on every final database and the chain bound on the placed chain reports; `make test-own-checks` runs each on its bad input |
+| `make own-checks` | four-state reset simulation, SLVT share of the slice, both revisions and the ECO, flat timing of both revisions, the drop of both levels added per rail, the slice outputs' earliest paths against the top's early derate (`make output-spread`), the spare check on every final database and the chain bound on the placed chain reports; `make test-own-checks` runs each on its bad input |
 | `make power-parts` | each sign-off run's power split into standard cells, memory Liberty power, the specified memory power and the slices (integration notes, section 4.3); the parts must add up to the run's power |
 | `make test-flop-names-check` | the flop-name check (`scripts/check_flop_names.py`, which also ends every synthesis) on its bad case, a netlist whose array flops are named as widened words |
 | `make scan-sim-slice`, `make scan-sim-top` | shift simulation through every scan chain (Verilator, cell models from the Liberty functions; `SCAN_SOURCE=final` for the final netlists); `scripts/scan_shift.py` also takes `--level hollowware_b` and `hollowware_b_eco`, each with the chain report in its own build folder |
@@ -178,6 +192,20 @@ listed below (R3 and R4 figures).
 | Revision A placed cells | 24,574 | 24,308 |
 
 Open items, each with its record:
+
+* The current RTL has no layout. Candidate R7 stopped in the slice's global
+  route stage with GRT-0232 after 2 h 40 min, where a rebuild of R6's
+  commit passes the same stage in 31 min with no overflow. Its placement
+  carries more routing demand across store A's macro columns (pattern-route
+  overflow 2,452 against 2,039), and its first route needed 29 extra
+  iterations against 5. A trial that locks the kept cells through the
+  stage's legalisation, as the timing ECO does, was started; the record
+  gives what it reached (R7's record, sections 4 and 5). The slice, both
+  revisions and the fatal-time ECO are to be laid out and signed off again.
+* The testbench holds `core_rst_n` low for 8 `core_clk` cycles in its
+  power-up and mid-traffic resets, below the specified minimum of 32
+  cycles (interface specification, section 11), so the resets are not
+  tested at their minimum length.
 
 * The release run, one clean `make signoff` of the release commit from an
   empty `build/` beside the locked files, compared stage by stage with R4
