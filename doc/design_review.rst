@@ -205,8 +205,9 @@ the ports can catch them:
   matters when head B waits while the timer sends plane A's copy of head B's
   own tag. Rule R12 makes that head the partner, so the timer waits instead.
 * The reset of ``window_reading`` in the log collector: its next value is
-  zero in every cycle of a core reset, and a core reset lasts at least
-  8 cycles, so it is low when the reset ends in either case.
+  zero in every cycle of a core reset, and a core reset lasts more than
+  one cycle (32 at its minimum), so it is low when the reset ends in
+  either case.
 * ``record_valid[3]`` held at 1 in the owed list: it only matters when a
   fourth owed record has just been appended and the plane's waiting head
   has that record's tag. The append comes from a lone send of that tag, and

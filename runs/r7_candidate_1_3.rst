@@ -111,13 +111,34 @@ um\ :sup:`2` of cells between x 40 and 80 um and y 30 and 50 um, against
 um, y 5 um), so the extra demand comes from the placer's spread of a
 slightly larger netlist, not from the new logic itself.
 
-5. Trial
-========
+5. Trials
+=========
 
-The stage's legalisation moves kept cells as well as new and resized ones.
-The timing ECO locks its kept cells through its own legalisation (run
-P31). A trial of the stage with the same lock, on R7's tree database at
-four threads, had not finished when this record was written.
+Two changes were tried on this RTL at four threads, each in a clone or a
+scratch folder, with nothing committed.
+
+* Routability-driven global placement (``-routability_driven`` on the
+  timing-driven pass of ``flow/global_place.tcl``), from synthesis to the
+  tree stage. The congestion check after detailed placement read 37.00% of
+  the tracks in use, 333,023 um of wire and an overflow of 7, and the
+  pattern route of its tree database 3,069 tracks of overflow (1,706 at x
+  90 to 100 um), against R7's 2,452. Detailed placement read -155.3 ps and
+  the tree -4.2 ps. The change adds demand where R7 already had too much,
+  so it was dropped.
+* The stage's legalisation with the kept cells locked, as the timing ECO
+  does (run P31), on R7's tree database. The repair gave R7's figures, the
+  lock held 34,546 cells, the legalisation placed the other 2,206 (823.5 um
+  of displacement in all, against 1,206.8 um for 36,752 cells without the
+  lock), and 1,909 nets were rerouted instead of 12,145. The end of the
+  incremental session had not returned 40 minutes later, when this record
+  was written, and the replica of the stage without the lock had then
+  spent 89 minutes there. The lock cuts the rerouted nets to a sixth, but
+  it leaves the demand across store A's columns as it is, and it was not
+  committed.
+
+The next layout of this RTL must first bring the demand across store A's
+macro columns back to R6's level at the tree stage, judged by the pattern
+route of section 4, before the global route stage runs.
 
 6. Not run
 ==========
