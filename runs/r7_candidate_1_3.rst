@@ -72,7 +72,8 @@ The stage routes, repairs setup and hold on the routed parasitics inside
 one incremental session, legalises, and ends the session, which reroutes
 the changed nets. The two runs compare as below. R7's own log was read up
 to the error; a replica of the stage on R7's tree database at four
-threads, with line-buffered output, gave the times.
+threads, with line-buffered output, gave the times, and it stopped with
+the same GRT-0232.
 
 =====================================  ==================  ==================
 Step                                   R7                  75204a3 (R6)
@@ -131,8 +132,8 @@ scratch folder, with nothing committed.
   of displacement in all, against 1,206.8 um for 36,752 cells without the
   lock), and 1,909 nets were rerouted instead of 12,145. The end of the
   incremental session had not returned 40 minutes later, when this record
-  was written, and the replica of the stage without the lock had then
-  spent 89 minutes there. The lock cuts the rerouted nets to a sixth, but
+  was written. The replica of the stage without the lock ended there with
+  the same GRT-0232 at four threads, after 92 minutes. The lock cuts the rerouted nets to a sixth, but
   it leaves the demand across store A's columns as it is, and it was not
   committed.
 

@@ -194,7 +194,8 @@ listed below (R3 and R4 figures).
 Open items, each with its record:
 
 * The current RTL has no layout. Candidate R7 stopped in the slice's global
-  route stage with GRT-0232 after 2 h 40 min, where a rebuild of R6's
+  route stage with GRT-0232 after 2 h 40 min (a replica at four threads
+  stopped the same way), where a rebuild of R6's
   commit passes the same stage in 31 min with no overflow. Its placement
   carries more routing demand across store A's macro columns (pattern-route
   overflow 2,452 against 2,039), and its first route needed 29 extra
