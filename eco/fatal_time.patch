@@ -400,7 +400,7 @@
    localparam logic [31:0] PENDING_AT_RESET  = 32'hFFFF_FFFF;
  
    localparam logic [7:0] OP_END        = 8'h00;
-@@ -938,6 +941,11 @@
+@@ -942,6 +945,11 @@
          name = "";
          continue;
        end
@@ -412,7 +412,7 @@
        known = 1'b0;
        foreach (scripts[k])
          if (scripts[k] == name)
-@@ -1393,6 +1401,586 @@
+@@ -1397,6 +1405,586 @@
    endtask
  
    // ==========================================================================

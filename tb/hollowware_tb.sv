@@ -71,6 +71,10 @@ module hollowware_tb;
   logic core_rst_n = 1'b0;
   logic reg_rst_n  = 1'b0;
 
+  // Minimum low times of the two resets, in cycles of their own clocks
+  localparam int CORE_RESET_CYCLES = 32;
+  localparam int REG_RESET_CYCLES  = 4;
+
   initial begin
     int period_ps;
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -256,7 +260,7 @@ module hollowware_tb;
   task automatic pulse_core_reset();
     @(negedge core_clk);
     core_rst_n = 1'b0;
-    repeat (8) @(negedge core_clk);
+    repeat (CORE_RESET_CYCLES) @(negedge core_clk);
     core_rst_n = 1'b1;
     repeat (4) @(posedge core_clk);
   endtask
@@ -264,7 +268,7 @@ module hollowware_tb;
   task automatic pulse_reg_reset();
     @(negedge reg_clk);
     reg_rst_n = 1'b0;
-    repeat (4) @(negedge reg_clk);
+    repeat (REG_RESET_CYCLES) @(negedge reg_clk);
     reg_rst_n = 1'b1;
     repeat (3) @(posedge reg_clk);
   endtask
@@ -276,14 +280,14 @@ module hollowware_tb;
   bit power_up_reg_done  = 1'b0;
 
   initial begin
-    repeat (8) @(negedge core_clk);
+    repeat (CORE_RESET_CYCLES) @(negedge core_clk);
     core_rst_n = 1'b1;
     repeat (4) @(posedge core_clk);
     power_up_core_done = 1'b1;
   end
 
   initial begin
-    repeat (4) @(negedge reg_clk);
+    repeat (REG_RESET_CYCLES) @(negedge reg_clk);
     reg_rst_n = 1'b1;
     repeat (3) @(posedge reg_clk);
     power_up_reg_done = 1'b1;

@@ -203,11 +203,6 @@ Open items, each with its record:
   stage's legalisation, as the timing ECO does, was started; the record
   gives what it reached (R7's record, sections 4 and 5). The slice, both
   revisions and the fatal-time ECO are to be laid out and signed off again.
-* The testbench holds `core_rst_n` low for 8 `core_clk` cycles in its
-  power-up and mid-traffic resets, below the specified minimum of 32
-  cycles (interface specification, section 11), so the resets are not
-  tested at their minimum length.
-
 * The release run, one clean `make signoff` of the release commit from an
   empty `build/` beside the locked files, compared stage by stage with R4
   (`make signoff STAGE_REFERENCE=runs/r4_stage_figures.txt`), has not run.
