@@ -135,3 +135,18 @@ foreach inst $store_b {
 foreach inst [concat $store_a $store_b] {
   $inst setPlacementStatus FIRM
 }
+
+# ----------------------------------------------------------------------------
+# Store channels
+# ----------------------------------------------------------------------------
+# Soft blockages keep logic out of the channels between a store's banks.
+# The placer put about 2,800 cells of the vote logic there, and their nets
+# to the rest of it crossed the nearer bank on M6, the only horizontal
+# layer free over a macro (run P34). Repair buffers may still be placed
+# there.
+foreach x_group [list $x_a $x_b] {
+  for {set index 0} {$index < 2} {incr index} {
+    set x0 [expr {$x_group + ($index + 1) * $macro_w + $index * $macro_channel}]
+    create_blockage -region [list $x0 $macro_y [expr {$x0 + $macro_channel}] [expr {$core_y0 + $core_h}]] -soft
+  }
+}
