@@ -674,6 +674,36 @@ after detailed placement. Area is the placed standard-cell and macro area.
      - \-
      - 6,525
      - 37,788
+   * - P34, A
+     - slice, R7's RTL, soft blockages over store A's channels
+     - first global route (trial, four threads)
+     - tree -23.5
+     - -0.095
+     - -13.9 (FF, tree)
+     - 1,920 (pattern route), 0 after rip-up
+     - \-
+     - 6,523
+     - 37,931
+   * - P34, AB
+     - slice, R7's RTL, soft blockages over both stores' channels (c18b65a)
+     - global route stage (four threads)
+     - -101.2
+     - -25.539
+     - -7.4 (FF)
+     - 1,912 (pattern route), 0 after repair
+     - \-
+     - 6,613
+     - 38,987
+   * - P34, A25
+     - slice, R7's RTL, partial blockages (25%) over store A's channels
+     - detailed placement, stopped (DPL-0033, 416 row-end cells)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 6,102
+     - 33,514
 
 2. Records
 ==========
@@ -683,5 +713,5 @@ Runs E1 to E4 share one record (``e_fatal_time_eco.rst``). Run R4's record is
 ``r4_candidate_1_3.rst``. Run P31's record (``p31_revision_b_west_edge.rst``)
 also holds candidate R5, which stopped in the slice's tree stage. Run R6's
 record is ``r6_candidate_1_3.rst``, run P32's ``p32_port_registers_clock.rst``,
-run P33's ``p33_eco_patch_route.rst`` and run R7's
-``r7_candidate_1_3.rst``.
+run P33's ``p33_eco_patch_route.rst``, run R7's
+``r7_candidate_1_3.rst`` and run P34's ``p34_store_channels.rst``.
