@@ -147,6 +147,13 @@ two groups of three, one store per plane, mirrored so that every pin edge
 faces a channel of cell rows at least 8 um wide, with the vote logic between
 the groups.
 
+The banks of a store stand 16 um apart. A soft placement blockage covers
+each of the four channels between banks, from the macros' south edge to the
+core's north edge, so that no vote logic is placed there. Over a bank the
+SRAM blocks M1 to M4, and a net from such a channel to the vote logic must
+cross the neighbouring bank on M6 alone. Repair and hold buffers may still be
+placed in the channels.
+
 5.3 Outline
 -----------
 
