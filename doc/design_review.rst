@@ -861,3 +861,31 @@ found.
        the router move the net (64.8 to 59.9 um). The first attempt of every
        route now routes on its session's global routes.
      - run P33, trial 3 (+1.53 ps at FF, the net kept at 64.8 um)
+
+10. Slice store channels
+========================
+
+Run R7 stopped in the slice's global route stage. Finding G1 is the cause
+that run P34 found in R7's databases. The floorplan change that answers it
+had no review of its own before candidate R8 was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The placer put 3,332 cells of the vote logic in the 16 um channels
+       between store A's banks. Their nets to the rest of the vote logic
+       cross the next bank, where only M6 is free for horizontal wires, and
+       1,987 tracks of the pattern route's overflow lay over the banks. The
+       stage's incremental routes after the repair ended with GRT-0232.
+     - Serious
+     - Soft placement blockages cover the four channels between the banks
+       of both stores (implementation specification, section 5.2).
+     - run P34 (AB's global route stage ends with no overflow), candidate
+       R8
