@@ -147,6 +147,7 @@ test-revision-b-check: $(SLICE_VIEWS) $(BUILD)/$(SLICE)/final.gds
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-signoff-top-b: handoff-top-b signoff-slice
+# The frozen check starts from revision A's final database.
+signoff-top-b: handoff-top-b signoff-slice $(BUILD)/$(TOP)/final.odb
 	signoff run signoff/hollowware_b.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/hollowware_b
 	$(MAKE) --no-print-directory check-revision-b REVISION_B_STAGE=final

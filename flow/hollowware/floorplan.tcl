@@ -29,15 +29,22 @@ proc find_macros {block pattern count} {
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# The width is the slice's plus the two edge-register columns; the height is
-# 1.2 times the width. The slice's own outline was chosen so that what is
-# left below the stack is the south band.
+# The outline stays as it was frozen with the RTL, within the
+# specification's die area: 254.232 um wide and 1.2 times as tall. The two
+# edge-register columns take the width that the slice leaves, 11.77 um each
+# with the slice of the store-read fix against 12 um planned. The slice's
+# own outline was chosen so that what is left below the stack is the south
+# band.
 set slices  [find_macros $block $slice_pattern 4]
 set slice_w [expr {[[[lindex $slices 0] getMaster] getWidth] / $scale}]
 set slice_h [expr {[[[lindex $slices 0] getMaster] getHeight] / $scale}]
 
-set die_w   [snap [expr {$slice_w + 2 * $edge_column + 2 * $core_margin}] $site_w]
+set die_w   254.232
 set die_h   [snap [expr {$top_aspect * $die_w}] $row_h]
+set column_w [expr {floor(($die_w - $slice_w - 2 * $core_margin) / 2 / $site_w + 1e-6) * $site_w}]
+if {abs($column_w - $edge_column) > 0.5} {
+  utl::error FLW 43 [format "edge columns of %.3f um, planned %.1f um" $column_w $edge_column]
+}
 set core_x0 $core_margin
 set core_y0 $core_margin
 set core_x1 [expr {$die_w - $core_margin}]
@@ -66,7 +73,7 @@ foreach row [$block getRows] {
 # Slice stack
 # ----------------------------------------------------------------------------
 # Channel 0 is the northmost slice, under the fault and fence band.
-set slice_x  [snap [expr {$core_x0 + $edge_column}] $site_w]
+set slice_x  [snap [expr {$core_x0 + $column_w}] $site_w]
 set stack_y1 [expr {$strip_y - $north_band}]
 set index 0
 foreach inst $slices {
@@ -76,8 +83,8 @@ foreach inst $slices {
   incr index
 }
 set south_y [expr {$slice_y(3) - $core_y0}]
-utl::info FLW 41 [format "top %.3f x %.3f um, south band %.1f um, strip from %.1f um" \
-  $die_w $die_h $south_y $strip_y]
+utl::info FLW 41 [format "top %.3f x %.3f um, edge columns %.3f um, south band %.1f um, strip from %.1f um" \
+  $die_w $die_h $column_w $south_y $strip_y]
 if {$south_y < 46.8 + 2 * $macro_halo} {
   utl::error FLW 42 "south band $south_y um cannot hold the log memories"
 }
@@ -98,4 +105,22 @@ place_macro -macro_name [[lindex $logs 1] getName] \
 
 foreach inst [concat $slices $logs] {
   $inst setPlacementStatus FIRM
+}
+
+# ----------------------------------------------------------------------------
+# Rows beside the slices
+# ----------------------------------------------------------------------------
+# The core grid's straps and via stacks stop a halo short of each slice, so
+# the rails within a halo and one row of a slice's north or south edge reach
+# the grid only in the edge columns. Run R8 placed a repair buffer on such a
+# rail, 52 mV below VDD. No cell is placed in those rows.
+set keep_out [expr {$macro_halo + $row_h}]
+foreach inst $slices {
+  set box [$inst getBBox]
+  set x0  [expr {[$box xMin] / $scale}]
+  set x1  [expr {[$box xMax] / $scale}]
+  set y0  [expr {[$box yMin] / $scale}]
+  set y1  [expr {[$box yMax] / $scale}]
+  create_blockage -region [list $x0 [expr {$y0 - $keep_out}] $x1 $y0]
+  create_blockage -region [list $x0 $y1 $x1 [expr {$y1 + $keep_out}]]
 }
