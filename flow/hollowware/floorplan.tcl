@@ -113,14 +113,39 @@ foreach inst [concat $slices $logs] {
 # The core grid's straps and via stacks stop a halo short of each slice, so
 # the rails within a halo and one row of a slice's north or south edge reach
 # the grid only in the edge columns. Run R8 placed a repair buffer on such a
-# rail, 52 mV below VDD. No cell is placed in those rows.
-set keep_out [expr {$macro_halo + $row_h}]
+# rail, 52 mV below VDD. Those rows are cut back to the edge columns; a
+# placement blockage would leave their taps outside the rows' check.
+set keep_out [expr {round(($macro_halo + $row_h) * $scale)}]
+set halo_x   [expr {round($macro_halo * $scale)}]
+set cut_rows 0
 foreach inst $slices {
   set box [$inst getBBox]
-  set x0  [expr {[$box xMin] / $scale}]
-  set x1  [expr {[$box xMax] / $scale}]
-  set y0  [expr {[$box yMin] / $scale}]
-  set y1  [expr {[$box yMax] / $scale}]
-  create_blockage -region [list $x0 [expr {$y0 - $keep_out}] $x1 $y0]
-  create_blockage -region [list $x0 $y1 $x1 [expr {$y1 + $keep_out}]]
+  set bands [list [list [expr {[$box yMin] - $keep_out}] [$box yMin]] \
+                  [list [$box yMax] [expr {[$box yMax] + $keep_out}]]]
+  foreach band $bands {
+    lassign $band band_y0 band_y1
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      if {[$row_box yMax] <= $band_y0 || [$row_box yMin] >= $band_y1} continue
+      if {[$row_box xMax] <= [$box xMin] || [$row_box xMin] >= [$box xMax]} continue
+      set site    [$row getSite]
+      set pitch   [$site getWidth]
+      set name    [$row getName]
+      set orient  [$row getOrient]
+      lassign [$row getOrigin] row_x row_y
+      set row_x1  [$row_box xMax]
+      set west_sites [expr {([$box xMin] - $halo_x - $row_x) / $pitch}]
+      set east_x  [expr {$row_x + (([$box xMax] + $halo_x - $row_x + $pitch - 1) / $pitch) * $pitch}]
+      set east_sites [expr {($row_x1 - $east_x) / $pitch}]
+      odb::dbRow_destroy $row
+      if {$west_sites > 0} {
+        odb::dbRow_create $block ${name}_west $site $row_x $row_y $orient HORIZONTAL $west_sites $pitch
+      }
+      if {$east_sites > 0} {
+        odb::dbRow_create $block ${name}_east $site $east_x $row_y $orient HORIZONTAL $east_sites $pitch
+      }
+      incr cut_rows
+    }
+  }
 }
+utl::info FLW 44 "$cut_rows rows cut back to the edge columns beside the slices"
