@@ -20,7 +20,7 @@ The chip places one hard macro, ``hollowware``, built in ASAP7 for
 ``core_clk`` at 1.06 GHz. It contains four instances of the hardened
 ``channel_slice`` (``u_slice0`` to ``u_slice3``), stacked north to south
 with channel 0 northmost and channels of 6 um between them. A column of edge
-registers 12 um wide lies on each side of the stack. The south band holds the
+registers 11.77 um wide lies on each side of the stack. The south band holds the
 register port, the two log SRAMs, the counters and the fence state machine,
 and the north band holds the fault and fence output registers.
 
@@ -39,11 +39,11 @@ A           254.23 x 305.10      base block, with a north strip of 24.4 um that
 B           254.23 x 280.69      north strip removed for a neighbouring cluster
 ==========  ===================  ===============================================
 
-Revision A has a die area of 77,566 um2 and revision B 71,361 um2
-(sign-off runs S29 and S28 of release 1.2, as in release 1.1). Each slice is 228.10 um wide
-and 49.95 um tall. The slice's width follows its synthesized cell area, so
-release 1.1's outlines are 0.16 um narrower and 0.27 um lower than release
-1.0's (254.39 x 305.37 um and 254.39 x 280.9 um, slice 228.26 um).
+Revision A has a die area of 77,566 um2 and revision B 71,361 um2. Each
+slice is 228.53 um wide and 49.95 um tall. The outline is the one frozen
+with the RTL at release 1.1, and the slice of the store-read fix, which is
+0.43 um wider at 53% utilization, leaves edge columns of 11.77 um. Release
+1.0's outlines were 254.39 x 305.37 um and 254.39 x 280.9 um.
 
 1.2 Hand-off targets
 --------------------

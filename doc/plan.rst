@@ -139,7 +139,7 @@ placement and routing with the slices unchanged.
 5.2 Slice
 ---------
 
-Each slice is a band 228.3 um wide and 49.95 um tall (section 5.3). Plane A
+Each slice is a band 228.53 um wide and 49.95 um tall (section 5.3). Plane A
 and B inputs enter on the
 west edge on M4 and M6, in front of the skids. The voted outputs leave on the
 east edge. The six SRAMs (8.36 um by 28 um, all pins on the left edge) form
@@ -182,7 +182,15 @@ The figures above are those of the frozen netlists up to release 1.0. The
 flop names of release 1.1 (run R2) change the synthesized slice (section
 10), whose core the script sizes from its cell area: its outline is
 228.10 x 49.95 um, the block 254.23 x 305.10 um and revision B 280.69 um
-tall.
+tall. That outline holds the specification's die area of 77,700 um2 and
+stays fixed from then on. The slice of the store-read fix has 4,329 um2 of
+cells, and at 53% its core is 226.37 um wide, so the edge columns take the
+width that remains, 11.77 um each.
+
+The core grid's straps and via stacks stop a halo of 1 um short of each
+slice, and a rail within that halo reaches the grid only in the edge
+columns. The rows within 1.27 um (the halo and one row) of each slice's
+north and south edges are therefore cut back to the edge columns.
 
 The channels of 6 um stay within the 12 um limit, and the strip holds no
 slice, macro or pin other than the north pins.
