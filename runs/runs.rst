@@ -704,6 +704,76 @@ after detailed placement. Area is the placed standard-cell and macro area.
      - \-
      - 6,102
      - 33,514
+   * - R8, slice
+     - candidate at c18b65a, slice of the store-read fix with the store-channel blockages
+     - sign-off S40, PASS
+     - +23.2
+     - 0
+     - +7.3 (FF)
+     - 0
+     - 0
+     - 6,581
+     - 37,245
+   * - R8, revision A
+     - candidate at c18b65a
+     - sign-off S41, FAIL (ir 7.49%, die area 77,836 um2)
+     - +37.5
+     - 0
+     - +9.2 (FF)
+     - 0
+     - 0
+     - 52,445
+     - 24,001
+   * - R8, revision B
+     - candidate at c18b65a
+     - sign-off S42, FAIL (ir 8.79%, die area, one clock slew 62.3 ps, frozen not run)
+     - +42.3
+     - 0
+     - +9.9 (FF)
+     - 0
+     - 0
+     - 52,466
+     - 24,231
+   * - R9, slice
+     - R8's slice, sign-off again at 0311484
+     - sign-off S43, PASS
+     - +23.2
+     - 0
+     - +7.3 (FF)
+     - 0
+     - 0
+     - 6,581
+     - 37,245
+   * - R9, revision A
+     - candidate at 0311484: outline held at 254.232 x 305.100 um, rows beside the slices cut
+     - sign-off S44, PASS
+     - +40.3
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0
+     - 52,455
+     - 24,118
+   * - R9, revision B
+     - candidate at 0311484
+     - sign-off S45, PASS
+     - +40.2
+     - 0
+     - +9.7 (FF)
+     - 0
+     - 0
+     - 52,506
+     - 24,636
+   * - R9, ECO
+     - fatal-time ECO on R9's revision B
+     - sign-off S46, FAIL (setup -62.8 ps at one hold buffer of the ECO, pending)
+     - -62.8
+     - -0.085
+     - +8.3 (FF)
+     - 0
+     - 0
+     - 52,542
+     - 24,950
 
 2. Records
 ==========
@@ -714,4 +784,5 @@ Runs E1 to E4 share one record (``e_fatal_time_eco.rst``). Run R4's record is
 also holds candidate R5, which stopped in the slice's tree stage. Run R6's
 record is ``r6_candidate_1_3.rst``, run P32's ``p32_port_registers_clock.rst``,
 run P33's ``p33_eco_patch_route.rst``, run R7's
-``r7_candidate_1_3.rst`` and run P34's ``p34_store_channels.rst``.
+``r7_candidate_1_3.rst`` and run P34's ``p34_store_channels.rst``. Runs R8 and
+R9 share ``r8_candidate_1_3.rst``.

@@ -8,115 +8,69 @@ per transaction, fences a plane that misbehaves and logs mismatches. It is
 built in ASAP7 at 1.06 GHz as two levels: the channel slice (`channel_slice`),
 hardened once and placed four times, and the top (`hollowware`).
 
-![Routed top of run R4, revision A: four slices stacked north to south, link registers in the channels, log SRAMs in the south band](doc/images/hollowware_routed.png)
-![Routed top of run R4, revision B with the fatal-time ECO: the north strip removed](doc/images/hollowware_b_eco_routed.png)
-![Spare clusters of run R4's revision A (red) over the slices and log SRAMs (blue)](doc/images/hollowware_spares.png)
+![Routed top of run R9, revision A: four slices stacked north to south, link registers in the channels, log SRAMs in the south band](doc/images/hollowware_routed.png)
+![Routed top of run R9, revision B: the north strip removed](doc/images/hollowware_b_routed.png)
+![Spare clusters of run R9's revision A (red) over the slices and log SRAMs (blue)](doc/images/hollowware_spares.png)
 
-**Current RTL, not laid out.** Main also carries a fix of the slice: a
-copy that the window timer reads back from its store with a bad CRC no
-longer leaves, and counts a CRC event of its own plane (interface
-specification, rule R12), and the slice's deferred event pulses are no
-longer lost beyond a backlog of eight. The store cases of the testbench
-fail on the RTL before the fix and pass on it. No layout of this RTL has
-finished: candidate R7 (record `runs/r7_candidate_1_3.rst`) stopped in the
-slice's global route stage, whose incremental routes ended with GRT-0232
-(routing congestion too high) after the timing repair, on a placement with
-20% more pattern-route overflow than R6's, across store A's macro
-columns. Every layout figure below belongs to an earlier RTL, and none of
-them is signed off for the current one.
-
-**Release 1.3, candidate.** Main carries release 1.3's changes: spare
-cells at every level (implementation specification, section 12;
-integration notes, section 9), top chains of at most 3,000 flops
-(implementation specification, section 13), and mirroring in sessions of
-its own at the tree stage and, since commit 6408e0c, at detailed placement
-(section 14). Candidate run R4 (record `runs/r4_candidate_1_3.rst`) passed
-at the slice and revision A and missed three items at revision B's west
-edge. Run P31 (record `runs/p31_revision_b_west_edge.rst`) traced them to
-two causes in R4's databases and fixed both in commit 6cef490: the top's
-tree now gives a clock gate the tap of its registers' region
-(implementation specification, section 3), and each timing ECO round locks
-the cells that it keeps while it legalises the new ones (section 15). On
-R4's revision B placement, the fixed flow's timing ECO added 245 cells
-where R4's added 1,632, and its own extraction read no setup path under
-+40 ps at SS and +6.0 ps of hold at FF (trial figures, not sign-off).
-Candidate R5 was stopped in the slice's tree stage, because its detailed
-placement had oriented two cells differently from R4's on an identical
-input. Candidate R6 (record `runs/r6_candidate_1_3.rst`), one `make signoff
-SIGNOFF_FLAGS=--record` of commit 6408e0c from an empty folder, closed
-revision B's three misses (setup +40.8 ps, hold +8.1 ps, worst slew 68.3
-ps, S38) and passed at the slice (S36), but both tops miss the port
-registers' skew on one south-band register each (48.6 ps at revision A,
-S37, and 54.8 ps at revision B, S38, against 47.15 ps). Make stopped
-there, and the ECO's sign-off (S39), run afterwards by hand, keeps
-revision B's port skew miss and misses the clock slew at TT at its 32 new
-flops (128.54 ps against 60 ps). Run P32 (record
-`runs/p32_port_registers_clock.rst`) traced the port skew misses to the
-tree and the scan stitch and fixed them in the flow: chains end, and chain
-8 starts, on ungated flops; the east port registers are held in their
-column; port registers outside the edge columns get taps of their own; and
-the timing ECO's balance aims at every register's mean and takes delay
-cells off late taps (implementation specification, section 16). Two stops
-now read every port register, after the tree stage and in the final
-reports. A trial of both tops read 14.2 and 15.3 ps of port skew at SS
-(`signoff run --only timing`, SIGNOFF FAIL only on R6's pending rows, which
-nothing fails under any more). The ECO's new flops have clock buffers of
-their own (33.9 ps of clock slew at TT on R6's revision B, where S39 read
-128.54 ps). The fatal-time ECO on the trial's revision B did not route (188
-router markers that no pass removed), so no candidate has started. The
-release run has not run.
-
-**Signed off.** Release 1.2 (commit 0a417d4, run R3) stays the signed-off
-release: `signoff run --release` gave SIGNOFF PASS at every level with
-`lock` and `record` judged. R4's sign-off runs S32 to S35 ran with
-`--record`, which writes the record rows and does not judge them, so they
-are candidates, not a release. Their verdicts are SIGNOFF PASS at the slice (S32) and revision A (S33), and SIGNOFF FAIL at revision B (S34: setup, port skew and one slew, each by a few picoseconds) and at the ECO (S35: the slew miss that it keeps from revision B).
+**Status.** Release 1.2 (commit 0a417d4, run R3) is the signed-off
+release. Main carries release 1.3's changes and the slice's fix of the
+timer's bad store read and of the deferred event count (interface
+specification, rule R12 and section 2.2). Candidate run R9 gave SIGNOFF PASS at the slice (S43), revision A (S44)
+and revision B (S45). Revision B with the fatal-time ECO (S46) gave SIGNOFF
+FAIL on one setup miss of 62.8 ps, which stands in `signoff/pending`. All
+four ran with `--record`, which writes the record rows and does not judge
+them, so they are candidates, not a release. The release run has not run,
+and the current RTL is not signed off.
 
 ## Targets and results
 
-Every figure below comes from candidate run R4 at commits 02c37e1 to 54b85b8,
-on the RTL before the slice's store-read fix
-(record `runs/r4_candidate_1_3.rst`): S32, S33, S34 and S35 are
-its `signoff run --record` on the slice, revision A, revision B and revision
-B with the fatal-time ECO, and the own checks ran on the same databases.
-Release 1.2's figures (run R3) are in `runs/r3_release_1_2.rst`.
+The figures below come from candidate run R9 (record
+`runs/r8_candidate_1_3.rst`): the slice as run R8 built it at commit
+c18b65a, and both tops and the fatal-time ECO built at commit 0311484.
+S43, S44, S45 and S46 are its `signoff run --record` on the slice, revision
+A, revision B and revision B with the fatal-time ECO. Make stopped after
+S46, so the own checks and the shift simulations ran afterwards in the same
+folder, by `make -k own-checks scan-sim-slice scan-sim-top scan-sim-top-b-eco
+SCAN_SOURCE=final`. The port register stops' cases, the ECO overlap case,
+the power split and the stage figures did not run on R9.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, slice | 943 ps, setup slack >= 0 | +31.2 ps | S32 |
-| Hold at every corner, slice | no violation | +8.1 ps (FF) | S32 |
-| Port registers' skew, slice | within 47.15 ps of the mean | 19.1 ps at SS | S32 |
-| Clock slew at TT | 60 ps | slice 43.8 ps, revision A 32.4 ps, revision B 47.6 ps, ECO 47.6 ps (each at a spare flop) | S32 to S35 |
-| Static IR drop, slice | 1% share of 3% | VDD 0.479%, VSS 0.511% | S32 |
-| Slew, capacitance, port buffers, DRC, LVS, slice | as limited | pass | S32 |
-| RTL against the final netlist, slice | proved | pass, 5330 of 5330 registers | S32 |
-| Core clock at SS, top | 943 ps, setup slack >= 0 | revision A +41.9 ps, revision B -9.4 ps, ECO +11.1 ps | S33, S34, S35 |
-| Hold, top | no violation | revision A +8.9 ps, revision B +2.3 ps, ECO +9.7 ps (FF) | S33, S34, S35 |
-| Port registers' skew, top | within 47.15 ps of the mean | revision A 28.9 ps, revision B 48.0 ps, ECO 44.8 ps at SS | S33, S34, S35 |
-| Static IR drop, top | 2% share of 3% | revision A VDD 1.040%, VSS 1.098%; revision B 1.036%, 1.136%; ECO 1.037%, 1.136% | S33, S34, S35 |
-| Summed drop of both levels | 3% per rail | revision A VDD 1.519%, VSS 1.609%; revision B 1.515%, 1.647%; ECO 1.516%, 1.647% | `make summed-drop` on S32 to S35 |
-| Routing, DRC, LVS, power, top | as limited | pass at every top, no router marker; revision A 271.12 mW, revision B 271.45 mW, ECO 271.52 mW | S33, S34, S35 |
-| Spare cells | a complete cluster within 25 um of every row point | slice 14 clusters, 336 cells, worst 18.0 um; revision A, B and ECO 48 clusters, 576 cells, worst 23.14 um | `make check-spares`, R4 |
-| Longest scan chain | at most 3,000 flops | 2,939 (chains 0 to 7) at revisions A and B, 2,964 (chain 8) in the ECO, against 5,156 in R3 | `make check-chain-bound`, R4; `make ci-chains` |
-| ECO: frozen design | ports, pins, pin order, outline, placement and clock tree kept, but the 32 added flops | pass: no change to ports, pins, pin order, outline or placement; the clock tree's only change is its 32 new sinks; revision B's spares kept | S35 |
-| ECO: patch size | goals from the patch | 310 cells added (32 flops, 218 cells of the patch, 60 hold buffers; at most 350), none removed or moved, 4 threshold swaps in place (at most 32), 547 nets routed again (at most 650) | S35 |
-| ECO against its patched synthesis and RTL | proved | pass: 5219 of 5219 registers against the patched synthesis (`equiv`) and against the patched RTL (`rtl`) | S35 |
-| Flat timing, both levels | no violation at any corner or mode | revision A setup +32.5 ps at SS, hold +9.5 ps at FF; revision B -22.8 ps (fails, pending), +7.4 ps; ECO -1.6 ps (fails, pending), +10.0 ps | `make flat-timing`, `make flat-timing-b`, `make flat-timing-b-eco`, R4 |
-| Slice outputs' earliest paths | covered by the top's early derate | widest 7.24% at SS (log_valid), derate 0.85 against at most 0.881 | `make output-spread`, R4 |
-| Revision B against revision A | pins, order, slices, chains, spares, channels | 2307 of 2307 checks pass; 576 spares in A and B, same names and types; channels 5.922 to 6.114 um | `make check-revision-b`, R4 |
-| ECO against revisions A and B | pins, order, outline, slices against A; chains, registers and spares against B with exactly the 32 added flops | 2310 of 2310 checks pass; the 32 added flops are one run at links 653 to 684 of chain 8 (2,964 flops); 576 spares in B and the ECO | `make check-revision-b-eco`, R4 |
+| Core clock at SS, slice | 943 ps, setup slack >= 0 | +23.2 ps | S43 |
+| Hold at every corner, slice | no violation | +7.3 ps (FF) | S43 |
+| Port registers' skew, slice | within 47.15 ps of the mean | 18.3 ps at SS | S43 |
+| Clock slew at TT | 60 ps | slice 23.9 ps, revision A 29.4 ps, revision B 35.6 ps, ECO 35.7 ps | S43 to S46 |
+| Static IR drop, slice | 1% share of 3% | VDD 0.498%, VSS 0.538% | S43 |
+| Slew, capacitance, port buffers, DRC, LVS, slice | as limited | pass (worst slew 319 ps of 320 ps at SS) | S43 |
+| RTL against the final netlist, slice | proved | pass, 5,346 of 5,346 registers against the synthesized netlist, 5,342 against the RTL (4 on 20,000 random cycles) | S43 |
+| Core clock at SS, top | 943 ps, setup slack >= 0 | revision A +40.3 ps, revision B +40.2 ps, ECO -62.8 ps (fails, pending: a hold buffer of the ECO on `voted_ready[3]` ahead of two clock-gate enables) | S44, S45, S46 |
+| Hold, top | no violation | revision A +10.0 ps, revision B +9.7 ps, ECO +8.3 ps (FF) | S44, S45, S46 |
+| Port registers' skew, top | within 47.15 ps of the mean | revision A 11.8 ps, revision B 12.7 ps, ECO 14.6 ps at SS | S44, S45, S46 |
+| Static IR drop, top | 2% share of 3% | revision A VDD 0.980%, VSS 1.033%; revision B 1.354%, 0.967%; ECO 1.372%, 0.984% | S44, S45, S46 |
+| Summed drop of both levels | 3% per rail | revision A VDD 1.478%, VSS 1.571%; revision B 1.852%, 1.506%; ECO 1.870%, 1.522% | `make summed-drop` on S43 to S46 |
+| Routing, DRC, LVS, power, top | as limited | pass at both revisions, no router marker; revision A 271.5 mW, revision B 271.6 mW, ECO 271.7 mW | S44, S45, S46 |
+| Die area | at most 77,700 um2 (revision B 71,470 um2) | revision A 77,566 um2 (254.232 x 305.100 um), revision B 71,361 um2 (254.232 x 280.692 um) | S44, S45, S46 |
+| Spare cells | a complete cluster within 25 um of every row point | slice 14 clusters, 336 cells, worst 17.91 um; revision A 48 clusters, 576 cells, 23.14 um; revision B 23.20 um; ECO 48 clusters, 23.20 um | `make check-spares`, R9 |
+| Longest scan chain | at most 3,000 flops | 2,947 (chain 0) at revision A; 2,964 (chain 8) in the ECO | `make check-chain-bound`, R9; `make ci-chains` |
+| ECO: frozen design | ports, pins, pin order, outline, placement and clock tree kept, but the 32 added flops | pass: no change to ports, pins, pin order, outline, placement or clock tree beyond the listed exceptions | S46 |
+| ECO: patch size | goals from the patch | 314 cells added (at most 350), none removed or moved, none resized (at most 32), 522 nets routed again (at most 650) | S46 |
+| ECO against its patched synthesis and RTL | proved | pass: 5,219 of 5,219 registers against the patched synthesis (`equiv`) and against the patched RTL (`rtl`) | S46 |
 | FATAL_TIME load rule | interface specification, section 9.3 | proved by k-induction with a free 32-bit TIMESTAMP; four mutated copies fail | `make test-fatal-time-proof` |
-| Payload | 542.5 Gb/s or more | 542.95 Gb/s | S32 bench |
+| Flat timing, both levels | no violation at any corner or mode | revision A setup +40.3 ps at SS, hold +9.5 ps at FF; revision B +42.0 ps, +9.5 ps; ECO -53.8 ps (fails, pending), +9.1 ps | `make flat-timing flat-timing-b flat-timing-b-eco`, R9 |
+| Four-state reset simulation | no unknown control output | revision A 163 cycles, pass, ECO 163 cycles, pass | `make xcheck xcheck-b-eco`, R9 |
+| Slice outputs' earliest paths | covered by the top's early derate | widest 8.26% at SS (`voted_flit[93]`), derate 0.85 against at most 0.872 | `make output-spread`, R9 |
+| Revision B against revision A | pins, order, slices, chains, spares, channels | 2,307 of 2,307 checks pass; 576 spares in each; channels 5.922 to 6.114 um | `make check-revision-b`, R9 |
+| ECO against revisions A and B | pins, order, outline, slices against A; chains, registers and spares against B with exactly the 32 added flops | 2,310 of 2,310 checks pass; the 32 added flops are one run at links 415 to 446 of chain 8 | `make check-revision-b-eco`, R9 |
+| Scan shift through every chain | all chains | slice 2 of 2 chains (2,673 each), revision A 10 of 10 (chains 0 to 7 of 2,947, chain 8 of 2,932), ECO 10 of 10 (chain 8 of 2,964) on the final netlists | `make scan-sim-slice scan-sim-top scan-sim-top-b-eco SCAN_SOURCE=final`, R9 |
+| Payload | 542.5 Gb/s or more | 542.95 Gb/s | S43 bench |
 | Latency, west pin to east pin | at most 9 cycles | 7 cycles | bench and pipeline |
-| Cells per slice | about 25,000 | 28,360 synthesized (TAGS = 48) | S32 |
-| Cells at the top | about 14,000 | 15,085 synthesized; ECO's patched RTL 15,554 | S33, S35 |
-| Outline | aspect 1.2, channels at most 12 um | 254.23 x 305.10 um, 6 um channels; revision B and ECO 254.23 x 280.69 um | S33, S34, S35 |
-| SLVT share | at most 35% | slice 2.9%, revision A 0.0% (10 cells); revision B and the ECO not measured (`make vt-share` measures all four levels from the next full run) | `make vt-share`, R4 |
-| Four-state reset simulation | no unknown control output | revision A 163 cycles, ECO 163 cycles, pass | `make xcheck`, `make xcheck-b-eco`, R4 |
-| Mutants caught (all / control) | 26 of 30 / 14 of 20 | slice 30 / 20, revision A 30 / 18, ECO 30 / 19 | S32, S33, S35 |
-| Coverage (lines, branches) | 90% | slice 100% / 98.7%, top 99.2% / 98.5%, ECO 99.2% / 98.5% | S32, S33, S35 |
-| Scan shift through every chain | all chains | slice 2 of 2 chains (2,665 each), revision A 10 of 10 (chains 0 to 7 of 2,939, chain 8 of 2,932), ECO 10 of 10 (chain 8 of 2,964) on the final netlists | `make scan-sim-slice scan-sim-top scan-sim-top-b-eco SCAN_SOURCE=final`, R4 |
-| Power by part | statement of work's memory estimates | slice: 17.51 mW of standard cells, 35.00 mW of register-file Liberty power, 9.00 mW specified; top standard cells 13.09 mW (A), 13.41 mW (B), 13.49 mW (ECO); integration notes, section 4.3 | `make power-parts` on S32 to S35 |
+| Cells per slice | about 25,000 | 28,619 synthesized (TAGS = 48) | S43 |
+| Cells at the top | about 14,000 | 15,085 synthesized; ECO's patched RTL 15,554 | S44, S46 |
+| Outline | aspect 1.2, channels at most 12 um | 254.232 x 305.100 um, 6 um channels; revision B 254.232 x 280.692 um | S44, S45 |
+| SLVT share | at most 35% | slice 3.9%, revision A 0.1% (20 cells), revision B 0.1% (26 cells); ECO 0.1% (26 cells) | `make vt-share`, R9 |
+| Mutants caught (all / control) | 26 of 30 / 14 of 20 | slice 30 / 20, revision A 30 / 19, ECO 30 / 18 | S43, S44, S46 |
+| Coverage (lines, branches) | 90% | slice 100% / 100%, top 99.2% / 99.2%, ECO 99.2% / 99.3% | S43, S44, S46 |
+| Power at TT | statement of work's memory estimates | slice 61.6 mW, revision A 271.5 mW, revision B 271.6 mW, ECO 271.7 mW | S43 to S46 |
 
 ## Tools
 
@@ -170,6 +124,7 @@ rerun when the content of their sources changes.
 | `doc/` | interface specification, implementation specification, protocol models, design review |
 | `runs/` | run table and run records |
 
+
 ## Status
 
 Release 1.2 (run R3, commit 0a417d4) is the signed-off release: S27 slice,
@@ -177,42 +132,32 @@ S29 revision A, S28 revision B and S31 revision B with the fatal-time ECO
 gave SIGNOFF PASS with `--release`, `lock` and `record` judged, and
 `signoff/pending` empty.
 
-Release 1.3 is at its candidate runs. R6 (commit 6408e0c) gave SIGNOFF PASS at the slice (S36, setup +12.4 ps, hold +7.4 ps) and SIGNOFF FAIL at revision A (S37: port skew 48.6 ps, setup +41.0 ps, hold +1.8 ps) and revision B (S38: port skew 54.8 ps, setup +40.8 ps, hold +8.1 ps), with `--record`; flat timing passes at both tops (+45.6 and +42.8 ps at SS, +1.8 and +8.1 ps at FF). R4 gave SIGNOFF PASS at the slice (S32) and revision A (S33), and SIGNOFF FAIL at revision B (S34: setup, port skew and one slew, each by a few picoseconds) and at the ECO (S35: the slew miss that it keeps from revision B) with `--record`,
-and its record rows are committed. Against release 1.2 the changes are
-listed below (R3 and R4 figures).
+Release 1.3 adds spare cells at every level (implementation specification,
+section 12; integration notes, section 9), top chains of at most 3,000 flops
+(section 13), mirroring in sessions of its own (section 14), the clock and
+timing ECO changes of sections 3, 15 and 16, and the slice's store-read fix.
+Its candidate R9 is listed against release 1.2 below.
 
-| Figure | R3 | R4 |
+| Figure | R3 | R9 |
 |---|---|---|
-| Slice setup at SS, hold at FF | +26.0 ps, +7.6 ps | +31.2 ps, +8.1 ps |
-| Revision A setup, hold | +36.0 ps, +6.5 ps | +41.9 ps, +8.9 ps |
-| Revision B setup, hold | +30.4 ps, +7.5 ps | -9.4 ps, +2.3 ps |
-| ECO setup, hold | +15.2 ps, +9.6 ps | +11.1 ps, +9.7 ps |
+| Slice setup at SS, hold at FF | +26.0 ps, +7.6 ps | +23.2 ps, +7.3 ps |
+| Revision A setup, hold | +36.0 ps, +6.5 ps | +40.3 ps, +10.0 ps |
+| Revision B setup, hold | +30.4 ps, +7.5 ps | +40.2 ps, +9.7 ps |
+| ECO setup, hold | +15.2 ps, +9.6 ps | -62.8 ps (fails), +8.3 ps |
 | Spare cells, slice and top | none | 336 and 576 |
-| Longest chain | 5,156 | 2,964 |
-| Revision A placed cells | 24,574 | 24,308 |
+| Longest chain | 5,156 | 2,947 |
+| Revision A placed cells | 24,574 | 24,118 |
 
 Open items, each with its record:
 
-* The current RTL has no layout. Candidate R7 stopped in the slice's global
-  route stage with GRT-0232 after 2 h 40 min (a replica at four threads
-  stopped the same way), where a rebuild of R6's
-  commit passes the same stage in 31 min with no overflow. Its placement
-  carries more routing demand across store A's macro columns (pattern-route
-  overflow 2,452 against 2,039), and its first route needed 29 extra
-  iterations against 5. A trial that locks the kept cells through the
-  stage's legalisation, as the timing ECO does, was started; the record
-  gives what it reached (R7's record, sections 4 and 5). The slice, both
-  revisions and the fatal-time ECO are to be laid out and signed off again.
+* The fatal-time ECO misses setup at SS by 62.8 ps (S46) on two clock-gate
+  enables behind `voted_ready[3]`, where its functional repair added a hold
+  buffer (`hold12368`, 112 ps) whose effect its own timing did not show.
+  Revision B passes without it (S45). The row stands in `signoff/pending`,
+  and R9's record (section 5) gives the path. No fix was tried.
 * The release run, one clean `make signoff` of the release commit from an
-  empty `build/` beside the locked files, compared stage by stage with R4
-  (`make signoff STAGE_REFERENCE=runs/r4_stage_figures.txt`), has not run.
-  R4 itself stopped twice and was finished by separate commands (R4's
-  record, section 1), so the repeatability of the build is shown only for
-  the tree stage's mirroring (implementation specification, section 14).
-* Candidate R6 missed the port registers' skew at both tops (48.6 ps at revision A, S37; 54.8 ps at revision B, S38) and, in its ECO, the clock slew at TT at the 32 new flops (128.54 ps, S39). Run P32 fixed both in the flow (P32's record, sections 2 and 3). Its trial read 14.2 and 15.3 ps of port skew at SS at revisions A and B, and 33.9 ps of clock slew at the ECO's new flops on R6's revision B, in sign-off runs of named groups only. R6's pending rows are removed, so `signoff/pending` is empty.
-* Run P33 traced the fatal-time ECO's stalled patch route on P32's revision B to a second detailed route in the session in which the router had stopped at a pin without access point: the markers named wires that the saved database no longer held, and a new session routed the same database clean. The ECO's routes now run one detailed route per session, the first on the session's own global routes, with counted releases, stops on markers left, a stop on new cells over supply wires (`make test-eco-overlap`) and at most one threshold swap per failing path (P33's record, sections 2 to 4). At commit fdf8bdd the ECO on the candidate's own layout (a revision B rebuilt at main at 8 threads, the same DEF as P32's) routed with no marker and passed every check of `signoff run --only timing,logic,project,placement,bench,layout,decks`: setup +10.3 ps, hold +1.53 ps at FF, clock slew 34.5 ps at TT, port skew 14.15 ps, 276 cells added, 4 swaps, 560 nets routed again. The same ECO at 4 threads on P32's databases gave the same figures and the same final DEF. On R6's revision B it passes but for that revision's own port register (56.17 ps), with 616 of the 650 nets routed again. The slice rebuilt at main gave SIGNOFF PASS with the same DEF as R6's. No candidate run has started.
-* R6's slice lost setup at SS (+31.2 to +12.4 ps) in its ECO round 3, partly through the lock of kept cells, and revision A's hold at FF fell to +1.8 ps with the regrouped tree (P32's record, section 2.5); both pass, and neither was changed. P32's trial gave +4.6 and +1.9 ps of hold at FF at revisions A and B.
-* The `read_data` paths, measured on R4's final databases with the sign-off SPEF at SS: +47.1 ps at revision A, +52.3 ps at revision B and +24.7 ps in the ECO, whose worst is the path through the old cone and the new OR gate (23.8 ps); the paths through the read term have +306.8 ps and more (P31's record, section 6).
+  empty `build/` beside the locked files, compared stage by stage with a
+  candidate (`make signoff STAGE_REFERENCE=FILE`), has not run.
 * The tree stage's own report reads the SDC again in its mirroring session,
   whose port budgets take another reference register, so its figures
   differ from those of the repair before it (R4's record, section 4).
