@@ -48,7 +48,7 @@ the power split and the stage figures did not run on R9.
 | Port registers' skew, top | within 47.15 ps of the mean | revision A 11.8 ps, revision B 12.7 ps, ECO 14.6 ps at SS | S44, S45, S46 |
 | Static IR drop, top | 2% share of 3% | revision A VDD 0.980%, VSS 1.033%; revision B 1.354%, 0.967%; ECO 1.372%, 0.984% | S44, S45, S46 |
 | Summed drop of both levels | 3% per rail | revision A VDD 1.478%, VSS 1.571%; revision B 1.852%, 1.506%; ECO 1.870%, 1.522% | `make summed-drop` on S43 to S46 |
-| Routing, DRC, LVS, power, top | as limited | pass at both revisions, no router marker; revision A 271.5 mW, revision B 271.6 mW, ECO 271.7 mW | S44, S45, S46 |
+| Routing, DRC, LVS, power, top | as limited | pass at every top, no router marker; revision A 271.5 mW, revision B 271.6 mW, ECO 271.7 mW | S44, S45, S46 |
 | Die area | at most 77,700 um2 (revision B 71,470 um2) | revision A 77,566 um2 (254.232 x 305.100 um), revision B 71,361 um2 (254.232 x 280.692 um) | S44, S45, S46 |
 | Spare cells | a complete cluster within 25 um of every row point | slice 14 clusters, 336 cells, worst 17.91 um; revision A 48 clusters, 576 cells, 23.14 um; revision B 23.20 um; ECO 48 clusters, 23.20 um | `make check-spares`, R9 |
 | Longest scan chain | at most 3,000 flops | 2,947 (chain 0) at revision A; 2,964 (chain 8) in the ECO | `make check-chain-bound`, R9; `make ci-chains` |
@@ -145,7 +145,7 @@ Its candidate R9 is listed against release 1.2 below.
 | Revision B setup, hold | +30.4 ps, +7.5 ps | +40.2 ps, +9.7 ps |
 | ECO setup, hold | +15.2 ps, +9.6 ps | -62.8 ps (fails), +8.3 ps |
 | Spare cells, slice and top | none | 336 and 576 |
-| Longest chain | 5,156 | 2,947 |
+| Longest chain | 5,156 | 2,947 (revision A), 2,964 (ECO) |
 | Revision A placed cells | 24,574 | 24,118 |
 
 Open items, each with its record:
