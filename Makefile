@@ -100,7 +100,7 @@ $(BUILD)/$(1)/5_1_global_route.odb: $(BUILD)/$(1)/4_cts.odb $(call sum,flow/glob
 $(BUILD)/$(1)/5_2_detail_route.odb: $(BUILD)/$(1)/5_1_global_route.odb $(call sum,flow/detail_route.tcl)
 	LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) $(OPENROAD_RUN) -log $(BUILD)/$(1)/logs/5_2_detail_route.log flow/detail_route.tcl
 
-$(BUILD)/$(1)/5_3_eco.odb: $(BUILD)/$(1)/5_2_detail_route.odb $(call sum,flow/eco.tcl) $(call sum,flow/port_registers.tcl)
+$(BUILD)/$(1)/5_3_eco.odb: $(BUILD)/$(1)/5_2_detail_route.odb $(call sum,flow/eco.tcl) $(call sum,flow/port_registers.tcl) $(call sum,flow/mode_guard.tcl)
 	rm -f $$@
 	for round in 1 2 3; do \
 	  LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) ECO_STEP=extract ECO_ROUND=$$$$round \

@@ -4,6 +4,7 @@
 
 source flow/common.tcl
 source flow/checks.tcl
+source flow/mode_guard.tcl
 set ::clock_tree_built 1
 set reports $level_dir/reports
 
@@ -22,13 +23,19 @@ set eco_source [expr {$eco_round == 1 ? "5_2_detail_route" : "5_3_eco"}]
 
 # Extraction drops the router's patches from the database in memory, so it
 # runs in a session of its own. The platform has one set of extraction
-# rules, so every corner reads the same SPEF.
+# rules, so every corner reads the same SPEF. The round repairs in
+# functional mode; the same session times shift mode on the new parasitics
+# and lists the nets that the repair must leave alone for its setup
+# (flow/mode_guard.tcl).
 if {$::env(ECO_STEP) eq "extract"} {
   open_checkpoint $eco_source [lindex $repair_corners 0]
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $level_dir/eco.spef
   file delete -force $design_name.totCap
+  read_spef -corner [lindex $repair_corners 0] $level_dir/eco.spef
+  read_constraints [guard_mode func {func shift}]
+  write_guard_nets $reports/eco${eco_round}_guard.txt $mode_setup_guard
   exit
 }
 
@@ -230,6 +237,7 @@ foreach corner $repair_corners {
 # was 9 ps late at FF on the extracted slice, so hold at the plane inputs
 # read +6.7 ps where sign-off read -2.5 ps (run S5 on P19).
 read_constraints func
+set guarded [apply_guard $reports/eco${eco_round}_guard.txt]
 
 proc corner_slacks {stage} {
   global repair_corners
@@ -374,6 +382,7 @@ set_dont_use [get_lib_cells $slvt_cells]
 repair_timing -hold -hold_margin $eco_hold_margin \
   -max_buffer_percent $hold_buffer_limit -max_utilization $max_utilization
 corner_slacks repaired
+clear_guard $guarded
 
 # Cells that the repair left alone are locked while the new and resized ones
 # are legalised, so that no kept cell moves and its wires stay. In run R4

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/common.tcl
+source flow/mode_guard.tcl
 set ::clock_tree_built 1
 set reports $level_dir/reports
 set step    $::env(ECO_STEP)
@@ -1270,11 +1271,41 @@ if {$step eq "route"} {
 }
 
 # ----------------------------------------------------------------------------
+# Every mode after the repairs
+# ----------------------------------------------------------------------------
+# The repaired and routed database on its own extraction, one session for
+# each mode that sign-off checks, with the repair corners loaded: a setup or
+# hold miss at any of them stops the stage.
+if {$step eq "check_extract"} {
+  open_checkpoint 5_3_eco [lindex $repair_corners 0]
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $level_dir/eco_check.spef
+  file delete -force $design_name.totCap
+  exit
+}
+if {$step eq "check"} {
+  set check_mode $::env(ECO_MODE)
+  open_checkpoint 5_3_eco $repair_corners
+  foreach corner $repair_corners {
+    read_spef -corner $corner $level_dir/eco_check.spef
+  }
+  read_constraints $check_mode
+  if {$check_mode eq "func"} {
+    set_case_analysis 0 [get_ports $scan_controls]
+  }
+  check_mode_slacks "functional eco check" $check_mode $repair_corners
+  exit
+}
+
+# ----------------------------------------------------------------------------
 # Extracted parasitics
 # ----------------------------------------------------------------------------
 # One repair round for each mode, the first on the patch's routed database.
 # Extraction drops the router's patches from the database in memory, so it
-# runs in a session of its own.
+# runs in a session of its own. The same session times the other mode on
+# the new parasitics and lists the nets that the repair must leave alone
+# for that mode's setup (flow/mode_guard.tcl).
 set eco_mode   $::env(ECO_MODE)
 set eco_source [expr {$eco_mode eq [lindex $eco_repair_modes 0] ? "5_1_patch" : "5_3_eco"}]
 if {$step eq "extract"} {
@@ -1283,6 +1314,13 @@ if {$step eq "extract"} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $level_dir/eco.spef
   file delete -force $design_name.totCap
+  read_spef -corner [lindex $repair_corners 0] $level_dir/eco.spef
+  set other_mode [guard_mode $eco_mode $eco_repair_modes]
+  read_constraints $other_mode
+  if {$other_mode eq "func"} {
+    set_case_analysis 0 [get_ports $scan_controls]
+  }
+  write_guard_nets $reports/eco_${eco_mode}_guard.txt $mode_setup_guard
   exit
 }
 
@@ -1309,6 +1347,7 @@ read_constraints $eco_mode
 if {$eco_mode eq "func"} {
   set_case_analysis 0 [get_ports $scan_controls]
 }
+set guarded [apply_guard $reports/eco_${eco_mode}_guard.txt]
 
 proc corner_slacks {stage} {
   global repair_corners eco_mode
@@ -1406,6 +1445,7 @@ if {[worst_slack -max] < $eco_setup_margin} {
 }
 utl::info FLW 235 "functional eco: $eco_mode repair swapped $swaps cells, one on each path below $eco_setup_margin ps"
 corner_slacks repaired
+clear_guard $guarded
 
 # The start cells are locked again before legalisation, in case a repair
 # left one PLACED.
