@@ -34,34 +34,43 @@ proc guard_mode {mode modes} {
 # net whose driver (a cell output or an input port) has a setup slack below
 # the guard, written one name to a line. Clock nets are left out: the
 # repairs add no hold buffer to them, and the port register balance edits
-# them.
+# them. A driver's slack property is confirmed by its worst path: on R9's
+# ECO in shift mode, reg_wdata[16] and scan_enable read -5,068 and -5,505 ps
+# with no path through them.
+proc driver_below_guard {object guard flag} {
+  set slack [get_property $object slack_max]
+  if {![string is double -strict $slack]} {
+    utl::error FLW 251 "mode guard: [get_full_name $object] has no readable setup slack ($slack)"
+  }
+  if {$slack >= $guard} { return 0 }
+  set paths [find_timing_paths $flag $object -path_delay max -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $paths]} {
+    incr ::guard_pathless
+    return 0
+  }
+  return [expr {[get_property [lindex $paths 0] slack] < $guard}]
+}
+
 proc write_guard_nets {path guard} {
   set nets {}
-  set unreadable 0
+  set ::guard_pathless 0
   foreach port [all_inputs] {
     if {[sta::is_clock [sta::get_port_pin_error port $port]]} continue
-    set slack [get_property $port slack_max]
-    if {![string is double -strict $slack]} { incr unreadable; continue }
-    if {$slack < $guard} { dict set nets [get_full_name $port] 1 }
+    if {[driver_below_guard $port $guard -from]} { dict set nets [get_full_name $port] 1 }
   }
   set drivers 0
   foreach pin [get_pins -filter "direction == output" */*] {
     incr drivers
     if {[sta::is_clock $pin]} continue
-    set slack [get_property $pin slack_max]
-    if {![string is double -strict $slack]} { incr unreadable; continue }
-    if {$slack >= $guard} continue
+    if {![driver_below_guard $pin $guard -through]} continue
     set net [get_nets -quiet -of_objects $pin]
     if {$net ne ""} { dict set nets [get_full_name $net] 1 }
-  }
-  if {$unreadable} {
-    utl::error FLW 251 "mode guard: $unreadable drivers without a readable setup slack"
   }
   set file [open $path w]
   foreach name [lsort [dict keys $nets]] { puts $file $name }
   close $file
-  utl::info FLW 252 [format "mode guard: %d nets of %d drivers below %.0f ps of setup, worst %.1f ps, in %s" \
-    [dict size $nets] $drivers $guard [worst_slack -max] $path]
+  utl::info FLW 252 [format "mode guard: %d nets of %d drivers below %.0f ps of setup, worst %.1f ps, %d drivers below it with no path, in %s" \
+    [dict size $nets] $drivers $guard [worst_slack -max] $::guard_pathless $path]
 }
 
 # In the repair session: mark the listed nets dont_touch; returns the nets
