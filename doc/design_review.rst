@@ -889,3 +889,40 @@ had no review of its own before candidate R8 was built.
        of both stores (implementation specification, section 5.2).
      - run P34 (AB's global route stage ends with no overflow), candidate
        R8
+
+11. Repair views of one mode
+============================
+
+Candidate R9's fatal-time ECO gave SIGNOFF FAIL on setup (S46). Finding H1
+is the cause, read from R9's ECO databases and logs; the fix had no review
+of its own before candidate R10 was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - Each repair session of the ECO reads one mode's constraints. The
+       shift round found ``g_edge[3].u_east.slice_room`` 10 ps short of its
+       hold margin at FF in shift mode, from the input ``voted_ready[3]``,
+       and buffered the port's net (``hold12368``), where shift mode has
+       4.7 ns of setup. Functional mode lost the buffer's 112 ps at SS on
+       the two clock-gate enables behind it: -62.8 ps at sign-off. The
+       functional round had run first and read +26.2 ps, and no later step
+       of the stage timed functional mode. The -112.1 ps hold miss that the
+       functional round read before its repair was the new register
+       ``fatal_time[17]``, which its own buffers mended.
+     - Serious
+     - The session that extracts the wires for a repair times the other
+       mode and lists the nets below 250 ps of setup, which the repair
+       leaves alone; the timing ECO rounds of every level do the same for
+       shift mode. After its rounds the ECO times every mode on the routed
+       result and stops on a miss (implementation specification, sections
+       11 and 15).
+     - the ECO's check, which stops R9's ECO database with FLW-0258 (-60.6
+       ps at SS); candidate R10

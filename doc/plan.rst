@@ -454,6 +454,18 @@ The count of swaps is then bounded by the endpoints that need them, where
 ``read_data`` endpoints (run P33). An endpoint still below zero after its
 swap stops the step.
 
+A repair session reads one mode's constraints, and the repair keeps setup
+only in that mode. The session that extracts the wires for a mode's repair
+therefore also times the other mode on them, at SS, and lists every net whose
+driver has less than 250 ps of setup there (two HB4xp67 delay cells at SS
+and some room); the repair holds those nets ``dont_touch`` and clears the
+mark before the database is saved (``flow/mode_guard.tcl``). Without it, the
+shift round of run R9 buffered ``voted_ready[3]`` for 10 ps of shift-mode
+hold, and functional mode lost 112 ps at SS on two clock-gate enables behind
+it (S46). After both rounds the stage extracts the routed result and times
+each mode at SS and FF, one session a mode; a setup or hold slack below zero
+stops the stage and keeps the database as ``5_3_eco_missed.odb``.
+
 The sign-off configuration ``signoff/hollowware_b_eco.toml`` has the same
 limits as revision B and its die-area goal. Its ``[frozen]`` table starts
 from revision B's final database and keeps ports, pins, pin order, outline,
@@ -618,7 +630,12 @@ checksums of a build, and compares them with another run's.
 Each level's timing ECO runs up to three rounds on its routed database, each
 on the previous round's extracted wires: port register balance, hold repair
 with a 10 ps margin, setup repair by sizing and threshold swaps, and hold
-again. Only new and resized cells are legalised. Every cell that the round
+again, all in functional mode with the nets that shift mode needs for its
+setup held (the guard of section 11). The stages before routing repair in
+functional mode with the scan controls free, which times the shift paths'
+hold with functional setup; shift mode's own setup has no guard there, and
+its least slack in run R9's final reports was 705.8 ps at SS. Only new and
+resized cells are legalised. Every cell that the round
 left alone is locked for the legalisation, so that its place and its wires
 stay. Unlocked, the legalisation of run R4's revision B moved 892 kept hold
 cells by up to 10.6 um and the west tap's delay chain by up to 3.9 um, and
