@@ -51,20 +51,27 @@ proc driver_below_guard {object guard flag} {
   return [expr {[get_property [lindex $paths 0] slack] < $guard}]
 }
 
+# Names are the database's, whose escapes the timer's names leave out.
 proc write_guard_nets {path guard} {
+  set block [ord::get_db_block]
   set nets {}
   set ::guard_pathless 0
   foreach port [all_inputs] {
     if {[sta::is_clock [sta::get_port_pin_error port $port]]} continue
-    if {[driver_below_guard $port $guard -from]} { dict set nets [get_full_name $port] 1 }
+    if {![driver_below_guard $port $guard -from]} continue
+    set bterm [$block findBTerm [get_full_name $port]]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      utl::error FLW 259 "mode guard: no net on input [get_full_name $port] in the database"
+    }
+    dict set nets [[$bterm getNet] getName] 1
   }
   set drivers 0
   foreach pin [get_pins -filter "direction == output" */*] {
     incr drivers
     if {[sta::is_clock $pin]} continue
     if {![driver_below_guard $pin $guard -through]} continue
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net ne ""} { dict set nets [get_full_name $net] 1 }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net ne "NULL"} { dict set nets [$net getName] 1 }
   }
   set file [open $path w]
   foreach name [lsort [dict keys $nets]] { puts $file $name }
