@@ -8,6 +8,17 @@ set ::clock_tree_built 1
 set reports $level_dir/reports
 set step    $::env(ECO_STEP)
 
+# Signal nets of two pins or more that have no wires.
+proc bare_nets {} {
+  set bare {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} { lappend bare $net }
+  }
+  return $bare
+}
+
 proc is_register {master} {
   return [regexp {^(DFF|SDF|ICG|DHL|DLL|ASYNC)} [$master getName]]
 }
@@ -1278,6 +1289,10 @@ if {$step eq "route"} {
 # hold miss at any of them stops the stage.
 if {$step eq "check_extract"} {
   open_checkpoint 5_3_eco [lindex $repair_corners 0]
+  set bare [lmap net [bare_nets] {$net getName}]
+  if {[llength $bare]} {
+    utl::error FLW 261 "functional eco check: [llength $bare] nets without wires: [lrange $bare 0 9]"
+  }
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $level_dir/eco_check.spef
@@ -1505,12 +1520,23 @@ foreach net [dict values $changed] {
   }
 }
 utl::info FLW 232 "functional eco: $eco_mode repair added $added cells and swapped $swapped in place, [dict size $changed] nets to route"
-write_list $reports/eco_${eco_mode}_rerouted.txt [lsort [dict keys $changed]]
 if {[llength $buffers]} {
   overlap_report $buffers $changed "$eco_mode hold buffers"
 }
 global_route -end_incremental -allow_congestion
 global_connect
+# A trial buffer that the repair takes back reconnects its net's pins, and
+# the incremental global route then drops that net's wires: trial P35's
+# shift round added nothing and left g_edge[0].u_east.slice_valid and
+# _00195_ without wires. Such nets are routed with the round's own.
+set bare [lmap net [bare_nets] {$net getName}]
+foreach name $bare {
+  dict set changed $name [$block findNet $name]
+}
+if {[llength $bare]} {
+  utl::info FLW 260 "functional eco: $eco_mode repair left [llength $bare] nets without wires, routed with the round: [lrange $bare 0 9]"
+}
+write_list $reports/eco_${eco_mode}_rerouted.txt [lsort [dict keys $changed]]
 # A round that changed nothing is not routed: a detailed route of the whole
 # block finds work outside the patch.
 if {[dict size $changed]} {
