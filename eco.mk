@@ -85,8 +85,9 @@ $(ECO_DIR)/5_1_patch.odb: $(ECO_DIR)/1_synth.v $(BUILD)/$(REVISION_B)/final.odb 
 	ECO_STEP=patch $(ECO_RUN) -log $(ECO_DIR)/logs/7_3_patch.log flow/functional_eco.tcl; \
 	  $(call eco_route,patch,7_3_patch)
 
-# After the rounds, every mode is timed on the routed result; a miss keeps
-# the database as 5_3_eco_missed.odb and stops the stage.
+# After the rounds, the routed result is checked for nets without wires and
+# every mode is timed on it; a miss keeps the database as
+# 5_3_eco_missed.odb and stops the stage.
 $(ECO_DIR)/5_3_eco.odb: $(ECO_DIR)/5_1_patch.odb $(call sum,flow/mode_guard.tcl)
 	rm -f $@ $(ECO_DIR)/5_3_eco_missed.odb
 	for mode in $(ECO_MODES); do \
@@ -94,7 +95,8 @@ $(ECO_DIR)/5_3_eco.odb: $(ECO_DIR)/5_1_patch.odb $(call sum,flow/mode_guard.tcl)
 	  ECO_STEP=repair ECO_MODE=$$mode $(ECO_RUN) -log $(ECO_DIR)/logs/7_5_repair_$$mode.log flow/functional_eco.tcl; \
 	  $(call eco_route,eco_$${mode},7_5_repair_$${mode}) || exit 1; \
 	done
-	ECO_STEP=check_extract $(ECO_RUN) -log $(ECO_DIR)/logs/7_6_check_extract.log flow/functional_eco.tcl || exit 1; \
+	ECO_STEP=check_extract $(ECO_RUN) -log $(ECO_DIR)/logs/7_6_check_extract.log flow/functional_eco.tcl \
+	  || { mv $@ $(ECO_DIR)/5_3_eco_missed.odb; exit 1; }; \
 	for mode in $(ECO_MODES); do \
 	  ECO_STEP=check ECO_MODE=$$mode $(ECO_RUN) -log $(ECO_DIR)/logs/7_6_check_$$mode.log flow/functional_eco.tcl \
 	    || { mv $@ $(ECO_DIR)/5_3_eco_missed.odb; exit 1; }; \

@@ -894,8 +894,9 @@ had no review of its own before candidate R8 was built.
 ============================
 
 Candidate R9's fatal-time ECO gave SIGNOFF FAIL on setup (S46). Finding H1
-is the cause, read from R9's ECO databases and logs; the fix had no review
-of its own before candidate R10 was built.
+is the cause, read from R9's ECO databases and logs, and H2 showed in trial
+P35 of its fix. The fixes had no review of their own before candidate R10
+was built.
 
 .. list-table::
    :header-rows: 1
@@ -926,3 +927,14 @@ of its own before candidate R10 was built.
        11 and 15).
      - the ECO's check, which stops R9's ECO database with FLW-0258 (-60.6
        ps at SS); candidate R10
+   * - H2
+     - A repair round that keeps no buffer is not routed. The guarded shift
+       round of trial P35 tried buffers, took them back and saved its
+       database with two nets that had lost their wires
+       (``g_edge[0].u_east.slice_valid``, ``_00195_``). They time as
+       ideal wires and are open in the layout.
+     - Serious
+     - Every net that a round leaves without wires is routed with the
+       round's own, and the ECO's check stops on any net of two pins or
+       more without wires (implementation specification, section 11).
+     - trial P35's final database (two such nets); candidate R10

@@ -462,8 +462,11 @@ and some room); the repair holds those nets ``dont_touch`` and clears the
 mark before the database is saved (``flow/mode_guard.tcl``). Without it, the
 shift round of run R9 buffered ``voted_ready[3]`` for 10 ps of shift-mode
 hold, and functional mode lost 112 ps at SS on two clock-gate enables behind
-it (S46). After both rounds the stage extracts the routed result and times
-each mode at SS and FF, one session a mode; a setup or hold slack below zero
+it (S46). A round routes every net that it leaves without wires with its own
+changed nets: a repair's trial buffers that it takes back can cost a net
+its wires (trial P35). After both rounds the stage extracts the routed
+result, stops on any net of two pins or more without wires, and times each
+mode at SS and FF, one session a mode; a setup or hold slack below zero
 stops the stage and keeps the database as ``5_3_eco_missed.odb``.
 
 The sign-off configuration ``signoff/hollowware_b_eco.toml`` has the same
