@@ -64,6 +64,7 @@ synth-top-b-eco: $(ECO_DIR)/1_synth.v
 # The start database's registers, the patched netlist's changed cones, the
 # patch with its routing, then hold repair rounds, one for each mode.
 ECO_MODES := func shift
+ECO_CHECK_CORNERS := slow typical fast
 
 # Status 3 from a route's session asks for another attempt in a new session
 # (ECO_ROUTE, ECO_ATTEMPT); any status but 0 and 3 stops the stage.
@@ -97,10 +98,10 @@ $(ECO_DIR)/5_3_eco.odb: $(ECO_DIR)/5_1_patch.odb $(call sum,flow/mode_guard.tcl)
 	done
 	ECO_STEP=check_extract $(ECO_RUN) -log $(ECO_DIR)/logs/7_6_check_extract.log flow/functional_eco.tcl \
 	  || { mv $@ $(ECO_DIR)/5_3_eco_missed.odb; exit 1; }; \
-	for mode in $(ECO_MODES); do \
-	  ECO_STEP=check ECO_MODE=$$mode $(ECO_RUN) -log $(ECO_DIR)/logs/7_6_check_$$mode.log flow/functional_eco.tcl \
-	    || { mv $@ $(ECO_DIR)/5_3_eco_missed.odb; exit 1; }; \
-	done
+	for mode in $(ECO_MODES); do for corner in $(ECO_CHECK_CORNERS); do \
+	  ECO_STEP=check ECO_MODE=$$mode ECO_CORNER=$$corner $(ECO_RUN) -log $(ECO_DIR)/logs/7_6_check_$${mode}_$$corner.log \
+	    flow/functional_eco.tcl || { mv $@ $(ECO_DIR)/5_3_eco_missed.odb; exit 1; }; \
+	done; done
 
 eco-top-b-eco: $(ECO_DIR)/5_3_eco.odb
 

@@ -466,7 +466,7 @@ it (S46). A round routes every net that it leaves without wires with its own
 changed nets: a repair's trial buffers that it takes back can cost a net
 its wires (trial P35). After both rounds the stage extracts the routed
 result, stops on any net of two pins or more without wires, and times each
-mode at SS and FF, one session a mode; a setup or hold slack below zero
+mode at SS, TT and FF, one session a mode and corner as sign-off reads them; a setup or hold slack below zero
 stops the stage and keeps the database as ``5_3_eco_missed.odb``.
 
 The sign-off configuration ``signoff/hollowware_b_eco.toml`` has the same

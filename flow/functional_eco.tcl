@@ -1285,8 +1285,11 @@ if {$step eq "route"} {
 # Every mode after the repairs
 # ----------------------------------------------------------------------------
 # The repaired and routed database on its own extraction, one session for
-# each mode that sign-off checks, with the repair corners loaded: a setup or
-# hold miss at any of them stops the stage.
+# each mode and corner that sign-off checks, as sign-off and the final
+# reports read them: a setup or hold miss at any of them stops the stage.
+# With both repair corners in one session, R9's ECO read -60.6 ps at SS
+# where S46 read -62.8 ps, and trial P35's shift mode +7.7 ps of hold at FF
+# where its final report read +9.1 ps.
 if {$step eq "check_extract"} {
   open_checkpoint 5_3_eco [lindex $repair_corners 0]
   set bare [lmap net [bare_nets] {$net getName}]
@@ -1300,16 +1303,15 @@ if {$step eq "check_extract"} {
   exit
 }
 if {$step eq "check"} {
-  set check_mode $::env(ECO_MODE)
-  open_checkpoint 5_3_eco $repair_corners
-  foreach corner $repair_corners {
-    read_spef -corner $corner $level_dir/eco_check.spef
-  }
+  set check_mode   $::env(ECO_MODE)
+  set check_corner $::env(ECO_CORNER)
+  open_checkpoint 5_3_eco $check_corner
+  read_spef -corner $check_corner $level_dir/eco_check.spef
   read_constraints $check_mode
   if {$check_mode eq "func"} {
     set_case_analysis 0 [get_ports $scan_controls]
   }
-  check_mode_slacks "functional eco check" $check_mode $repair_corners
+  check_mode_slacks "functional eco check" $check_mode $check_corner
   exit
 }
 
