@@ -45,7 +45,7 @@ hollowware_b,timed_endpoints,26092
 hollowware_b,wire_length_um,152441
 hollowware_b_eco,bench_cycles,3278
 hollowware_b_eco,bench_payload_gbps,542.95
-hollowware_b_eco,cell_area_um2,3770.05
+hollowware_b_eco,cell_area_um2,3769.75
 hollowware_b_eco,core_area_um2,70169.3
 hollowware_b_eco,die_area_um2,71360.9
 hollowware_b_eco,excepted_endpoints,244
@@ -53,8 +53,8 @@ hollowware_b_eco,exceptions,16
 hollowware_b_eco,hold_slack_ns,0.008326
 hollowware_b_eco,max_delays_ns,10.943
 hollowware_b_eco,period_ns,0.943
-hollowware_b_eco,power_mw,271.661
-hollowware_b_eco,setup_slack_ns,-0.062819
+hollowware_b_eco,power_mw,271.66
+hollowware_b_eco,setup_slack_ns,0.026249
 hollowware_b_eco,synth_cells,15554
 hollowware_b_eco,timed_endpoints,26220
-hollowware_b_eco,wire_length_um,157306
+hollowware_b_eco,wire_length_um,157291
