@@ -774,6 +774,56 @@ after detailed placement. Area is the placed standard-cell and macro area.
      - 0
      - 52,542
      - 24,950
+   * - P35
+     - the ECO's rounds with the mode guard, its check and final reports on R9's patch
+     - final reports; no sign-off
+     - +26.2
+     - 0
+     - +9.1 (FF)
+     - 0
+     - 0
+     - \-
+     - \-
+   * - R10, slice
+     - candidate at 929914c, from an empty folder; R8's final DEF
+     - sign-off S47, PASS
+     - +23.2
+     - 0
+     - +7.3 (FF)
+     - 0
+     - 0
+     - 6,581
+     - 37,245
+   * - R10, revision A
+     - candidate at 929914c; R9's final DEF
+     - sign-off S48, PASS
+     - +40.3
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0
+     - 52,455
+     - 24,118
+   * - R10, revision B
+     - candidate at 929914c; R9's final DEF
+     - sign-off S49, PASS
+     - +40.2
+     - 0
+     - +9.7 (FF)
+     - 0
+     - 0
+     - 52,506
+     - 24,636
+   * - R10, ECO
+     - fatal-time ECO with the mode guard on R10's revision B
+     - sign-off S50, FAIL (only the stale pending row); S51 with the row removed
+     - +26.2
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0
+     - 52,542
+     - 24,947
 
 2. Records
 ==========
@@ -785,4 +835,5 @@ also holds candidate R5, which stopped in the slice's tree stage. Run R6's
 record is ``r6_candidate_1_3.rst``, run P32's ``p32_port_registers_clock.rst``,
 run P33's ``p33_eco_patch_route.rst``, run R7's
 ``r7_candidate_1_3.rst`` and run P34's ``p34_store_channels.rst``. Runs R8 and
-R9 share ``r8_candidate_1_3.rst``.
+R9 share ``r8_candidate_1_3.rst``, and run P35 and candidate R10
+``r10_candidate_1_3.rst``.
